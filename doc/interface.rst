@@ -1,0 +1,514 @@
+Nzega-PIMC interface
+====================
+
+This manual gives what is seen at the ports and registers of the top level
+``pimc`` and of the receive-branch partition ``pimc_branch``. The arithmetic
+behind the samples is defined in the specification (*Nzega-PIMC plan*,
+section Function). Every number that verification needs is given here or
+there, once.
+
+Top-level ports
+---------------
+
+Samples of the four branches share each stream. A stream carries at most one
+sample a cycle of its clock, and the branch field names the branch. With
+every cycle valid, each branch gets a quarter of the clock rate (30.72 MSPS at
+122.88 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - main clock, 155 MHz
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - transmit stream clock, 122.88 MHz, asynchronous to ``clk_core``
+   * - ``clk_rx``
+     - in
+     - 1
+     -
+     - receive stream clock, 122.88 MHz, asynchronous to ``clk_core``
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 20 MHz, asynchronous to ``clk_core``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - chip reset, active low, asserted asynchronously
+   * - ``tx_data``
+     - in
+     - 32
+     - ``clk_tx``
+     - transmit sample: I in bits 31:16, Q in bits 15:0; only the upper 12
+       bits of each half are used (I = bits 31:20, Q = bits 15:4)
+   * - ``tx_valid``
+     - in
+     - 1
+     - ``clk_tx``
+     - ``tx_data`` holds a sample
+   * - ``tx_branch``
+     - in
+     - 2
+     - ``clk_tx``
+     - transmit stream (0 to 3) of the sample
+   * - ``rx_in_data``
+     - in
+     - 32
+     - ``clk_rx``
+     - receive sample: I in bits 31:16, Q in bits 15:0, 16-bit two's
+       complement each
+   * - ``rx_in_valid``
+     - in
+     - 1
+     - ``clk_rx``
+     - ``rx_in_data`` holds a sample
+   * - ``rx_in_branch``
+     - in
+     - 2
+     - ``clk_rx``
+     - receive branch (0 to 3) of the sample
+   * - ``rx_out_data``
+     - out
+     - 32
+     - ``clk_rx``
+     - corrected or passed receive sample, same format as ``rx_in_data``
+   * - ``rx_out_valid``
+     - out
+     - 1
+     - ``clk_rx``
+     - ``rx_out_data`` holds a sample
+   * - ``rx_out_branch``
+     - out
+     - 2
+     - ``clk_rx``
+     - branch of the output sample
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - register request (four-phase)
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read; stable while ``reg_req`` is high
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - byte address, bits 1:0 ignored; stable while ``reg_req`` is high
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data; stable while ``reg_req`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - acknowledge (four-phase)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is high; 0 after a write
+   * - ``br_sleep``
+     - in
+     - 4
+     - ``clk_core``
+     - branch sleep requests from the power manager, bit b for branch b
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift: stop gates open, every reset straight from ``rst_n``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 23
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 23
+     - shift clocks
+     - scan chain outputs
+
+The scan chains are numbered as follows. Chains 4b to 4b+3 run through
+partition ``u_branch<b>``. Chains 16 to 19 hold the top's ``clk_core``
+registers, chain 20 the ``clk_tx`` registers, chain 21 the ``clk_rx``
+registers and chain 22 the ``clk_reg`` registers. The RTL ties the top's own
+scan outputs low; the chains are stitched in the layout.
+
+Stream timing
+-------------
+
+The ports open after a chip reset only when every clock domain behind them
+has left reset (``clk_core`` and the port's own clock). Each stream then
+waits until its valid has been low for at least one cycle of its clock. The
+first valid sample after that with branch field 0 starts the stream, and
+every branch of it counts its samples from 0. Samples that arrive before the
+stream starts are dropped and counted in ``TX_DROPPED`` or ``RX_DROPPED``.
+
+The radio must start both streams together, each with a sample of branch 0,
+within half a sample period, and keep them continuous. After ``rst_n`` it
+must stop both streams for at least one cycle and start them again, because
+a stream that runs through the reset release is never opened.
+
+Receive sample n of branch b is corrected with the estimate built from the
+transmit samples of stream ``SOURCE_b`` up to n - L - D. The output sample
+for receive sample n leaves ``rx_out_*`` in the order in which the receive
+samples arrived, whatever the branch state. The latency from ``rx_in_*`` to
+``rx_out_*`` is at most 20 ``clk_rx`` cycles.
+
+Register port
+-------------
+
+A transfer is four-phase. The host raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the
+access has completed, with ``reg_rdata`` valid. The host then lowers
+``reg_req``, and the block lowers ``reg_ack``. A new request may be raised
+once ``reg_ack`` is low. While any clock domain is in reset ``reg_ack`` stays
+low; a request that is high at the release is served as a new one.
+
+Addresses that no register decodes read 0, ignore writes and set ``ERROR``
+bit 1. Reserved bits read 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x50494D43
+     - identification
+   * - 0x0004
+     - ``BRANCH_RUN``
+     - RW
+     - 0xF
+     - bit b: run bit of branch b; a branch runs when its run bit is 1 and
+       its ``br_sleep`` pin is 0
+   * - 0x0008
+     - ``SOFT_RESET``
+     - WO
+     - 0
+     - writing 1 to bit b requests a soft reset of branch b; reads 0
+   * - 0x000C
+     - ``BRANCH_STATE``
+     - RO
+     - see text
+     - bits 3:0 running, bits 7:4 stopped (gate closed), bits 11:8 a stop,
+       restart or soft reset in progress
+   * - 0x0010
+     - ``ERROR``
+     - W1C
+     - 0
+     - bit 0 configuration access to a branch that was not running, bit 1
+       undefined address
+   * - 0x0014
+     - ``TX_DROPPED``
+     - RO
+     - 0
+     - transmit samples dropped before the stream started, 16 bits,
+       saturating
+   * - 0x0018
+     - ``RX_DROPPED``
+     - RO
+     - 0
+     - receive samples dropped before the stream started, 16 bits,
+       saturating
+   * - 0x0020 + 4b
+     - ``LOOP_OFFSET_b``
+     - RW
+     - 10
+     - bits 5:0, loop offset L of branch b, in samples
+   * - 0x0030 + 4b
+     - ``SOURCE_b``
+     - RW
+     - b
+     - bits 1:0, transmit stream that feeds branch b
+   * - 0x0040 + 4t
+     - ``BASIS_SHIFT_t``
+     - RW
+     - 0
+     - bits 2:0, right shift s of basis term t (t < ``NTERMS``)
+   * - 0x0050 + 4b
+     - ``CORRECTED_b``
+     - RO
+     - 0
+     - corrected output samples of branch b, 32 bits, wrapping
+   * - 0x1000 + 8p + 4h
+     - ``INTERP_TAPS``
+     - RW
+     - none
+     - interpolator taps of phase p (0 to 63); h = 0 holds h1 (31:16) and
+       h0 (15:0), h = 1 holds h3 and h2
+   * - 0x1200 + 8p + 4h
+     - ``DERIV_TAPS``
+     - RW
+     - none
+     - derivative taps of phase p, same layout
+
+``BRANCH_STATE`` after reset, with every sleep pin low, reads 0x00F once the
+branches have left reset.
+
+Branch registers
+~~~~~~~~~~~~~~~~
+
+Branch b decodes addresses 0x8000 + 0x1000 b to 0x83FF + 0x1000 b. The top
+sends the word offset (address bits 11:2) over the configuration bus.
+Accesses are completed by the partition only while the branch is running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CFG``
+     - RW
+     - 0
+     - bit 0 correction enable, bit 1 coefficient adaptation, bit 2 delay
+       adaptation
+   * - 0x004
+     - ``DELAY``
+     - RW
+     - 0
+     - bits 21:0, delay in units of 2^-14 sample (D in 21:14, phase p in
+       13:8, fraction in 7:0); a write also fetches the taps of the new phase
+   * - 0x008
+     - ``STEP``
+     - RW
+     - 0
+     - bits 4:0 coefficient step shift, bits 12:8 delay step shift
+   * - 0x00C
+     - ``FLAGS``
+     - W1C
+     - 0
+     - bit 0 underrun, bit 1 overflow, bit 2 block skipped, bit 3 update late
+   * - 0x010
+     - ``BLOCKS``
+     - RO
+     - 0
+     - bits 15:0, updates applied, wrapping
+   * - 0x014
+     - ``RELOAD``
+     - WO
+     - 0
+     - any write fetches the taps of the current phase
+   * - 0x100 + 4(3k + m)
+     - ``COEF_k_m``
+     - RW
+     - 0
+     - coefficient c[k][m] (k < ``NTERMS``, m < 3), I in 31:16 and Q in 15:0
+
+Writes to ``DELAY``, ``STEP``, ``CFG`` and ``COEF_k_m`` take effect at a
+transmit sample that is not specified. The output is defined sample for
+sample only for traffic that starts after the last such write, or that
+resumes after a restart.
+
+Partition ports
+---------------
+
+Every input is registered at the partition edge on ``clk_br``, and every
+output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk_br``
+     - in
+     - 1
+     - branch clock from the stop gate
+   * - ``rst_n``
+     - in
+     - 1
+     - branch reset, active low, asynchronous assert; synchronized inside
+   * - ``basis_valid``
+     - in
+     - 1
+     - basis sample strobe
+   * - ``basis_index``
+     - in
+     - 10
+     - transmit index j of the sample, modulo 1,024
+   * - ``basis_data``
+     - in
+     - 24 ``NTERMS``
+     - term t in bits 24t+23:24t, I in the upper 12 bits, Q in the lower 12
+   * - ``rx_valid``
+     - in
+     - 1
+     - receive sample strobe
+   * - ``rx_index``
+     - in
+     - 5
+     - (n - L) modulo 32 for receive sample n
+   * - ``rx_data``
+     - in
+     - 32
+     - receive sample
+   * - ``out_valid``
+     - out
+     - 1
+     - output strobe, exactly 5 ``clk_br`` cycles after ``rx_valid``
+   * - ``out_data``
+     - out
+     - 32
+     - output sample
+   * - ``out_corrected``
+     - out
+     - 1
+     - the output sample was corrected
+   * - ``cfg_req``
+     - in
+     - 1
+     - configuration strobe, one cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - write when 1
+   * - ``cfg_addr``
+     - in
+     - 10
+     - word offset in the branch registers
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - completion strobe, one cycle, at most 8 cycles after ``cfg_req``
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid with ``cfg_ack``
+   * - ``tap_req``
+     - out
+     - 1
+     - tap fetch request, held until ``tap_valid``
+   * - ``tap_phase``
+     - out
+     - 6
+     - phase to fetch, stable while ``tap_req`` is high
+   * - ``tap_valid``
+     - in
+     - 1
+     - fetch completion strobe, one cycle
+   * - ``tap_data``
+     - in
+     - 128
+     - derivative taps in 127:64, interpolator taps in 63:0
+   * - ``restart``
+     - in
+     - 1
+     - one-cycle strobe after the gate opens for a restart
+   * - ``idle``
+     - out
+     - 1
+     - out of reset, with no basis sample, receive sample, tap fetch or
+       configuration access in flight
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+Requests that can meet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration access to a branch that is stopping, stopped,
+       restarting or in soft reset
+     - completed at the top with read data 0; ``ERROR`` bit 0 is set and the
+       partition sees nothing
+   * - configuration access granted before a stop request
+     - completes in the partition before the gate can close, because
+       ``idle`` stays low while it is in flight
+   * - tap-table write and branch fetch of the same phase
+     - the arbiter serves one memory access a cycle, round robin over the
+       four branches and the register port; a fetch returns the word as it
+       stands at its grant, so a fetch between the two half writes sees one
+       new and one old half. Tap tables must be written only while no
+       branch has delay adaptation enabled or a ``DELAY`` or ``RELOAD``
+       write outstanding
+   * - sleep pin and run bit change together
+     - the branch runs when the run bit is 1 and the pin is 0; each change
+       of that condition is one request, taken at the next cycle
+   * - restart request during a stop, before the gate closes
+     - cancels the stop: forwarding resumes at the next transmit index R and
+       the partition gets ``restart`` with the gate still open
+   * - stop request during a restart
+     - waits until the restart has ended, then runs as a new stop
+   * - soft reset during a stop or restart
+     - held until the sequence in progress ends, then applied
+   * - two soft resets of one branch
+     - a request during a soft reset of the same branch is dropped
+   * - transfer in the first cycle after a reset ends
+     - a register request raised in the first ``clk_reg`` cycle after the
+       release is served; samples in the first cycle after the release are
+       dropped, because a stream starts only after an idle cycle
+   * - register access to a top register during a branch stop
+     - served normally
+   * - write to ``SOURCE_b`` or ``LOOP_OFFSET_b`` while branch b runs
+     - takes effect at once; the pairing of branch b is then undefined
+       until the streams restart. Write these only with the streams idle
+       or the branch stopped
+
+Flags
+-----
+
+``FLAGS`` bit 0 is set when a receive sample passes uncorrected while
+correction is enabled. Bit 1 is set when a basis sample or an estimate is
+dropped because the skid buffer or the correction FIFO is full. Bit 2 is set
+when a block is dropped because one of its 256 captured receive samples was
+not corrected. Bit 3 is set when a gradient or tap fetch has not finished by
+its update index; that update is dropped.

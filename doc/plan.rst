@@ -1,0 +1,437 @@
+Nzega-PIMC plan
+===============
+
+Nzega-PIMC cancels passive intermodulation (PIM) in the four receive
+branches of an FDD 4T4R radio. The top level ``pimc`` turns each transmit
+stream into odd-order basis terms. Four copies of one hardened partition
+``pimc_branch`` (instances ``u_branch0`` to ``u_branch3``) delay,
+interpolate and filter those terms, subtract the estimate from their receive
+samples and adapt delay and coefficients by block LMS. The process is IHP
+SG13G2 at 155 MHz, and each branch clock can be stopped and restarted on its
+own.
+
+The ports and registers are given in *Nzega-PIMC interface*. This document
+is the specification of the function, the clocking and the layout.
+
+Sizing
+------
+
+The sizing parameter ``NTERMS`` is the number of basis terms per branch
+(accepted range 2 to 5). Term t (t = 0 to ``NTERMS`` - 1) is
+x|x|^(2t+2). A basis sample is 12-bit I and 12-bit Q, 24 bits a term, so
+one 48-bit memory word holds two terms. Two history and two snapshot
+memories per partition hold up to four terms. The 22 memories of the design
+therefore stand for ``NTERMS`` of 3 or 4. ``NTERMS`` is 4 at the first
+synthesis, and the choice within 3 and 4 follows from the cell counts
+recorded in the run records.
+
+The kit has no full-adder cell, so a 12 x 16 multiplier maps to roughly 650
+to 850 cells. Complex products use three real multipliers, and every
+multiplier is shared over the 5-cycle slot.
+
+Function
+--------
+
+All arithmetic is on two's complement integers. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity), ``sat_w`` clamps to the range
+of a w-bit signed number, and every sum is exact before the stated rounding.
+
+Basis generation
+~~~~~~~~~~~~~~~~
+
+A transmit sample gives I = ``tx_data[31:20]`` and Q = ``tx_data[15:4]``.
+
+.. code-block:: text
+
+   p  = I*I + Q*Q                    (unsigned, at most 2^23)
+   m1 = p >> 11                      (at most 4096)
+   m2 = (m1*m1) >> 11
+   m3 = (m2*m1) >> 11
+   m4 = (m2*m2) >> 11
+   term t uses m(t+1); with s = BASIS_SHIFT_t:
+   T_I = sat_12((I*m + 2^(10+s)) >>> (11+s))
+   T_Q = sat_12((Q*m + 2^(10+s)) >>> (11+s))
+
+x|x|^8 at the corner of the I/Q square is 22 times full scale, so the
+shift and the saturation are needed. The basis generator handles one sample
+a ``clk_core`` cycle for all four streams.
+
+Interpolated basis
+~~~~~~~~~~~~~~~~~~
+
+Each branch writes every basis sample x_t(j) into its history at address
+j mod 256. With delay word W (register ``DELAY``), the integer delay is
+D = W >> 14 and the phase p = (W >> 8) & 63. The interpolator taps h_0(p)
+to h_3(p) and the derivative taps g_0(p) to g_3(p) are 16-bit signed words
+from the tap tables.
+
+.. code-block:: text
+
+   b_t(j)  = sat_12((sum over u = 0..3 of h_u(p) * x_t(j - D - u) + 2^13) >>> 14)
+   bd_t(j) = sat_12((sum over u = 0..3 of g_u(p) * x_t(j - D - u) + 2^13) >>> 14)
+
+each for I and Q apart. D is at most 252, so the oldest read j - 255 is
+still in the 256-word history.
+
+Estimate and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+c[t][m] (m = 0 to 2) are complex 16-bit coefficients. The estimate for
+transmit index j, which serves receive sample n = j + L, is
+
+.. code-block:: text
+
+   a(j)    = sum over t, m of c[t][m] * b_t(j - m)      (complex, exact)
+   yhat(j) = sat_16((a(j) + 2^10) >>> 11)
+   s(j)    = sat_16((sum over t, m of c[t][m] * bd_t(j - m) + 2^10) >>> 11)
+
+with the complex product (bI + i bQ)(cI + i cQ). A receive sample y gives
+y_I = ``rx_in_data[31:16]`` and y_Q = ``rx_in_data[15:0]``. When it is
+corrected, the output is e = sat_16(y - yhat(n - L)) in each part. Otherwise
+the output is y unchanged.
+
+The estimate yhat(j) is written into the correction FIFO only when the
+history holds every sample that it reads, that is when at least D + 5
+basis samples have been written since the partition last left reset or
+restarted. The receive sample is corrected when correction is enabled and
+the FIFO holds the entry for its index.
+
+Sample pairing
+~~~~~~~~~~~~~~
+
+The top counts the samples of each transmit stream and of each receive
+branch from the start of the stream (*Nzega-PIMC interface*, section Stream
+timing). Transmit counts are kept per stream, ahead of the source select,
+so a branch takes the indices of its source stream. Receive sample n of
+branch b is corrected with yhat(n - L), where L is ``LOOP_OFFSET_b`` (reset
+value 10).
+
+The estimate for n is computed when transmit sample n - L arrives. With
+the transmit-to-estimate latency below L sample periods it is in the FIFO
+before receive sample n arrives, and L + 1.5 sample periods is the
+smallest loop that can be modelled (the 1.5 centres the interpolator). At
+L = 10 that is 374 ns, inside the radio's shortest loop of about 400 ns, and
+the estimate is ready 325 ns ahead against a latency of at most 48
+``clk_core`` cycles (310 ns).
+
+The partition gets the transmit index modulo 1,024 (``basis_index``), and
+(n - L) modulo 32 with each receive sample (``rx_index``). Every FIFO entry
+carries the low 5 bits of its j. For each receive sample the subtractor
+compares the index with all valid entries at once: entries older than the
+receive index are dropped, a matching entry is used and dropped, and a
+newer head stays. With no match the sample passes uncorrected and, if
+correction is enabled, the underrun flag is set. A fault therefore never
+shifts the pairing. Entries are older when (tag - index) mod 32 is 16 or
+more.
+
+Block LMS
+~~~~~~~~~
+
+Adaptation runs in blocks of B = 1,024 transmit indices. A block boundary
+is a basis sample whose index j is a multiple of B. The first boundary
+after reset, restart or enabling adaptation is the first one at which at
+least D + 5 history samples have been written; after that every multiple of
+B is a boundary while adaptation stays enabled.
+
+At a boundary U:
+
+#. If an update is pending, it is applied. yhat(j) for j >= U uses the new
+   coefficients, and b_t(j) and bd_t(j) for j >= U use the new delay and
+   taps. yhat(U) and yhat(U + 1) still take b_t(U - 1) and b_t(U - 2) from
+   before the update.
+#. A capture starts. For j = U + 3 to U + 258 the snapshot memories take
+   b_t(j) at address a = j - U - 3, and the error memory takes e(j + L) at
+   the same address. The delay gradient accumulates
+
+   .. code-block:: text
+
+      G_d = sum over the capture of (e_I * s_I + e_Q * s_Q)
+
+   with s = s(j) and e = e(j + L).
+
+#. The capture is valid only if all 256 receive samples j + L were
+   corrected. Otherwise the block is dropped and the block-skipped flag is
+   set.
+#. After the last sample of a valid capture the gradient is computed from
+   the snapshot memories:
+
+   .. code-block:: text
+
+      G[t][m] = sum over a = m..255 of conj(b_t[a - m]) * e[a]
+
+#. The update is computed. With step shift k, rnd(v, k) = v for k = 0 and
+   (v + 2^(k-1)) >>> k otherwise. If coefficient adaptation is enabled,
+   c'[t][m] = sat_16(c[t][m] + rnd(G[t][m], STEP[4:0])) in each part. If
+   delay adaptation is enabled, W' = clamp(W + rnd(G_d, STEP[12:8]), 0,
+   252 x 2^14 + 63 x 2^8).
+#. The taps of the new phase are fetched, and the update is pending for the
+   next boundary U + B.
+
+The gradient takes 768 ``clk_core`` cycles and the fetch a few more. Capture,
+receive lag, gradient and fetch end about 430 sample periods after U, well
+inside B. If they have not ended at U + B, the update is dropped and the
+update-late flag is set; a testbench assertion reports it as a fault.
+
+A restart or reset discards a capture in progress and a pending gradient or
+update, and the schedule starts again by the rule above. Because estimates
+rest on D + 5 written samples at that boundary, no capture pairs
+uncorrected receive samples with stale history.
+
+Partition data path
+-------------------
+
+The partition runs a 5-cycle slot for each transmit sample: one history
+write of x(j), then four history reads of j - D - u (u = 0 to 3), one a
+cycle. A skid buffer of two basis samples absorbs the jitter of the
+transmit crossing. The interpolator multiplies and accumulates as the four
+reads return, 2 x ``NTERMS`` real multipliers, and the FIR computes the 3
+``NTERMS`` complex products of yhat over the next slot on three complex
+multipliers. During a capture the slope path computes bd and s on the same
+schedule with its own multipliers, which compute the gradient outside the
+capture (four complex multipliers, 12 products for each of the 256 snapshot
+addresses, 768 cycles).
+
+The receive path has a fixed latency of 5 ``clk_br`` cycles from the
+partition's input edge register to ``out_valid``, so the top's bypass delay
+line keeps the order of samples that go round a stopped branch.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - access
+   * - interpolator taps
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1 (top)
+     - 64 phases of 4 x 16 bits; register writes in 32-bit halves through
+       A_BM, branch fetches
+   * - derivative taps
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1 (top)
+     - same layout
+   * - basis history
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2 per partition
+     - terms 0 and 1 in one, 2 and 3 in the other; 1 write and 4 reads a
+       slot
+   * - basis snapshot
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2 per partition
+     - 1 write a sample while capturing, reads while the gradient runs
+   * - error snapshot
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 per partition
+     - as the basis snapshot
+
+Each memory stands behind a wrapper (``sram_sp_*``) that ties A_DLY high,
+the BIST pins low and A_BM high, except in the tap tables, where A_BM
+selects a 32-bit half. Clock to A_DOUT is 5.26 ns at the slow corner, so
+every read lands in a register at the macro's pin edge with no logic in
+between. Input hold at the slow corner is up to 1.06 ns on A_DIN and 0.85 ns
+on A_ADDR, against about 0.32 ns of flop clock-to-output, so each memory
+clock is tapped about 0.9 ns ahead of the register leaves of its tree. That
+leaves about 0.1 ns of hold at both corners, more than 4 ns of write setup
+and about 1.3 ns on the read. Delay cells in the macro's channel take any
+remainder.
+
+Branch stop and restart
+-----------------------
+
+A branch stops when its ``br_sleep`` pin is high or its run bit is 0.
+``branch_ctrl`` then
+
+#. takes S, the index of the next transmit sample of the branch not yet
+   forwarded, and forwards no transmit sample from S on;
+#. stops granting configuration accesses to the branch (later ones end with
+   the error response);
+#. forwards receive samples up to S + L - 1, whose estimates are in the
+   FIFO, and sends later ones to the bypass, which passes them unchanged
+   with the partition's latency;
+#. lowers the gate enable once receive sample S + L - 1 has been
+   dispatched, 5 more cycles have passed and the partition reports
+   ``idle``. If neither stream has delivered a sample of the branch for 64
+   ``clk_core`` cycles, the receive condition is waived, so a stop without
+   traffic ends.
+
+The gradient engine freezes where it is, and delay and coefficients hold.
+On a restart request the gate opens, and at the next transmit sample of the
+branch (index R) forwarding resumes. In the cycle before it, the partition
+gets ``restart``, which empties the correction FIFO and the skid buffer,
+clears the history count and drops a capture, gradient or update in
+progress. Receive samples from R + L on go to the partition. A restart
+request that comes before the gate has closed cancels the stop in the same
+way without closing the gate.
+
+The first corrected sample after a restart is R + L + D + 5, at most
+R + 267 at L = 10 and D = 252. R is the first transmit index after the
+restart request, so correction resumes within 268 receive samples of the
+request plus the few samples of the transmit path, inside the 272 of the
+requirement. The other branches never see the stop.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and releases through the two-stage
+synchronizer of each domain (``clk_core``, ``clk_tx``, ``clk_rx``,
+``clk_reg``). Its minimum low time is 100 ns, two ``clk_reg`` periods, so
+that every synchronizer and both handshakes of the register bridge see it.
+A chip reset returns every register to its reset value, empties every FIFO
+and closes the ports until the streams start again.
+
+Each partition's ``rst_n`` comes from ``branch_ctrl``, asserted by the chip
+reset or by the branch's soft reset, and is synchronized to ``clk_br``
+inside. A soft reset
+
+#. runs the stop sequence if the branch is running;
+#. opens the gate and asserts the partition's reset for 4 ``clk_core``
+   cycles;
+#. releases it and waits until the partition reports ``idle``, which shows
+   that its synchronizer has released;
+#. restarts the branch, or closes the gate again if the branch should be
+   stopped.
+
+It returns the branch registers to their reset values. The top's stream
+counters, and the other branches, are not touched, so the pairing holds.
+
+No port accepts a transfer until every domain behind it is out of reset:
+``reg_ack`` stays low, and samples are dropped and counted. Datapath
+registers that are qualified by a valid carry no reset. The reset release
+inside a partition reaches about 3,500 flops through a buffered tree that
+is timed for recovery and removal.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk_core``
+     - port ``clk_core``
+     - 6.451 ns
+     - root shared with the neighbours, insertion at most 5.1 ns
+   * - ``clk_br0`` to ``clk_br3``
+     - stop gate ``u_branch_ctrl/u_gate<b>``
+     - 6.451 ns
+     - generated from ``clk_core`` by one sg13g2_slgcp_1 each, partition
+       port ``clk_br``
+   * - ``clk_tx``
+     - port ``clk_tx``
+     - 8.138 ns
+     - asynchronous, insertion at most 2.7 ns
+   * - ``clk_rx``
+     - port ``clk_rx``
+     - 8.138 ns
+     - asynchronous, insertion at most 2.7 ns
+   * - ``clk_reg``
+     - port ``clk_reg``
+     - 50 ns
+     - asynchronous
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
+modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
+40 ns from the tester, ``test_mode`` and ``scan_en`` are 1, and the stop
+gates are held open through their test enable. With ``test_mode`` high,
+every reset that reaches a flop, each partition's ``rst_n`` included, comes
+from the ``rst_n`` pin through a mux after the synchronizers and the
+soft-reset logic, so no scanned flop can reset another. Chains do not mix
+clock domains.
+
+Crossings between ``clk_tx``, ``clk_rx``, ``clk_reg`` and ``clk_core`` carry
+no clock groups. Every Gray pointer and held word is bounded by
+set_max_delay -ignore_clock_latency of one ``clk_core`` period with
+set_false_path -hold.
+
+Insertion budget at the slow corner for ``clk_core``: 1.6 ns from the pin to
+the stop gate inputs at the centre, 0.4 ns through the gate to the partition
+pin and 2.0 ns inside the partition. Partition flops then sit near 4.0 ns,
+and the top tree pads its own flops to 3.6 to 4.2 ns, inside 0.8 ns of the
+partitions and 0.6 ns among themselves.
+
+Latency budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - plan
+   * - transmit pin to subtractor, D = 0
+     - 48 ``clk_core``
+     - ingress 4, basis 10, edge registers 2, slot wait 4, slot and
+       interpolator 8, FIR 4, FIFO 1: 33
+   * - receive in to out
+     - 20 ``clk_rx``
+     - ingress 1 ``clk_rx`` and 3 ``clk_core``, dispatch 2, partition 5,
+       merge 1, egress 1 ``clk_core`` and 3 ``clk_rx``, output 1 ``clk_rx``:
+       about 14 ``clk_rx``
+   * - restart to correction
+     - 272 receive samples
+     - 1 to reach R, L = 10, D + 5 = 257: 268 at the receive pins
+   * - partition slot
+     - 5 ``clk_core``
+     - 155 MHz / 5 = 31.0 MSPS against 30.72
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle of about 3,060 by 2,190 um (6.7 mm2). The four
+partitions, about 1,420 by 980 um each, sit at the corners 10 um inside the
+die edge, placed R0 at the north-west, MY at the north-east, MX at the
+south-west and R180 at the south-east, so the same pin edges face the
+centre. The top logic and tap tables fill a central cross whose arms are
+about 200 um across. Transmit pins and ``tx_ingress`` are at the west end of
+the cross, receive pins, ``rx_ingress`` and ``rx_egress`` at the east end,
+and the register port, sleep pins, clocks and reset at the north end. The
+two tap tables lie R0 along the north side of the horizontal arm either side
+of the centre, pins south. ``basis_gen`` fills the west arm, and
+``rx_dispatch``, ``basis_route`` and the stop gates are at the centre. All
+partition pins lie within 300 um of the partition's inner corner on its two
+inner edges.
+
+Inside a partition (R0 frame, inner corner at the south-east) the memories
+form an L along the outer edges: the two history memories in a row along
+the north edge, and the two basis snapshot memories and the error snapshot
+stacked under the west one along the west edge. Every macro keeps R0 or MX,
+with its pin edge toward the logic and a 40 um channel beside it that holds
+its interface registers. ``interp`` and ``fir`` lie under the history row,
+``gradient`` beside the snapshot column, and ``subtract`` and ``corr_fifo``
+at the inner corner.
+
+Sizes follow the cell area of the first synthesis at 62% utilization in the
+partitions and 64% in the top logic, counted as standard-cell area over core
+area less macros and their channels. Plain channels outside the cross are at
+most 40 um.
+
+Power
+-----
+
+Partitions route Metal1 to Metal5 and carry a grid on Metal5 and TopMetal1,
+with Metal5 straps across every memory's Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!) and supply pins on TopMetal1. The top routes to TopMetal1
+and is powered on TopMetal2, joined to the partitions' TopMetal1 pins by a
+macro grid. The static IR-drop limit of 3% is split as 2% at the top, from
+sources on TopMetal2, and 1% in a partition, from its pins.
+
+Verification
+------------
+
+The Python reference model (``model/``) is bit exact at the sample level,
+with the block schedule and pairing above, and writes the stimulus and the
+expected outputs into ``tests/cases/``. The testbench checks every branch
+bit for bit. Inside a stop window the stopped branch passes its samples
+unchanged or corrects them with the held delay and coefficients, and
+correction resumes within 272 receive samples. A capacity run drives
+``clk_tx`` and ``clk_rx`` at exactly 5/4 of the testbench's ``clk_core``
+period and prints ``FIGURE branch_msps``, the slowest branch's rate of
+corrected outputs that match the model. The workload run keeps the
+signed-off periods for power.
