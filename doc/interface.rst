@@ -189,7 +189,9 @@ once ``reg_ack`` is low. While any clock domain is in reset ``reg_ack`` stays
 low; a request that is high at the release is served as a new one.
 
 Addresses that no register decodes read 0, ignore writes and set ``ERROR``
-bit 1. Reserved bits read 0.
+bit 1. That includes ``BASIS_SHIFT_t`` for t of ``NTERMS`` or more and
+offsets 0x400 to 0xFFF of each branch. Writes to read-only registers are
+ignored without an error. Reserved bits read 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -274,8 +276,10 @@ Top registers
      - none
      - derivative taps of phase p, same layout
 
-``BRANCH_STATE`` after reset, with every sleep pin low, reads 0x00F once the
-branches have left reset.
+A branch is running when its transmit forwarding is on, and stopped when
+its gate is closed. Every other state, including the start after a chip
+reset, reads as in progress. ``BRANCH_STATE`` after reset, with every sleep
+pin low, reads 0x00F once the branches have left reset.
 
 Branch registers
 ~~~~~~~~~~~~~~~~
@@ -283,6 +287,8 @@ Branch registers
 Branch b decodes addresses 0x8000 + 0x1000 b to 0x83FF + 0x1000 b. The top
 sends the word offset (address bits 11:2) over the configuration bus.
 Accesses are completed by the partition only while the branch is running.
+Word offsets 0x000 to 0x005 and 0x040 to 0x040 + 3 ``NTERMS`` - 1 decode;
+other offsets read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +417,8 @@ output is driven from a register.
    * - ``cfg_ack``
      - out
      - 1
-     - completion strobe, one cycle, at most 8 cycles after ``cfg_req``
+     - completion strobe, one cycle, at most 8 cycles after ``cfg_req``;
+       the top holds one access outstanding
    * - ``cfg_rdata``
      - out
      - 32
@@ -419,7 +426,8 @@ output is driven from a register.
    * - ``tap_req``
      - out
      - 1
-     - tap fetch request, held until ``tap_valid``
+     - tap fetch request, held until ``tap_valid`` and low for at least one
+       cycle after it
    * - ``tap_phase``
      - out
      - 6
@@ -439,8 +447,9 @@ output is driven from a register.
    * - ``idle``
      - out
      - 1
-     - out of reset, with no basis sample, receive sample, tap fetch or
-       configuration access in flight
+     - registered; out of reset, with no basis sample, receive sample, tap
+       fetch or configuration access in flight and no port strobe in the
+       cycle before
    * - ``test_mode``
      - in
      - 1
@@ -508,7 +517,10 @@ Flags
 
 ``FLAGS`` bit 0 is set when a receive sample passes uncorrected while
 correction is enabled. Bit 1 is set when a basis sample or an estimate is
-dropped because the skid buffer or the correction FIFO is full. Bit 2 is set
+dropped because the skid buffer or the correction FIFO is full. Note that
+at the end of a stream the last L estimates are never used, so with L = 10
+the FIFO of 8 entries overflows and bit 1 is set whenever both streams
+stop. Bit 2 is set
 when a block is dropped because one of its 256 captured receive samples was
 not corrected. Bit 3 is set when a gradient or tap fetch has not finished by
 its update index; that update is dropped.

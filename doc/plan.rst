@@ -60,7 +60,9 @@ Interpolated basis
 ~~~~~~~~~~~~~~~~~~
 
 Each branch writes every basis sample x_t(j) into its history at address
-j mod 256. With delay word W (register ``DELAY``), the integer delay is
+j mod 256. The taps are 0 after reset until the first write to ``DELAY``
+or ``RELOAD``, each of which fetches the taps of the phase that ``DELAY``
+holds. A ``DELAY`` write is clamped to 252 x 2^14 + 63 x 2^8. With delay word W (register ``DELAY``), the integer delay is
 D = W >> 14 and the phase p = (W >> 8) & 63. The interpolator taps h_0(p)
 to h_3(p) and the derivative taps g_0(p) to g_3(p) are 16-bit signed words
 from the tap tables.
@@ -92,8 +94,9 @@ the output is y unchanged.
 
 The estimate yhat(j) is written into the correction FIFO only when the
 history holds every sample that it reads, that is when at least D + 5
-basis samples have been written since the partition last left reset or
-restarted. The receive sample is corrected when correction is enabled and
+basis samples were written before x(j) since the partition last left reset
+or restarted (D as it stands at the start of the slot of j). The history
+count saturates at 511. The receive sample is corrected when correction is enabled and
 the FIFO holds the entry for its index.
 
 Sample pairing
@@ -128,10 +131,12 @@ Block LMS
 ~~~~~~~~~
 
 Adaptation runs in blocks of B = 1,024 transmit indices. A block boundary
-is a basis sample whose index j is a multiple of B. The first boundary
-after reset, restart or enabling adaptation is the first one at which at
-least D + 5 history samples have been written; after that every multiple of
-B is a boundary while adaptation stays enabled.
+is a basis sample whose index j is a multiple of B, while coefficient or
+delay adaptation is enabled and at least D + 5 history samples were
+written before it. After reset or restart the first boundary is therefore
+the first multiple of B at least D + 5 samples after the restart index.
+Turning both adaptation bits off drops a capture, gradient or update in
+progress.
 
 At a boundary U:
 
@@ -141,17 +146,21 @@ At a boundary U:
    before the update.
 #. A capture starts. For j = U + 3 to U + 258 the snapshot memories take
    b_t(j) at address a = j - U - 3, and the error memory takes e(j + L) at
-   the same address. The delay gradient accumulates
+   the same address. The delay gradient accumulates over every fourth
+   address
 
    .. code-block:: text
 
-      G_d = sum over the capture of (e_I * s_I + e_Q * s_Q)
+      G_d = sum over a = 0, 4, 8, ..., 252 of (e_I * s_I + e_Q * s_Q)
 
-   with s = s(j) and e = e(j + L).
+   with s = s(j) and e = e(j + L) for j = U + 3 + a. Using one sample in
+   four keeps the slope path to a few shared multipliers, and 64 products
+   give a delay gradient of ample accuracy for one update a block.
 
 #. The capture is valid only if all 256 receive samples j + L were
-   corrected. Otherwise the block is dropped and the block-skipped flag is
-   set.
+   corrected. It is judged when the FIFO entry of address 255 is used or
+   dropped, or at the next boundary if that entry never arrives. A capture
+   that is not valid drops the block and sets the block-skipped flag.
 #. After the last sample of a valid capture the gradient is computed from
    the snapshot memories:
 
@@ -165,11 +174,11 @@ At a boundary U:
    delay adaptation is enabled, W' = clamp(W + rnd(G_d, STEP[12:8]), 0,
    252 x 2^14 + 63 x 2^8).
 #. The taps of the new phase are fetched, and the update is pending for the
-   next boundary U + B.
+   next boundary U + B. The update counter ``BLOCKS`` counts every update
+   applied.
 
-The gradient takes 768 ``clk_core`` cycles and the fetch a few more. Capture,
-receive lag, gradient and fetch end about 430 sample periods after U, well
-inside B. If they have not ended at U + B, the update is dropped and the
+Capture, receive lag, gradient and fetch end well inside B (the figures
+are in the run records). If they have not ended at U + B, the update is dropped and the
 update-late flag is set; a testbench assertion reports it as a fault.
 
 A restart or reset discards a capture in progress and a pending gradient or
@@ -186,10 +195,9 @@ cycle. A skid buffer of two basis samples absorbs the jitter of the
 transmit crossing. The interpolator multiplies and accumulates as the four
 reads return, 2 x ``NTERMS`` real multipliers, and the FIR computes the 3
 ``NTERMS`` complex products of yhat over the next slot on three complex
-multipliers. During a capture the slope path computes bd and s on the same
-schedule with its own multipliers, which compute the gradient outside the
-capture (four complex multipliers, 12 products for each of the 256 snapshot
-addresses, 768 cycles).
+multipliers. During a capture the slope path computes bd and s for every fourth
+sample on a few multipliers of its own, which compute the coefficient
+gradient from the snapshot memories outside the capture.
 
 The receive path has a fixed latency of 5 ``clk_br`` cycles from the
 partition's input edge register to ``out_valid``, so the top's bypass delay
@@ -253,19 +261,24 @@ A branch stops when its ``br_sleep`` pin is high or its run bit is 0.
    FIFO, and sends later ones to the bypass, which passes them unchanged
    with the partition's latency;
 #. lowers the gate enable once receive sample S + L - 1 has been
-   dispatched, 5 more cycles have passed and the partition reports
-   ``idle``. If neither stream has delivered a sample of the branch for 64
-   ``clk_core`` cycles, the receive condition is waived, so a stop without
-   traffic ends.
+   dispatched, the partition's receive latency and its registered ``idle``
+   have had time to show it (7 cycles without a strobe to the partition),
+   the partition reports ``idle`` and no configuration access or tap fetch
+   is in flight. If no receive sample of the branch has been dispatched for
+   64 ``clk_core`` cycles, the receive condition is waived, so a stop
+   without receive traffic ends.
 
 The gradient engine freezes where it is, and delay and coefficients hold.
-On a restart request the gate opens, and at the next transmit sample of the
-branch (index R) forwarding resumes. In the cycle before it, the partition
-gets ``restart``, which empties the correction FIFO and the skid buffer,
-clears the history count and drops a capture, gradient or update in
-progress. Receive samples from R + L on go to the partition. A restart
-request that comes before the gate has closed cancels the stop in the same
-way without closing the gate.
+On a restart request the gate opens and the partition gets ``restart``,
+which empties the correction FIFO, the skid buffer and the slot and filter
+pipelines, clears the history count and drops a capture, gradient or
+pending update in progress. Forwarding then resumes at the next transmit
+sample of the branch (index R). Receive samples with n - L below R go to
+the bypass, and those from R + L on to the partition. A restart request
+that comes before the gate has closed cancels the stop in the same way
+without closing the gate. After a chip reset every branch runs this
+restart sequence once, so receive samples with n below L pass through the
+bypass.
 
 The first corrected sample after a restart is R + L + D + 5, at most
 R + 267 at L = 10 and D = 252. R is the first transmit index after the
@@ -295,8 +308,11 @@ inside. A soft reset
 #. restarts the branch, or closes the gate again if the branch should be
    stopped.
 
-It returns the branch registers to their reset values. The top's stream
-counters, and the other branches, are not touched, so the pairing holds.
+It returns the partition's registers to their reset values and leaves the
+top's registers (``BRANCH_RUN``, ``SOURCE_b``, ``LOOP_OFFSET_b``) as they
+are. The branch's receive samples pass through the bypass meanwhile. The
+top's stream counters, and the other branches, are not touched, so the
+pairing holds.
 
 No port accepts a transfer until every domain behind it is out of reset:
 ``reg_ack`` stays low, and samples are dropped and counted. Datapath

@@ -1,0 +1,106 @@
+module rx_egress (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic [3:0]   out_valid,
+  input  logic [127:0] out_data,
+  input  logic [3:0]   out_corrected,
+  input  logic         bypass_valid,
+  input  logic [1:0]   bypass_branch,
+  input  logic [31:0]  bypass_data,
+  output logic [127:0] corrected_count,
+  input  logic         clk_rx,
+  input  logic         rst_rx_n,
+  output logic [31:0]  rx_out_data,
+  output logic         rx_out_valid,
+  output logic [1:0]   rx_out_branch
+);
+
+  logic        merge_valid;
+  logic [1:0]  merge_branch;
+  logic [31:0] merge_data;
+  logic [1:0]  select_branch;
+  logic [31:0] select_data;
+  logic [3:0]  corrected;
+  logic [31:0] count [4];
+  logic        fifo_empty;
+  logic [33:0] fifo_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        fifo_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // merge, at most one sample a cycle because every path has the same latency
+  always_comb begin
+    select_branch = bypass_branch;
+    select_data = bypass_data;
+    for (int b = 0; b < 4; b++) begin
+      if (out_valid[b]) begin
+        select_branch = 2'(b);
+        select_data = out_data[32*b+:32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      merge_valid <= 1'b0;
+      corrected <= '0;
+    end else begin
+      merge_valid <= bypass_valid || (|out_valid);
+      corrected <= out_valid & out_corrected;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    merge_branch <= select_branch;
+    merge_data <= select_data;
+  end
+
+  // corrected samples per branch
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int b = 0; b < 4; b++) begin
+        count[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (corrected[b]) begin
+          count[b] <= count[b] + 32'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    assign corrected_count[32*b+:32] = count[b];
+  end
+
+  async_fifo #(.WIDTH(34)) u_fifo (
+    .write_clk   (clk_core),
+    .write_rst_n (rst_core_n),
+    .push        (merge_valid),
+    .push_data   ({merge_branch, merge_data}),
+    .full        (fifo_full),
+    .read_clk    (clk_rx),
+    .read_rst_n  (rst_rx_n),
+    .pop         (1'b1),
+    .empty       (fifo_empty),
+    .pop_data    (fifo_word)
+  );
+
+  // output registers
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      rx_out_valid <= 1'b0;
+    end else begin
+      rx_out_valid <= !fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (!fifo_empty) begin
+      rx_out_branch <= fifo_word[33:32];
+      rx_out_data <= fifo_word[31:0];
+    end
+  end
+
+endmodule
