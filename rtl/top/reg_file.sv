@@ -54,6 +54,7 @@ module reg_file (
   logic        top_area;
   logic        tap_area;
   logic        branch_area;
+  logic        branch_known;
   logic [1:0]  branch;
   logic [1:0]  index;
   logic        known;
@@ -63,6 +64,7 @@ module reg_file (
   assign tap_area = access_addr[15:10] == 6'b000100;
   assign branch_area = access_addr[15:14] == 2'b10 && access_addr[11:10] == 2'b00;
   assign branch = access_addr[13:12];
+  assign branch_known = access_addr[11:2] <= 10'h005 || (access_addr[11:2] >= 10'h040 && 32'(access_addr[11:2]) < 32'h40 + 3 * NTERMS);
   assign index = access_addr[3:2];
 
   always_comb begin
@@ -133,11 +135,11 @@ module reg_file (
             end else if (tap_area) begin
               tap_req <= 1'b1;
               state <= TAP_WAIT;
-            end else if (branch_area && cfg_allowed[branch]) begin
+            end else if (branch_area && branch_known && cfg_allowed[branch]) begin
               cfg_req[branch] <= 1'b1;
               target <= branch;
               state <= CFG_WAIT;
-            end else if (branch_area) begin
+            end else if (branch_area && branch_known) begin
               access_done <= 1'b1;
               error[0] <= 1'b1;
             end else begin
