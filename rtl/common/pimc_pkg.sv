@@ -1,7 +1,7 @@
 package pimc_pkg;
 
   // sizing
-  localparam int NTERMS = 4;
+  localparam int NTERMS = 3;
   localparam int BASIS_WIDTH = 24 * NTERMS;
 
   // sample pairing
