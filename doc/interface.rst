@@ -248,7 +248,9 @@ Top registers
      - ``LOOP_OFFSET_b``
      - RW
      - 10
-     - bits 5:0, loop offset L of branch b, in samples
+     - bits 5:0, loop offset L of branch b, in samples; at most 24 (FIFO
+       tags are 5 bits), and above 15 the 8-entry correction FIFO overflows
+       and some samples pass uncorrected
    * - 0x0030 + 4b
      - ``SOURCE_b``
      - RW
@@ -263,7 +265,8 @@ Top registers
      - ``CORRECTED_b``
      - RO
      - 0
-     - corrected output samples of branch b, 32 bits, wrapping
+     - corrected output samples of branch b, 32 bits, wrapping; cleared
+       only by ``rst_n``
    * - 0x1000 + 8p + 4h
      - ``INTERP_TAPS``
      - RW
@@ -287,8 +290,9 @@ Branch registers
 Branch b decodes addresses 0x8000 + 0x1000 b to 0x83FF + 0x1000 b. The top
 sends the word offset (address bits 11:2) over the configuration bus.
 Accesses are completed by the partition only while the branch is running.
-Word offsets 0x000 to 0x005 and 0x040 to 0x040 + 3 ``NTERMS`` - 1 decode;
-other offsets read 0 and ignore writes.
+Word offsets 0x000 to 0x005 and 0x040 to 0x040 + 3 ``NTERMS`` - 1 decode.
+The top decodes the same offsets, so any other offset is undefined and
+never reaches the partition.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +501,9 @@ Requests that can meet
        the partition gets ``restart`` with the gate still open
    * - stop request during a restart
      - waits until the restart has ended, then runs as a new stop
+   * - restart while the transmit stream is idle
+     - the branch stays in progress until its next transmit sample gives R,
+       so configuration accesses get the error response until then
    * - soft reset during a stop or restart
      - held until the sequence in progress ends, then applied
    * - two soft resets of one branch
