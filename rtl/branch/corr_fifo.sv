@@ -59,8 +59,14 @@ module corr_fifo #(
 
   assign hit = |match;
 
+  // checks start after the first edge, because a random power-up state is cleared only once reset has acted
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   // tags of live entries differ, so at most one entry matches
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup || $onehot0(match))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !lookup || $onehot0(match))
     else $error("two correction fifo entries match one receive index");
   always_comb begin
     dropped_last = 1'b0;

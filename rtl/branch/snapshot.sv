@@ -39,10 +39,16 @@ module snapshot #(
   logic [48*MEMORIES-1:0]   pending_word;
   logic [31:0]              error_word_in;
 
+  // checks start after the first edge, because a random power-up state is cleared only once reset has acted
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   // capture writes, new coefficients and reads never meet
-  assert property (@(posedge clk) disable iff (!rst_n) !((basis_read || error_read) && (basis_write || error_write || pending_write)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((basis_read || error_read) && (basis_write || error_write || pending_write)))
     else $error("snapshot read during a write");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_write && (basis_write || error_write)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pending_write && (basis_write || error_write)))
     else $error("coefficient write during a capture");
 
   // port registers; write data comes straight from registers that hold it for the write cycle

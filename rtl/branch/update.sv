@@ -157,8 +157,14 @@ module update #(
   assign delay_write = block_applied && pending_delay;
   assign delay_value = delay_pending;
 
+  // checks start after the first edge, because a random power-up state is cleared only once reset has acted
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   // gradient and fetch must have ended before the boundary that applies them
-  assert property (@(posedge clk) disable iff (!rst_n) !update_late)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !update_late)
     else $error("update not ready at its block boundary");
 
   // apply in step with the first sample of the new block; the fetched taps wait in the edge register

@@ -18,8 +18,7 @@ module reset_sync (
     end
   end
 
-  // the input also clears the output directly, so a reset that is already low at power-up holds before any edge
   // test mode takes the reset straight from the pin, so no scanned flop can reset another
-  assign rst_n_out = test_mode ? rst_n_in : stage2 & rst_n_in;
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule
