@@ -1,0 +1,191 @@
+LEVELS = pimc_branch pimc
+NUM_CORES = 6
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+CONVERT ?= convert
+
+BUILD = $(CURDIR)/build
+FLOW_BUILD = $(BUILD)/flow
+OUTLINE_DIR ?= $(CURDIR)/flow/floorplan
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+-include tools/synth.mk
+include tools/layout.mk
+
+.PHONY: all synth outline floorplan place cts route finish views check-floorplan check-floorplan-bad check-stages pictures FORCE
+all: place
+
+# every check of a landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# netlists and constraints of each level
+NETLIST_pimc_branch ?= $(BUILD)/synth/pimc_branch/synth.v
+NETLIST_pimc ?= $(BUILD)/synth/pimc/synth.v
+SDC_pimc_branch ?= $(CURDIR)/constraints/pimc_branch.func.sdc
+SDC_pimc ?= $(CURDIR)/constraints/pimc.func.sdc
+
+synth: $(NETLIST_pimc_branch) $(NETLIST_pimc)
+
+# die, partition and cross from the synthesized cell areas, kept in flow/floorplan
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+       $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+       $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+include flow/scan.mk
+
+outline: $(NETLIST_pimc_branch) $(NETLIST_pimc)
+	@mkdir -p $(OUTLINE_DIR)
+	cd flow/floorplan && $(PYTHON) outline.py --branch $(NETLIST_pimc_branch) --top $(NETLIST_pimc) \
+	  $(addprefix --lef ,$(LEFS)) \
+	  --json $(OUTLINE_DIR)/outline.json --make $(OUTLINE_DIR)
+
+# a stage's signature changes only with the content of its inputs and the variables set on the command
+# line, so the stage is redone only then
+define sign
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.sums
+	@{ awk '{print $$1}' $@.sums; echo '$(2) $(subst ','',$(-*-command-variables-*-))'; } > $@.new && rm -f $@.sums
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+define level_rules
+WORK_$(1) = $(FLOW_BUILD)/$(1)
+RESULTS_$(1) = $$(WORK_$(1))/results
+STAMPS_$(1) = $$(WORK_$(1))/stamps
+FLOORPLAN_$(1) = $$(WORK_$(1))/floorplan
+CONFIG_$(1) = $(CURDIR)/flow/common.mk $(CURDIR)/flow/scan.mk $(CURDIR)/flow/$(1)/config.mk $(OUTLINE_DIR)/$(1).mk $(CURDIR)/tools/layout.mk
+ORFS_$(1) = $$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$(WORK_$(1)) RESULTS_DIR=$$(RESULTS_$(1)) LOG_DIR=$$(WORK_$(1))/logs \
+  REPORTS_DIR=$$(WORK_$(1))/reports OBJECTS_DIR=$$(WORK_$(1))/objects \
+  NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$$(NETLIST_$(1)) SDC_FILE=$$(SDC_$(1)) \
+  OUTLINE_DIR=$(OUTLINE_DIR) FLOORPLAN_BUILD=$$(FLOORPLAN_$(1)) $(LAYOUT_ARGS)
+DEF_$(1) = $$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) picture-$(1)
+synth-$(1): $$(NETLIST_$(1))
+floorplan: floorplan-$(1)
+place: place-$(1)
+cts: cts-$(1)
+route: route-$(1)
+finish: finish-$(1)
+pictures: picture-$(1)
+
+# netlist into the flow's database
+# the constraints are sourced where they stand, since they read their neighbours
+SDC_ALL_$(1) = $$(SDC_$(1)) $$(wildcard $(CURDIR)/constraints/$(1).*.sdc) $(CURDIR)/flow/scripts/flow_constraints.tcl
+$$(STAMPS_$(1))/synth.sig: $$(NETLIST_$(1)) $$(SDC_$(1)) $$(VIEWS_FOR_$(1)) FORCE
+	$$(call sign,$$(NETLIST_$(1)) $$(SDC_ALL_$(1)) $$(VIEWS_FOR_$(1)) $$(CONFIG_$(1)),$(NUM_CORES))
+$$(RESULTS_$(1))/1_synth.odb: $$(STAMPS_$(1))/synth.sig
+	@mkdir -p $$(RESULTS_$(1))
+	cp $$(NETLIST_$(1)) $$(RESULTS_$(1))/1_2_yosys.v
+	printf 'source %s\nsource %s\n' $$(SDC_$(1)) $(CURDIR)/flow/scripts/flow_constraints.tcl > $$(RESULTS_$(1))/1_2_yosys.sdc
+	$$(ORFS_$(1)) do-1_synth
+
+# floorplan: outline, macros and pins, scan flops, rows and power grid
+$$(FLOORPLAN_$(1))/macros.tcl: $(OUTLINE_DIR)/outline.json $$(NETLIST_$(1)) FORCE
+	@mkdir -p $$(FLOORPLAN_$(1))
+	@cd flow/floorplan && $(PYTHON) placement.py --level $(1) --outline $(OUTLINE_DIR)/outline.json \
+	  --netlist $$(NETLIST_$(1)) $(addprefix --lef ,$(LEFS)) \
+	  --macros $$@.new --pins $$(FLOORPLAN_$(1))/pins.tcl.new > $$(FLOORPLAN_$(1))/binding.txt
+	@for file in $$@ $$(FLOORPLAN_$(1))/pins.tcl; do cmp -s $$$$file.new $$$$file && rm -f $$$$file.new || mv -f $$$$file.new $$$$file; done
+$$(STAMPS_$(1))/floorplan.sig: $$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl FORCE
+	$$(call sign,$$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl $$(FLOORPLAN_$(1))/pins.tcl \
+	  $$(CONFIG_$(1)) $$(addprefix flow/scripts/,scan_replace.tcl memory_registers.tcl tracks.tcl route_layers.tcl rows.tcl pdn_partition.tcl pdn_top.tcl))
+$$(RESULTS_$(1))/2_floorplan.odb: $$(STAMPS_$(1))/floorplan.sig
+	$$(ORFS_$(1)) do-floorplan
+	$$(DEF_$(1)) STAGE=2_floorplan
+floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
+
+# placement, with the chains stitched after a first global placement
+$$(STAMPS_$(1))/place.sig: $$(RESULTS_$(1))/2_floorplan.odb FORCE
+	$$(call sign,$$(RESULTS_$(1))/2_floorplan.odb $$(CONFIG_$(1)) flow/scripts/scan_stitch.tcl flow/scripts/report_placed.tcl)
+$$(RESULTS_$(1))/3_place.odb: $$(STAMPS_$(1))/place.sig
+	$$(ORFS_$(1)) do-place
+	$$(DEF_$(1)) STAGE=3_place
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report
+place-$(1): $$(RESULTS_$(1))/3_place.odb
+
+# legality, macros, supplies and slack of a stage, open only where signoff/pending lists it
+.PHONY: check-place-$(1)
+check-stages: check-place-$(1)
+check-place-$(1): $$(RESULTS_$(1))/3_place.odb
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=3_7_check CHECK_STAGE=3_place > /dev/null
+	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage place --log $$(WORK_$(1))/logs/3_7_check.log
+
+# clock tree, routing and the finished layout follow the same pattern
+$$(STAMPS_$(1))/cts.sig: $$(RESULTS_$(1))/3_place.odb FORCE
+	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(CONFIG_$(1)))
+$$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.sig
+	$$(ORFS_$(1)) do-cts
+	$$(DEF_$(1)) STAGE=4_cts
+cts-$(1): $$(RESULTS_$(1))/4_cts.odb
+
+$$(STAMPS_$(1))/route.sig: $$(RESULTS_$(1))/4_cts.odb FORCE
+	$$(call sign,$$(RESULTS_$(1))/4_cts.odb $$(CONFIG_$(1)))
+$$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.sig
+	$$(ORFS_$(1)) do-route
+	$$(DEF_$(1)) STAGE=5_route
+route-$(1): $$(RESULTS_$(1))/5_route.odb
+
+$$(STAMPS_$(1))/finish.sig: $$(RESULTS_$(1))/5_route.odb FORCE
+	$$(call sign,$$(RESULTS_$(1))/5_route.odb $$(CONFIG_$(1)))
+$$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/finish.sig
+	$$(ORFS_$(1)) do-finish
+finish-$(1): $$(RESULTS_$(1))/6_final.odb
+
+# picture of the placed level
+picture-$(1): runs/$(1)_placed.png
+runs/$(1)_placed.png: $$(RESULTS_$(1))/3_place.odb
+	PICTURE_DEF=$$(RESULTS_$(1))/3_place.def PICTURE_FILE=$$(WORK_$(1))/reports/placed.png \
+	  PICTURE_LEFS="$(LEFS) $$(PICTURE_LEFS_$(1))" PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH_$(1)),600) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $$(WORK_$(1))/logs/picture.log 2>&1
+	$(CONVERT) $$(WORK_$(1))/reports/placed.png -colors 64 PNG8:$$@
+endef
+
+# the top reads the partition's abstract and timing views, written from the placed partition
+VIEWS = $(FLOW_BUILD)/pimc_branch/views
+VIEWS_FOR_pimc = $(VIEWS)/pimc_branch.lef $(VIEWS)/pimc_branch_slow.lib $(VIEWS)/pimc_branch_typ.lib \
+  $(VIEWS)/pimc_branch_fast.lib
+PICTURE_LEFS_pimc = $(VIEWS)/pimc_branch.lef
+# the cross is narrow, so the top's picture is drawn wider for its cells to show
+PICTURE_WIDTH_pimc = 1200
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(FLOW_BUILD)/pimc_branch/stamps/views.sig: $(FLOW_BUILD)/pimc_branch/results/3_place.odb FORCE
+	$(call sign,$(FLOW_BUILD)/pimc_branch/results/3_place.odb flow/scripts/write_views.tcl)
+$(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
+	grep -v set_driving_cell $(RESULTS_pimc_branch)/3_place.sdc > $(RESULTS_pimc_branch)/3_place.views.sdc
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS)
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ VIEWS_DIR=$(VIEWS)
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS)
+views: $(VIEWS_FOR_pimc)
+
+# floorplan and scan targets on the placed levels, and once on a layout that breaks them
+CHECK = $(PYTHON) flow/checks/check_floorplan.py $(addprefix --lef ,$(LEFS))
+check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
+	$(CHECK) --level pimc_branch --outline $(OUTLINE_DIR)/outline.json --config flow/pimc_branch/config.mk \
+	  --def $(RESULTS_pimc_branch)/3_place.def --sdc $(RESULTS_pimc_branch)/3_place.sdc --netlist $(NETLIST_pimc_branch)
+	$(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
+	  --def $(RESULTS_pimc)/3_place.def --sdc $(RESULTS_pimc)/3_place.sdc --netlist $(NETLIST_pimc)
+
+# the stage check on the partition's database before its macros, rows and grid: every item must fail
+.PHONY: check-stage-bad
+check-stage-bad: $(RESULTS_pimc_branch)/3_place.odb
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=check_bad CHECK_STAGE=2_1_floorplan > /dev/null
+	@status=0; $(PYTHON) flow/checks/check_stage.py --level pimc_branch --stage place --pending /dev/null \
+	  --log $(WORK_pimc_branch)/logs/check_bad.log > $(WORK_pimc_branch)/logs/check_bad.txt || status=$$?; \
+	  cat $(WORK_pimc_branch)/logs/check_bad.txt; test $$status -eq 1 && grep -q "FAIL (6 failures)" $(WORK_pimc_branch)/logs/check_bad.txt
+
+# passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2)
+check-floorplan-bad:
+	@status=0; $(CHECK) --level pimc_branch --outline tests/cases/floorplan_bad/outline.json \
+	  --config tests/cases/floorplan_bad/config.mk --def tests/cases/floorplan_bad/pimc_branch.def \
+	  --sdc tests/cases/floorplan_bad/pimc_branch.sdc || status=$$?; \
+	  test $$status -eq 1
+
+FORCE:

@@ -1,0 +1,43 @@
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# outline and the placement written from it for this level
+OUTLINE_DIR ?= $(FLOW_DIR)/floorplan
+include $(OUTLINE_DIR)/$(DESIGN_NAME).mk
+FLOORPLAN_BUILD ?= $(PROJECT_DIR)/build/flow/$(DESIGN_NAME)/floorplan
+
+# netlist and constraints
+SYNTH_DIR ?= $(PROJECT_DIR)/build/synth/$(DESIGN_NAME)
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME).func.sdc
+
+# corners, with each memory's views at both
+export CORNERS = slow fast
+MEMORY_LEFS = $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LEFS += $(MEMORY_LEFS)
+export ADDITIONAL_GDS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/gds/$(memory).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+export MACRO_PLACE_HALO = $(OUTLINE_HALO) $(OUTLINE_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_BUILD)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/memory_registers.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_BUILD)/pins.tcl
+
+# scan: flops become their scan twins after the floorplan, and chains are stitched by location
+include $(FLOW_DIR)/scan.mk
+export SCAN_CELLS
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.15

@@ -1,0 +1,3 @@
+# the halo around every macro is left without rows, so no cell can stand in it
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

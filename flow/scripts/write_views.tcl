@@ -1,0 +1,15 @@
+# one corner a session, or every view takes the slow corner's clock-to-output
+set corner $::env(CORNERS)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.views.sdc
+estimate_parasitics -placement
+
+# the view carries the clock's latency inside the partition, not the source latency
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+}
