@@ -1,0 +1,43 @@
+#!/bin/bash
+# every check of a landing, in order; each step's log is kept under build/ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# signoff verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" --out "build/ci/$name" -j "${CI_CORES:-8}"
+}
+
+step cases python3 model/gen_cases.py --check
+signoff_step branch_function signoff/pimc_branch.toml --only lock,design,bench,mutants
+signoff_step top_function signoff/pimc.toml --only lock,design,bench,mutants
+step synthesis make synth
+step placement make place views
+step stage_checks make check-stages
+step stage_check_bad make check-stage-bad
+step floorplan_checks make check-floorplan
+step floorplan_check_bad make check-floorplan-bad
+signoff_step branch_early signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
+signoff_step top_early signoff/pimc.toml --early build/flow/pimc/results/3_place.def
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
