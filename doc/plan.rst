@@ -21,9 +21,11 @@ The sizing parameter ``NTERMS`` is the number of basis terms per branch
 x|x|^(2t+2). A basis sample is 12-bit I and 12-bit Q, 24 bits a term, so
 one 48-bit memory word holds two terms. Two history and two snapshot
 memories per partition hold up to four terms. The 22 memories of the design
-therefore stand for ``NTERMS`` of 3 or 4. ``NTERMS`` is 4 at the first
-synthesis, and the choice within 3 and 4 follows from the cell counts
-recorded in the run records.
+therefore stand for ``NTERMS`` of 3 or 4. The first synthesis gave 43,971
+cells a partition at 4 and 37,159 at 3, against a planned 26,000, so
+``NTERMS`` is 3 (*Nzega-PIMC run records*, section First synthesis). The
+basis terms are then x|x|^2, x|x|^4 and x|x|^6, and the upper half of the
+second history and snapshot memories is written but never read.
 
 The kit has no full-adder cell, so a 12 x 16 multiplier maps to roughly 650
 to 850 cells. Complex products use three real multipliers, and every
@@ -400,12 +402,12 @@ Latency budgets
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle of about 3,060 by 2,190 um (6.7 mm2). The four
-partitions, about 1,420 by 980 um each, sit at the corners 10 um inside the
+The die is a 1.4:1 rectangle of 3,104.64 by 2,217.60 um (6.88 mm2). The four
+partitions, 1,441.44 by 1,014.72 um each, sit at the corners 10 um inside the
 die edge, placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
-about 200 um across. Transmit pins and ``tx_ingress`` are at the west end of
+201.60 um (vertical) and 166.74 um (horizontal) across. Transmit pins and ``tx_ingress`` are at the west end of
 the cross, receive pins, ``rx_ingress`` and ``rx_egress`` at the east end,
 and the register port, sleep pins, clocks and reset at the north end. The
 two tap tables lie R0 along the north side of the horizontal arm either side
@@ -427,6 +429,33 @@ Sizes follow the cell area of the first synthesis at 62% utilization in the
 partitions and 64% in the top logic, counted as standard-cell area over core
 area less macros and their channels. Plain channels outside the cross are at
 most 40 um.
+
+The outline is derived by ``flow/floorplan/outline.py`` as follows.
+
+#. The blocked area of each macro is the macro, a 5 um halo on three sides
+   and the 40 um channel on its pin side, clipped to the core.
+#. The layout adds area after synthesis: scan flops (64 against 49 um2
+   each), placement repair and the clock tree. The first placement grew the
+   partition by 18% and the top by 31%, and 3 points more are kept for the
+   tree and hold repair, so the synthesized area is grown by 21% and 34%.
+   Because the targets hold for the finished layout, the outline is sized
+   from the grown area.
+#. A partition of synthesized cell area 499,158 um2 grows to 603,981 um2
+   and needs 974,000 um2 of free core at 62%. With five memories (332,888
+   um2) and their halos and channels, a 1.42:1 partition of 1,441.44 by
+   1,014.72 um gives 981,191 um2 free, so 61.6%.
+#. The horizontal arm holds a tap table (64.36 um), its 40 um channel, two
+   halos and a 40 um band of logic: 166.74 um. The top's 291,465 um2 grow to
+   390,563 um2, which the vertical arm alone would fit at 64% in less than
+   200 um, and 200 um is kept so that the top's long nets have room, as the
+   first placement showed (84% filled at 134 um). The free area of the cross
+   is 700,449 um2, so 55.8% expected.
+#. Width 2 x 1,441.44 + 201.60 + 2 x 10.08 and height 2 x 1,014.72 + 166.74
+   + 2 x 10.08, rounded up to 3.36 um (a step on both the 0.48 um and the
+   0.42 um track grids, so mirrored copies land on the top's tracks), give
+   3,104.64 by 2,217.60 um.
+
+The placed layout has 60.1% in the partition and 54.9% in the top logic.
 
 Power
 -----
