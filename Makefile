@@ -93,7 +93,7 @@ $$(FLOORPLAN_$(1))/macros.tcl: $(OUTLINE_DIR)/outline.json $$(NETLIST_$(1)) FORC
 	  --macros $$@.new --pins $$(FLOORPLAN_$(1))/pins.tcl.new > $$(FLOORPLAN_$(1))/binding.txt
 	@for file in $$@ $$(FLOORPLAN_$(1))/pins.tcl; do cmp -s $$$$file.new $$$$file && rm -f $$$$file.new || mv -f $$$$file.new $$$$file; done
 $$(STAMPS_$(1))/floorplan.sig: $$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl FORCE
-	$$(call sign,$$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl $$(FLOORPLAN_$(1))/pins.tcl \
+	$$(call sign,$$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc $$(FLOORPLAN_$(1))/macros.tcl $$(FLOORPLAN_$(1))/pins.tcl \
 	  $$(CONFIG_$(1)) $$(addprefix flow/scripts/,scan_replace.tcl memory_registers.tcl tracks.tcl route_layers.tcl rows.tcl pdn_partition.tcl pdn_top.tcl))
 $$(RESULTS_$(1))/2_floorplan.odb: $$(STAMPS_$(1))/floorplan.sig
 	$$(ORFS_$(1)) do-floorplan
@@ -102,7 +102,7 @@ floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
 
 # placement, with the chains stitched after a first global placement
 $$(STAMPS_$(1))/place.sig: $$(RESULTS_$(1))/2_floorplan.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/2_floorplan.odb $$(CONFIG_$(1)) flow/scripts/scan_stitch.tcl flow/scripts/report_placed.tcl)
+	$$(call sign,$$(RESULTS_$(1))/2_floorplan.odb $$(RESULTS_$(1))/2_floorplan.sdc $$(CONFIG_$(1)) flow/scripts/scan_stitch.tcl flow/scripts/report_placed.tcl)
 $$(RESULTS_$(1))/3_place.odb: $$(STAMPS_$(1))/place.sig
 	$$(ORFS_$(1)) do-place
 	$$(DEF_$(1)) STAGE=3_place
