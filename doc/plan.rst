@@ -455,7 +455,7 @@ The outline is derived by ``flow/floorplan/outline.py`` as follows.
    0.42 um track grids, so mirrored copies land on the top's tracks), give
    3,104.64 by 2,217.60 um.
 
-The placed layout has 60.1% in the partition and 54.9% in the top logic.
+The placed layout has 60.4% in the partition and 54.9% in the top logic.
 
 Power
 -----

@@ -67,9 +67,14 @@ applies to it, since every sign-off mode holds ``scan_en`` by case analysis.
    ...
                                     -0.173   slack (VIOLATED)
 
-The flow now times ``scan_en`` from the clock edge instead. That change and
-the stage signatures that now follow the constraints were not yet run when
-this record was written, so the -0.173 ns stands in ``signoff/pending``.
+The flow now times ``scan_en`` from the clock edge instead, and the stage
+signatures now also hash the constraints, which before had let the change
+pass without a new placement. With both, on the same netlists:
+
+.. code-block:: text
+
+   pimc_branch  placed: setup wns  0.188 ns, tns  0.00 ns at slow, hold -0.205 ns at fast
+   pimc         placed: setup wns  0.138 ns, tns  0.00 ns at slow, hold -0.187 ns at fast
 
 Not checked
 -----------

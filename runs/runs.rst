@@ -69,3 +69,23 @@ Overflow and DRC count are those of global and detailed routing.
      -
      - 0.38
      - *Placement*
+   * - placement, ``scan_en`` timed from the clock edge
+     - ``pimc_branch``
+     - detailed placement
+     - +0.188
+     - 0
+     - -0.205
+     -
+     -
+     - 0.59
+     - *Placement*
+   * - placement, ``scan_en`` timed from the clock edge
+     - ``pimc``
+     - detailed placement
+     - +0.138
+     - 0
+     - -0.187
+     -
+     -
+     - 0.38
+     - *Placement*
