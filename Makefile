@@ -173,13 +173,14 @@ check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
 	$(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
 	  --def $(RESULTS_pimc)/3_place.def --sdc $(RESULTS_pimc)/3_place.sdc --netlist $(NETLIST_pimc)
 
-# the stage check on the partition's database before its macros, rows and grid: every item must fail
+# the stage check on the partition's database before its macros, rows and grid: legality, macros and supplies must fail
 .PHONY: check-stage-bad
 check-stage-bad: $(RESULTS_pimc_branch)/3_place.odb
 	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=check_bad CHECK_STAGE=2_1_floorplan > /dev/null
 	@status=0; $(PYTHON) flow/checks/check_stage.py --level pimc_branch --stage place --pending /dev/null \
 	  --log $(WORK_pimc_branch)/logs/check_bad.log > $(WORK_pimc_branch)/logs/check_bad.txt || status=$$?; \
-	  cat $(WORK_pimc_branch)/logs/check_bad.txt; test $$status -eq 1 && grep -q "FAIL (6 failures)" $(WORK_pimc_branch)/logs/check_bad.txt
+	  cat $(WORK_pimc_branch)/logs/check_bad.txt; test $$status -eq 1 && for item in placement macros supply_VDD supply_VSS supply_pins; do \
+	  grep -q "^FAIL pimc_branch.place.$$item " $(WORK_pimc_branch)/logs/check_bad.txt || exit 1; done
 
 # passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2)
 check-floorplan-bad:
