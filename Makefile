@@ -189,4 +189,8 @@ check-floorplan-bad:
 	  --sdc tests/cases/floorplan_bad/pimc_branch.sdc || status=$$?; \
 	  test $$status -eq 1
 
+# netlists of the last stage, the hierarchy checks and the equivalence with the RTL
+include scripts/checks.mk
+include tools/equiv.mk
+
 FORCE:
