@@ -36,6 +36,10 @@ step stage_checks make check-stages
 step stage_check_bad make check-stage-bad
 step floorplan_checks make check-floorplan
 step floorplan_check_bad make check-floorplan-bad
+step equivalence make netlists equiv
+step equivalence_bad make equiv-bad
+step channels make check-channels
+step hierarchy_checks_bad make check-hierarchy-bad
 signoff_step branch_early signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
 signoff_step top_early signoff/pimc.toml --early build/flow/pimc/results/3_place.def
 
