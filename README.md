@@ -52,7 +52,8 @@ a sign-off.
 It checks that the generated cases are current, runs `signoff run --only
 lock,design,bench,mutants` at both levels, synthesizes and places both
 levels at full size, holds the placed levels to the floorplan and scan
-targets and to legality, macro placement, supplies and slack (each check
+targets and to legality, macro placement, supplies and slack, proves both
+placed netlists equal to the RTL, measures the plain channels (each check
 also on a bad input, where it must fail), and runs `signoff run --early` on
 both placed databases. Items that are known to miss stand in
 `signoff/pending` with their figures.
