@@ -56,7 +56,9 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=softreset",
       "+test=regmap",
-      "+test=corners"
+      "+test=corners",
+      "+test=stop_gradient",
+      "+test=faults"
     ]
   },
   "spec": "doc/plan.rst",

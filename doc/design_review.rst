@@ -5,7 +5,8 @@ The plan was read against the requirements twice, each time by readers who
 had no part in it. Each finding was worked through a concrete case, and the
 plan was changed where the case held. The table keeps the failing case, the
 fix and the test or run that covers it. The testbench runs are named by
-their plusargs (``test=NAME``).
+their plusargs (``test=NAME``). The scan and clock-tree rows are not yet
+covered by a landed run.
 
 First review
 ------------
@@ -28,9 +29,8 @@ First review
      - The gate closes only after receive sample S + L - 1 has left the
        partition's fixed latency, with the partition idle. A restart before
        the gate closes cancels the stop and flushes the partition.
-     - ``test=stop_sleep`` and ``test=stop_register``, with the request in
-       every cycle of a sample period over the runs and every ``rx_out``
-       sample checked
+     - ``test=stop_pin`` (sleep at each clk_core offset of a sample, a
+       cancel) and ``test=stop_reg``, every ``rx_out`` sample checked
    * - R2
      - high
      - With both streams counted from the branch's start, receive n reaches
@@ -39,8 +39,8 @@ First review
      - Loop offset L (reset 10): receive n is corrected from transmit
        samples up to n - L - D. Streams are counted from their start after
        an idle cycle, started together by the radio.
-     - ``test=workload`` (streams together) and ``test=reset`` (half-sample
-       skew)
+     - ``test=workload`` (streams together) and ``test=reset`` (receive
+       about half a sample early)
    * - R3
      - high
      - Without an index in the partition, one underrun, overflow or reset
@@ -48,7 +48,8 @@ First review
      - ``basis_index`` and ``rx_index`` travel with the samples, FIFO
        entries are tagged, older entries are dropped and a sample without
        its entry passes uncorrected.
-     - ``test=faults`` (forced underrun and overflow, then bit for bit)
+     - ``test=corners`` (underrun at L = 3, overflow at L = 30, then bit for
+       bit) and ``test=faults`` (skid buffer overflow)
    * - R4
      - high
      - The gradient and the arbitrated tap fetch end at a cycle set by clock
@@ -56,9 +57,9 @@ First review
        late and branches that never stopped lose bit exactness.
      - Updates at fixed transmit indices U0 + k B, captures from U + 3,
        update-late flag and assertion.
-     - ``test=workload`` and ``test=capacity`` (two clock phase relations),
-       tap reads during gradients in ``test=registers``, the update-late
-       assertion
+     - ``test=workload`` (stream clocks at 8.138 ns) and ``test=capacity``
+       (at 5/4 of clk_core), tap reads during gradients in
+       ``test=workload``, the update-late assertion
    * - R5
      - high
      - 54 real multipliers at 650 to 850 cells each would put 35,000 cells
@@ -73,8 +74,9 @@ First review
        so shifting zeros resets a partition mid-shift.
      - With ``test_mode`` high every reset comes from the ``rst_n`` pin
        through a mux after the synchronizers and the soft-reset logic.
-     - scan shift simulation with zeros through the soft-reset bits (not
-       built yet); crossings in ``shift``
+     - scan shift simulation with long runs of zeros and every partition
+       ``rst_n`` watched (written, not yet wired into CI); crossings in
+       ``shift``
    * - R7
      - medium
      - ``NTERMS`` = 5 needs 30 memories and 2 leaves 14, neither the 22 of
@@ -88,14 +90,15 @@ First review
        synchronizer has no clock.
      - A soft reset runs the stop sequence, holds reset with the gate open
        until release is reported, then restarts or closes the gate.
-     - ``test=reset`` (soft reset in mid-traffic and while asleep, access
-       in the first cycle after)
+     - ``test=softreset`` (in mid-traffic, asleep, twice, during a stop,
+       with reads right after)
    * - R9
      - medium
      - The restart budget 1 + 257 + 14 = 272 has no margin.
      - L = 10 bounds the lag, and the bound is counted in receive samples at
        the receive pins: 268 at worst.
-     - ``test=stop_sleep`` at D = 252, first corrected index checked
+     - ``test=stop_pin`` and ``test=stop_gradient`` at D = 252 and L = 10,
+       corrected again 265 samples after the request
    * - R10
      - medium
      - A_DIN hold at the slow corner is up to 1.06 ns, so a 0.4 ns memory
@@ -109,7 +112,7 @@ First review
      - A 32-bit write to a 64-bit tap word drives all 64 bits, since A_BM
        is tied high.
      - The tap-table wrapper drives A_BM per 32-bit half.
-     - ``test=registers`` (write of one half, read back of both)
+     - ``test=regmap`` (each half written alone, both read back)
    * - R12
      - medium
      - A throughput figure that counts every output cannot fail, and a
@@ -129,14 +132,16 @@ First review
      - x|x|^8 at the corner of the I/Q square is 22 times full scale and
        wraps in 12 bits.
      - Per-term shift and saturation in ``basis_gen`` and the model.
-     - full-scale corners in ``test=faults``
+     - ``test=corners`` and ``test=faults`` (basis, estimate and slope at
+       full scale)
    * - R15
      - medium
      - A configuration access granted in the cycle the gate closes never
        completes, and ``reg_ack`` hangs.
      - Grants stop at the stop request, and ``idle`` stays low while an
        access is in flight.
-     - ``test=stop_register`` (an access in each cycle of a stop)
+     - ``test=stop_access`` (an access at every offset of the stop
+       sequence) and ``test=stop_reg``
 
 Second review
 -------------
@@ -158,8 +163,8 @@ Second review
      - A restart or reset discards a capture, gradient or pending update,
        and the schedule starts at the first boundary with D + 5 history
        samples written. The model follows the same rule.
-     - ``test=stop_gradient`` (stop during a gradient, restart near a
-       boundary, bit for bit over the next blocks)
+     - ``test=stop_gradient`` (stopped during a gradient, restarted at
+       U - 5 with D = 252, bit for bit through the next two boundaries)
    * - S2
      - high
      - A chip reset in mid-traffic can open the two ports one sample apart,
@@ -174,14 +179,15 @@ Second review
      - The receive condition of the stop is waived after 64 ``clk_core``
        cycles without a sample of the branch, and accesses to a stopping
        branch complete with the error response.
-     - ``test=stop_register`` (stop and soft reset before the streams
-       start, access in each cycle of the stop)
+     - ``test=stop_gradient`` (a stop and a soft reset before the streams
+       start, with accesses during the stop) and ``test=stop_access``
    * - S4
      - high
      - With 5 index bits the partition cannot find the next multiple of
        B = 1,024 after a stop, so its schedule leaves the model's.
      - ``basis_index`` carries 10 bits.
-     - ``test=stop_gradient``
+     - ``test=stop_gradient`` (blocks after a restart land on the model's
+       indices)
    * - S5
      - medium
      - A change of transmit source in mid-rotation shifts the branch's
@@ -189,11 +195,12 @@ Second review
      - Transmit samples are counted per stream ahead of the source select.
        Source changes are made only with the streams idle or the branch
        stopped.
-     - ``test=registers`` (branches fed from other streams)
+     - ``test=workload`` (branches 2 and 3 fed from streams 3 and 2)
    * - S6
      - medium
      - A short sleep pulse makes the restart wait for the stop to finish,
        and correction resumes about 275 samples after the pin falls.
      - A restart request before the gate closes cancels the stop at the
        next transmit index, without closing the gate.
-     - ``test=stop_sleep`` (short pulse, first corrected index checked)
+     - ``test=stop_gradient`` (a short pulse during a gradient, corrected
+       again 193 samples after it)

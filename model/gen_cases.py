@@ -46,6 +46,9 @@ OP_FIGURE = 17
 OP_DATA = 18
 OP_WAIT_REG = 19
 OP_READ_DROPPED = 20
+OP_CLOCK_RESET = 21
+OP_TEST_MODE = 22
+OP_BURST = 23
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -287,7 +290,10 @@ def simulate_segment(segment, taps):
             stop_low, stop_high = window("stop", "soft" if stop.soft_reset else stop.via, stop.index)
             assert stop_low > start
             intervals.append(pm.Interval(start, stop_low, loop, config, margin_after=stop_high - stop_low))
-            falling.append((stop_low, stop_high, loop))
+            # a cancelled stop flushes the estimates of the receive samples still to come, from the restart on
+            early = min(stop_low, window("restart", restarts[number].via, restarts[number].index)[0] - loop - 1) \
+                if stop.cancel and number < len(restarts) else stop_low
+            falling.append((early, stop_high, loop))
             if number == len(restarts):
                 start = None
                 break
@@ -577,7 +583,13 @@ def final_reads(run, segment):
     for b in range(4):
         _, result = segment.results[b]
         run.read(branch_address(b, BLOCKS), result.updates & 0xFFFF)
-        run.read(corrected_address(b), int(np.count_nonzero(result.corrected)))
+        classes = segment.expect[b] >> 32
+        windows = int(np.count_nonzero((classes == FALLING) | (classes == RISING) | (classes == EITHER)))
+        if windows:
+            exact = int(np.count_nonzero(classes == CORRECTED))
+            run.read_range(corrected_address(b), exact, exact + windows)
+        else:
+            run.read(corrected_address(b), int(np.count_nonzero(result.corrected)))
 
 
 def convergence(segment, label):
@@ -922,6 +934,22 @@ def run_reset(taps):
     run.command(OP_WAIT_DONE)
     final_reads(run, segments[-1])
     run.read(BRANCH_STATE, 0x00F, 0xFFF)
+
+    # resets with clk_rx, then clk_tx, held: the register port stays closed while that domain is in reset
+    run.command(OP_CLOCK_RESET, 2, ID, ID_VALUE, 800)
+    run.read(loop_offset_address(2), pm.DEFAULT_LOOP_OFFSET)
+    run.command(OP_CLOCK_RESET, 1, BRANCH_RUN, 0xF, 800)
+    run.read(BRANCH_STATE, 0x00F, 0xFFF)
+
+    # in test mode every reset comes straight from the pin
+    run.command(OP_TEST_MODE, 1)
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.read(ID, ID_VALUE)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.command(OP_TEST_MODE, 0)
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.read(loop_offset_address(0), pm.DEFAULT_LOOP_OFFSET)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
     run.segments_list = segments
     return run
 
@@ -1160,6 +1188,230 @@ def run_register_map(taps):
     return run, segment
 
 
+def run_stop_gradient(taps):
+    """Stops during gradients and pending updates, restarts near block boundaries, and a stop and a soft reset
+    before the streams start."""
+    run = Run("stop_gradient", taps, rx_phase_ps=4100)
+    segment = adapting_segment(
+        111,
+        4500,
+        112,
+        delays=[21.90, 181.30, 9.70, 253.90],
+        offsets=[0.3, -0.2, 0.25, 0.0],
+        cfgs=[7, 7, 7, 3],
+        starts=[0, 0.5, 0.5, 0.5],
+    )
+    segment.configs[3].delay = pm.DELAY_MAX
+    b0, b1, b2, b3 = range(4)
+    segment.requests = [
+        # b3: stop while its gradient runs, restart five samples before a boundary at the largest delay
+        Stop(b3, 1300, "pin", offset=2),
+        Restart(b3, 2043, "pin", offset=1),
+        # b1: stop while its gradient runs, restart after the next boundary, then a short pulse in a later gradient
+        Stop(b1, 1520, "pin", offset=3),
+        Restart(b1, 2360, "pin", offset=0),
+        Stop(b1, 3500, "pin", offset=1, cancel=True, access_reads=0),
+        Restart(b1, 3500, "pin", offset=4),
+        # b2: stop with its update pending, restart after the boundary that would have applied it
+        Stop(b2, 1740, "pin", offset=0),
+        Restart(b2, 2180, "pin", offset=2),
+    ]
+    simulate_segment(segment, taps)
+
+    run.taps_for(segment.phases | {0})
+    run.configure(segment)
+
+    # before the streams start: b0 stops without receive traffic, b1 takes a soft reset
+    run.sleep(0x1)
+    for _ in range(3):
+        run.read_either(branch_address(b0, CFG), segment.configs[b0].cfg, 0)
+    run.poll(BRANCH_STATE, 0x10, 0x111)
+    run.read(branch_address(b0, CFG), 0)
+    run.read(ERROR, 1, 1)
+    run.write(ERROR, 1)
+    run.write(SOFT_RESET, 1 << b1)
+    run.read_either(branch_address(b1, CFG), segment.configs[b1].cfg, 0)
+    run.poll(BRANCH_STATE, 0x12, 0x333)
+    run.read(branch_address(b1, CFG), 0)
+    run.read(branch_address(b1, DELAY), 0)
+    run.write(ERROR, 1)
+    for address, data in segment.configs[b1].register_words(b1):
+        if data or address & 0x3FF in (CFG, DELAY):
+            run.write(address, data)
+    run.sleep(0x0)
+    run.read(branch_address(b1, coef_offset(0, 0)), int(pm.pack_iq(*segment.configs[b1].coef[0, 0])))
+
+    run.start(segment)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.read(branch_address(b0, DELAY), segment.configs[b0].delay)
+    request_steps(run, segment)
+    flag_reads(run, segment)
+    run.command(OP_WAIT_DONE)
+    final_reads(run, segment)
+    for b in range(4):
+        held_reads(run, segment, b, len(segment.results[b][1].held) - 1)
+    run.read(ERROR, 0)
+    run.notes += convergence(segment, run.name)
+    return run
+
+
+def run_stop_fetch(taps):
+    """Stops whose gate closes within a few cycles of the update's tap fetch, each branch in several blocks."""
+    run = Run("stop_fetch", taps)
+    rng = np.random.default_rng(121)
+    pims = []
+    configs = []
+    for b in range(4):
+        gains = pim_gains(rng, 5.0)
+        pims.append(Pim(9.4, gains, loop=8))
+        configs.append(pm.BranchConfig(7, delay_word(9.6), 17 | (15 << 8), coefficient_words(gains * 0.5)))
+    blocks = 4
+    segment = Segment(pm.BLOCK_LENGTH * (blocks + 1) + 300, 120, configs, pims, loop=[8] * 4, source=[0, 0, 0, 0])
+    plan = []
+    for block in range(blocks):
+        boundary = pm.BLOCK_LENGTH * (block + 1)
+        for b in range(4):
+            index = boundary + 568 + (b + 4 * block) % 8
+            plan.append((block, b, index))
+            segment.requests.append(Stop(b, index, "pin"))
+            segment.requests.append(Restart(b, boundary + 700, "pin", check_bound=False, read_back=False))
+    simulate_segment(segment, taps)
+
+    run.taps_for(set())
+    run.configure(segment)
+    run.start(segment)
+    pins = 0
+    for block in range(blocks):
+        for _, b, index in sorted((entry for entry in plan if entry[0] == block), key=lambda entry: 4 * entry[2] + entry[1]):
+            run.wait_tx(b, index)
+            pins |= 1 << b
+            run.sleep(pins)
+        run.poll(BRANCH_STATE, 0x0F0, 0xFFF, tries=6)
+        run.wait_tx(0, pm.BLOCK_LENGTH * (block + 1) + 700)
+        pins = 0
+        run.sleep(pins)
+        run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    flag_reads(run, segment)
+    run.command(OP_WAIT_DONE)
+    run.read(ERROR, 0)
+    return run
+
+
+def run_faults(taps):
+    """Bursts of one transmit stream that fill or overflow the skid buffer, the slope at full scale, and
+    branches that adapt with correction off, so that every capture is dropped."""
+    run = Run("faults", taps, rx_phase_ps=1900)
+    first = adapting_segment(
+        131,
+        3800,
+        132,
+        delays=[12.40, 7.30, 30.60, 17.20],
+        offsets=[0.0, 0.2, -0.3, 0.25],
+        cfgs=[3, 3, 2, 7],
+        starts=[0.5, 0.5, 0.5, 0],
+        source=[0, 1, 2, 3],
+    )
+    b0, b1, b2, b3 = range(4)
+
+    # three samples back to back fill the skid buffer; a fourth is dropped. b1 loses the boundary U and
+    # applies the update of the block before at the boundary after; b0 loses a sample of its capture at U,
+    # which drops that block
+    boundary = 2 * pm.BLOCK_LENGTH
+    bursts = [(0, 1500, 3), (1, 1510, 3), (1, boundary - 3, 4), (0, boundary + 3, 4)]
+    first.unchecked = [(b0, boundary + 6, first.length), (b1, boundary, first.length)]
+    simulate_segment(first, taps)
+    held = []
+    for b in (b0, b1):
+        basis = pm.basis_terms(first.tx[first.source[b]], first.shifts)
+        early = pm.simulate_branch(basis, first.rx[b], taps, [pm.Interval(0, boundary + 50, first.loop[b], first.configs[b])])
+        held.append(early.held[0])
+
+    second = saturating_segment(taps)
+    third = short_segment(140, 1400, [])
+    for config in third.configs:
+        config.cfg = pm.CFG_COEF_ADAPT
+        config.delay = delay_word(8.0)
+        config.step = 17
+        config.coef[0, 0] = [3000, -2000]
+    simulate_segment(third, taps)
+
+    run.taps_for(first.phases | second.phases | third.phases | {0})
+    run.configure(first)
+    run.start(first)
+    for stream, index, count in bursts:
+        run.wait_tx(3, index - 2)
+        run.command(OP_BURST, 0, 4 * index + stream, count)
+    run.wait_tx(b1, boundary + pm.BLOCK_LENGTH + 100)
+    for b, (delay, coef) in zip((b0, b1), held):
+        run.read(branch_address(b, FLAGS), 0x7 if b == b0 else 0x3, 0x7)
+        run.read(branch_address(b, BLOCKS), 1)
+        run.read(branch_address(b, DELAY), delay)
+        for k, m in ((0, 0), (1, 1), (pm.NTERMS - 1, 2)):
+            run.read(branch_address(b, coef_offset(k, m)), int(pm.pack_iq(coef[k, m, 0], coef[k, m, 1])))
+    run.wait_tx(3, first.length - 100)
+    for b in (b2, b3):
+        _, result = first.results[b]
+        run.read(branch_address(b, FLAGS), (1 if result.underrun else 0) | (4 if result.skipped else 0), 0xF)
+    run.command(OP_WAIT_DONE)
+    for b in (b2, b3):
+        _, result = first.results[b]
+        run.read(branch_address(b, BLOCKS), result.updates & 0xFFFF)
+        run.read(corrected_address(b), int(np.count_nonzero(result.corrected)))
+
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.configure(second)
+    run.start(second)
+    flag_reads(run, second)
+    run.command(OP_WAIT_DONE)
+    final_reads(run, second)
+    for b in range(4):
+        delay, coef = second.results[b][1].held[0]
+        run.read(branch_address(b, DELAY), delay)
+        for k, m in ((0, 0), (1, 1), (pm.NTERMS - 1, 2)):
+            run.read(branch_address(b, coef_offset(k, m)), int(pm.pack_iq(coef[k, m, 0], coef[k, m, 1])))
+
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.configure(third)
+    run.start(third)
+    flag_reads(run, third)
+    run.command(OP_WAIT_DONE)
+    final_reads(run, third)
+    run.read(ERROR, 0)
+    run.notes += convergence(first, "faults/1")
+    run.notes += convergence(second, "faults/2")
+    run.notes += saturation_notes(second, "faults/2")
+    return run
+
+
+def saturating_segment(taps):
+    """Receive samples that are the estimate itself plus a little noise, with coefficients near full scale, so
+    that yhat and the slope s saturate while the error stays small."""
+    length = 2200
+    shifts = [0, 0, 1, 2]
+    segment = Segment(length, 150, configs=[], pims=[], shifts=shifts, corner_every=13, tx_rms=0.8)
+    rng = np.random.default_rng(151)
+    for b in range(4):
+        gains = pim_gains(rng, 14.0, spread=(1.0, 0.9, 0.8, 0.7))
+        segment.pims.append(Pim([6.6, 11.3, 8.1, 15.2][b], gains))
+        step = 20 | ((5 + b) << 8)
+        config = pm.BranchConfig(7 if b != 1 else 3, delay_word(segment.pims[b].delay), step, coefficient_words(gains))
+        segment.configs.append(config)
+    simulate_segment(segment, taps)
+
+    noise_rng = np.random.default_rng(152)
+    for b in range(4):
+        basis = pm.basis_terms(segment.tx[segment.source[b]], shifts)
+        fixed = segment.configs[b].copy()
+        fixed.cfg = pm.CFG_CORRECT
+        silent = np.zeros((length, 2), dtype=np.int64)
+        estimate = -pm.simulate_branch(basis, silent, taps, [pm.Interval(0, length, segment.loop[b], fixed)]).out
+        noise = np.round(noise_rng.normal(size=(length, 2)) * 3).astype(np.int64)
+        segment.rx[b] = pm.saturate(estimate + noise, 16)
+    segment.receive = segment.rx.copy()
+    simulate_segment(segment, taps)
+    return segment
+
+
 def run_corners(taps):
     run = Run("corners", taps, rx_phase_ps=1200)
     rng = np.random.default_rng(81)
@@ -1313,6 +1565,9 @@ def main():
         "regmap": lambda t: run_register_map(t)[0],
         "corners": run_corners,
         "stop_access": run_stop_access,
+        "stop_gradient": run_stop_gradient,
+        "stop_fetch": run_stop_fetch,
+        "faults": run_faults,
     }
     scratch = tempfile.TemporaryDirectory() if arguments.check else None
     folder = Path(scratch.name if scratch else arguments.out)

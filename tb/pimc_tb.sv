@@ -39,6 +39,9 @@ module pimc_tb;
   localparam int OP_DATA = 18;
   localparam int OP_WAIT_REG = 19;
   localparam int OP_READ_DROPPED = 20;
+  localparam int OP_CLOCK_RESET = 21;
+  localparam int OP_TEST_MODE = 22;
+  localparam int OP_BURST = 23;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
 
@@ -71,6 +74,7 @@ module pimc_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic [3:0] br_sleep = '0;
+  logic test_mode = 1'b0;
   logic [22:0] scan_out;
 
   pimc dut (
@@ -95,7 +99,7 @@ module pimc_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .br_sleep      (br_sleep),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      (scan_out)
@@ -131,6 +135,8 @@ module pimc_tb;
   real rx_origin;
   real rx_phase_request;
   bit rx_phase_pending = 1'b0;
+  bit tx_hold = 1'b0;
+  bit rx_hold = 1'b0;
   event clocks_start;
 
   initial begin : core_clock
@@ -152,7 +158,7 @@ module pimc_tb;
     edge_count = 0;
     forever begin
       #(clock_origin + edge_count * tx_period - $realtime);
-      clk_tx = 1'b1;
+      clk_tx = !tx_hold;
       #(clock_origin + (edge_count + 0.5) * tx_period - $realtime);
       clk_tx = 1'b0;
       edge_count++;
@@ -168,7 +174,7 @@ module pimc_tb;
     forever begin
       next_rise = rx_origin + edge_count * rx_period;
       #(next_rise - $realtime);
-      clk_rx = 1'b1;
+      clk_rx = !rx_hold;
       #(next_rise + 0.5 * rx_period - $realtime);
       clk_rx = 1'b0;
       edge_count++;
@@ -214,6 +220,9 @@ module pimc_tb;
   int rx_lead;
   int tx_unopened = 0;
   int rx_unopened = 0;
+  int burst_position = -1;
+  int burst_count;
+  int tx_order [$];
   bit counting_unopened = 1'b1;
 
   typedef struct {
@@ -305,7 +314,23 @@ module pimc_tb;
           end
         end
         STREAM_RUN: begin
-          if (tx_count < segment_total) begin
+          // a burst sends several samples of one stream back to back, and the other streams' samples of
+          // those indices after them
+          if (tx_count == burst_position) begin
+            burst_position = -1;
+            for (int k = 0; k < burst_count; k++) begin
+              tx_order.push_back(tx_count + 4 * k);
+            end
+            for (int k = 1; k < 4 * burst_count - 3; k++) begin
+              if (k % 4 != 0) begin
+                tx_order.push_back(tx_count + k);
+              end
+            end
+          end
+          if (tx_order.size() != 0) begin
+            drive_tx(tx_order.pop_front());
+            tx_count++;
+          end else if (tx_count < segment_total) begin
             drive_tx(tx_count);
             tx_count++;
           end else begin
@@ -643,6 +668,57 @@ module pimc_tb;
     end
   endtask
 
+  // a chip reset with stream clocks held: no access may complete while their domains are still in reset
+  task automatic clock_reset(input int held, input logic [15:0] address, input logic [31:0] expected, input int hold_ns);
+    int cycles;
+    logic [31:0] read_data;
+    @(negedge clk_reg);
+    tx_hold = held[0];
+    rx_hold = held[1];
+    #(0.37);
+    rst_n = 1'b0;
+    flush_outputs();
+    #(100.0);
+    release_reset();
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= address;
+    reg_wdata <= '0;
+    cycles = 0;
+    while (cycles * reg_period < hold_ns) begin
+      @(posedge clk_reg);
+      cycles++;
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack %b while clock mask %0d holds a domain in reset", reg_ack, held));
+        break;
+      end
+    end
+    tx_hold = 1'b0;
+    rx_hold = 1'b0;
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < 400) begin
+      @(posedge clk_reg);
+      cycles++;
+    end
+    if (cycles >= 400) begin
+      fail($sformatf("no acknowledge for %04h once the held clocks run", address));
+    end
+    read_data = reg_rdata;
+    if (read_data !== expected) begin
+      fail($sformatf("read %04h after a reset with held clocks: expected %08h, got %08h", address, expected, read_data));
+    end
+    reg_req <= 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      cycles++;
+    end while (reg_ack !== 1'b0 && cycles < 400);
+    if (cycles >= 400) begin
+      fail($sformatf("acknowledge stuck after %04h", address));
+    end
+  endtask
+
   // script
   task automatic start_segment(input int base, input int total, input int skew, input int lead);
     for (int b = 0; b < 4; b++) begin
@@ -654,6 +730,8 @@ module pimc_tb;
       mark_armed[b] = 1'b0;
     end
     pending.delete();
+    burst_position = -1;
+    tx_order.delete();
     segment_skew = skew;
     segment_lead = lead;
     @(posedge clk_core);
@@ -812,6 +890,12 @@ module pimc_tb;
           mark_bound[int'(a)] = int'(b);
         end
         OP_TRANSFER_RESET: transfer_reset(a[15:0], b, int'(c), d);
+        OP_CLOCK_RESET: clock_reset(int'(a), b[15:0], c, int'(d));
+        OP_TEST_MODE: test_mode = a[0];
+        OP_BURST: begin
+          burst_position = int'(b);
+          burst_count = int'(c);
+        end
         OP_PHASE: begin
           rx_phase_request = a / 1000.0;
           rx_phase_pending = 1'b1;

@@ -19,7 +19,7 @@ come from commit `a343c1c` and the runs named in the table.
 | --- | --- | --- | --- |
 | throughput per branch | at least 30.72 MSPS | 31.0 MSPS | testbench `test=capacity` (`bench_branch_msps`) |
 | receive in to out | at most 20 clk_rx | at most 20, checked on every sample | every testbench run |
-| restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | testbench `test=stop_pin` |
+| restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | testbench `test=stop_pin`, `test=stop_gradient` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | not measured by a committed test | |
 | setup, slow corner, after placement | within 5% of the period (-0.32 ns) | partition +0.188 ns, top +0.138 ns | `make place`, `runs/placement.rst` |
 | utilization after placement | 62% partition, 64% top logic | 60.4%, 54.9% | `make check-floorplan` |
@@ -30,6 +30,18 @@ come from commit `a343c1c` and the runs named in the table.
 | recovery and removal | met on every reset release | not timed with a clock tree yet | |
 | static IR drop | 2% top, 1% partition | not analysed yet | |
 | setup and hold in every mode, DRC, LVS | sign-off | not run yet | |
+
+Known faults, found by the testbench and the four-state reset simulation
+and not yet mended:
+
+- A stop whose gate closes in the cycle that a delay update starts its tap
+  fetch strands the fetch, and the branch's next stop never ends
+  (`tests/cases/stop_fetch`, not yet among the testbench runs).
+- `rx_out_branch` and `rx_out_data` carry no reset, so `rx_out_branch` is
+  unknown after reset until the first output.
+- After a restart with the transmit stream idle, the branch reads as running
+  and serves configuration accesses at once, where the interface manual says
+  it stays in progress until its next transmit sample.
 
 `NTERMS`, the number of basis terms per branch, is 3. At 4 a partition
 synthesized to 43,971 cells against 37,159 at 3, and 3 is the nearer to the
