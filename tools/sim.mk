@@ -1,0 +1,2 @@
+# four-state simulator of the project's own simulations
+export SIMULATOR = poppy sim -nospecify --threads 1
