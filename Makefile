@@ -192,5 +192,7 @@ check-floorplan-bad:
 # netlists of the last stage, the hierarchy checks and the equivalence with the RTL
 include scripts/checks.mk
 include tools/equiv.mk
+include tools/sim.mk
+include tests/reset_x/reset_x.mk
 
 FORCE:

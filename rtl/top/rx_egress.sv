@@ -87,19 +87,18 @@ module rx_egress (
     .pop_data    (fifo_word)
   );
 
-  // output registers
+  // output registers, reset so that no output pin is unknown after reset
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       rx_out_valid <= 1'b0;
+      rx_out_branch <= '0;
+      rx_out_data <= '0;
     end else begin
       rx_out_valid <= !fifo_empty;
-    end
-  end
-
-  always_ff @(posedge clk_rx) begin
-    if (!fifo_empty) begin
-      rx_out_branch <= fifo_word[33:32];
-      rx_out_data <= fifo_word[31:0];
+      if (!fifo_empty) begin
+        rx_out_branch <= fifo_word[33:32];
+        rx_out_data <= fifo_word[31:0];
+      end
     end
   end
 

@@ -31,14 +31,11 @@ come from commit `a343c1c` and the runs named in the table.
 | static IR drop | 2% top, 1% partition | not analysed yet | |
 | setup and hold in every mode, DRC, LVS | sign-off | not run yet | |
 
-Known faults, found by the testbench and the four-state reset simulation
-and not yet mended:
+Known faults, found by the testbench and not yet mended:
 
 - A stop whose gate closes in the cycle that a delay update starts its tap
   fetch strands the fetch, and the branch's next stop never ends
   (`tests/cases/stop_fetch`, not yet among the testbench runs).
-- `rx_out_branch` and `rx_out_data` carry no reset, so `rx_out_branch` is
-  unknown after reset until the first output.
 - After a restart with the transmit stream idle, the branch reads as running
   and serves configuration accesses at once, where the interface manual says
   it stays in progress until its next transmit sample.
@@ -65,7 +62,8 @@ It checks that the generated cases are current, runs `signoff run --only
 lock,design,bench,mutants` at both levels, synthesizes and places both
 levels at full size, holds the placed levels to the floorplan and scan
 targets and to legality, macro placement, supplies and slack, proves both
-placed netlists equal to the RTL, measures the plain channels (each check
+placed netlists equal to the RTL, runs a four-state reset simulation in
+which no control output may be unknown after reset, measures the plain channels (each check
 also on a bad input, where it must fail), and runs `signoff run --early` on
 both placed databases. Items that are known to miss stand in
 `signoff/pending` with their figures.
