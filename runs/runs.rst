@@ -89,3 +89,13 @@ Overflow and DRC count are those of global and detailed routing.
      -
      - 0.38
      - *Placement*
+   * - placement after the receive output registers got their reset
+     - ``pimc``
+     - detailed placement
+     - +0.268
+     - 0
+     - -0.156
+     -
+     -
+     - 0.38
+     - *Placement*

@@ -13,7 +13,7 @@ its own. The design is implemented in IHP SG13G2 at 155 MHz with 22 SRAMs.
 **Status: not signed off.** Both levels are placed at full size on the
 designed floorplan. The clock trees, routing, GDS and the whole sign-off run
 are not done yet, so most targets below are still unmeasured. The figures
-come from commit `a343c1c` and the runs named in the table.
+come from commit `3a85beb` and the runs named in the table.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -21,7 +21,7 @@ come from commit `a343c1c` and the runs named in the table.
 | receive in to out | at most 20 clk_rx | at most 20, checked on every sample | every testbench run |
 | restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | testbench `test=stop_pin`, `test=stop_gradient` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | not measured by a committed test | |
-| setup, slow corner, after placement | within 5% of the period (-0.32 ns) | partition +0.188 ns, top +0.138 ns | `make place`, `runs/placement.rst` |
+| setup, slow corner, after placement | within 5% of the period (-0.32 ns) | partition +0.188 ns, top +0.268 ns | `make place`, `runs/placement.rst` |
 | utilization after placement | 62% partition, 64% top logic | 60.4%, 54.9% | `make check-floorplan` |
 | outline | under 7 mm2, 1.4:1 | 3,104.64 x 2,217.60 um, 6.88 mm2, 1.40:1 | `flow/floorplan/outline.json` |
 | cells | about 26,000 a partition, 24,000 top | 37,159 a partition, 16,759 top (logic cells) | `runs/synthesis.rst` |
