@@ -63,7 +63,8 @@
       "+test=regmap",
       "+test=corners",
       "+test=stop_gradient",
-      "+test=faults"
+      "+test=faults",
+      "+test=stop_fetch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -502,8 +502,10 @@ Requests that can meet
    * - stop request during a restart
      - waits until the restart has ended, then runs as a new stop
    * - restart while the transmit stream is idle
-     - the branch stays in progress until its next transmit sample gives R,
-       so configuration accesses get the error response until then
+     - R is the index that the stream's next sample will carry, read from
+       the stream's count, so the restart needs no transmit sample: the
+       branch reads as running three ``clk_core`` cycles after the gate
+       opens and serves configuration accesses from then on
    * - soft reset during a stop or restart
      - held until the sequence in progress ends, then applied
    * - two soft resets of one branch

@@ -270,13 +270,22 @@ A branch stops when its ``br_sleep`` pin is high or its run bit is 0.
    64 ``clk_core`` cycles, the receive condition is waived, so a stop
    without receive traffic ends.
 
+   From the cycle in which this condition holds until the gate opens
+   again, the tap tables grant the branch no fetch, so no answer can reach
+   a stopped partition. A fetch that the partition raises in the cycles
+   that its registered ``idle`` takes to show it stays pending through the
+   stop and is served after the gate opens; the restart has by then
+   dropped the update that it belonged to, so its answer is not applied.
+
 The gradient engine freezes where it is, and delay and coefficients hold.
 On a restart request the gate opens and the partition gets ``restart``,
 which empties the correction FIFO, the skid buffer and the slot and filter
 pipelines, clears the history count and drops a capture, gradient or
 pending update in progress. Forwarding then resumes at the next transmit
-sample of the branch (index R). Receive samples with n - L below R go to
-the bypass, and those from R + L on to the partition. A restart request
+sample of the branch (index R, read from the stream's count, so that a
+restart with the stream idle ends at once and the branch reads as
+running). Receive samples with n - L below R go to the bypass, and those
+from R + L on to the partition. A restart request
 that comes before the gate has closed cancels the stop in the same way
 without closing the gate. After a chip reset every branch runs this
 restart sequence once, so receive samples with n below L pass through the

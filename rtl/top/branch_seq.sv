@@ -12,6 +12,7 @@ module branch_seq (
   input  logic       cfg_busy,
   input  logic       tap_busy,
   output logic       gate_enable,
+  output logic       tap_hold,
   output logic       forward,
   output logic       restart,
   output logic       partition_reset_n,
@@ -202,6 +203,10 @@ module branch_seq (
       endcase
     end
   end
+
+  // the tap tables grant no fetch to a branch whose gate closes in the next cycle or stays closed: its
+  // answer would reach a stopped partition, and the fetch would then stay served, and busy, for good
+  assign tap_hold = (state == STOP && drained) || state == HALT;
 
   assign cfg_allowed = state == RUN && run && !soft_pending;
   assign running = state == RUN;

@@ -114,6 +114,7 @@ module pimc (
   logic [3:0]             tap_valid;
   logic [127:0]           tap_data;
   logic [3:0]             tap_busy;
+  logic [3:0]             tap_hold;
 
   // branch control
   logic [3:0]  clk_br;
@@ -305,6 +306,7 @@ module pimc (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .fetch_req   (tap_req),
+    .fetch_hold  (tap_hold),
     .fetch_phase (tap_phase),
     .fetch_valid (tap_valid),
     .fetch_data  (tap_data),
@@ -338,6 +340,7 @@ module pimc (
     .tap_valid       (tap_valid),
     .cfg_busy        (cfg_busy),
     .tap_busy        (tap_busy),
+    .tap_hold        (tap_hold),
     .clk_br          (clk_br),
     .forward         (forward),
     .restart         (restart),

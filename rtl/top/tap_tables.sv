@@ -2,6 +2,7 @@ module tap_tables (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [3:0]   fetch_req,
+  input  logic [3:0]   fetch_hold,
   input  logic [23:0]  fetch_phase,
   output logic [3:0]   fetch_valid,
   output logic [127:0] fetch_data,
@@ -39,7 +40,7 @@ module tap_tables (
   logic [63:0]           interp_rdata;
   logic [63:0]           deriv_rdata;
 
-  assign request = {3'b000, reg_pending, fetch_req & ~served};
+  assign request = {3'b000, reg_pending, fetch_req & ~served & ~fetch_hold};
 
   // round robin, starting after the last grant
   always_comb begin

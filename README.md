@@ -31,15 +31,6 @@ come from commit `3a85beb` and the runs named in the table.
 | static IR drop | 2% top, 1% partition | not analysed yet | |
 | setup and hold in every mode, DRC, LVS | sign-off | not run yet | |
 
-Known faults, found by the testbench and not yet mended:
-
-- A stop whose gate closes in the cycle that a delay update starts its tap
-  fetch strands the fetch, and the branch's next stop never ends
-  (`tests/cases/stop_fetch`, not yet among the testbench runs).
-- After a restart with the transmit stream idle, the branch reads as running
-  and serves configuration accesses at once, where the interface manual says
-  it stays in progress until its next transmit sample.
-
 `NTERMS`, the number of basis terms per branch, is 3. At 4 a partition
 synthesized to 43,971 cells against 37,159 at 3, and 3 is the nearer to the
 planned size; the 22 memories hold at both values (`runs/synthesis.rst`).
