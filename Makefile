@@ -15,7 +15,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 -include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: all synth outline floorplan place cts route finish views check-floorplan check-floorplan-bad check-stages pictures FORCE
+.PHONY: all synth outline floorplan place cts route finish final-report gds views check-floorplan check-floorplan-bad check-stages pictures FORCE
 all: place
 
 # every check of a landing
@@ -57,7 +57,11 @@ WORK_$(1) = $(FLOW_BUILD)/$(1)
 RESULTS_$(1) = $$(WORK_$(1))/results
 STAMPS_$(1) = $$(WORK_$(1))/stamps
 FLOORPLAN_$(1) = $$(WORK_$(1))/floorplan
-CONFIG_$(1) = $(CURDIR)/flow/common.mk $(CURDIR)/flow/scan.mk $(CURDIR)/flow/$(1)/config.mk $(OUTLINE_DIR)/$(1).mk $(CURDIR)/tools/layout.mk
+CONFIG_$(1) = $(CURDIR)/flow/common.mk $(CURDIR)/flow/scan.mk $(CURDIR)/flow/$(1)/config.mk $(OUTLINE_DIR)/$(1).mk $(CURDIR)/tools/layout.mk \
+  $(CURDIR)/flow/scripts/layer_rc.tcl
+CTS_CONFIG_$(1) = $$(CONFIG_$(1)) $(CTS_CONFIG)
+ROUTE_CONFIG_$(1) = $$(CTS_CONFIG_$(1)) $(ROUTE_CONFIG)
+FINISH_CONFIG_$(1) = $$(ROUTE_CONFIG_$(1)) $(FINISH_CONFIG)
 ORFS_$(1) = $$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$$(WORK_$(1)) RESULTS_DIR=$$(RESULTS_$(1)) LOG_DIR=$$(WORK_$(1))/logs \
   REPORTS_DIR=$$(WORK_$(1))/reports OBJECTS_DIR=$$(WORK_$(1))/objects \
@@ -65,14 +69,15 @@ ORFS_$(1) = $$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
   OUTLINE_DIR=$(OUTLINE_DIR) FLOORPLAN_BUILD=$$(FLOORPLAN_$(1)) $(LAYOUT_ARGS)
 DEF_$(1) = $$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) gds-$(1) picture-$(1) routed-picture-$(1)
 synth-$(1): $$(NETLIST_$(1))
 floorplan: floorplan-$(1)
 place: place-$(1)
 cts: cts-$(1)
 route: route-$(1)
 finish: finish-$(1)
-pictures: picture-$(1)
+gds: gds-$(1)
+pictures: picture-$(1) routed-picture-$(1)
 
 # netlist into the flow's database
 # the constraints are sourced where they stand, since they read their neighbours
@@ -94,7 +99,8 @@ $$(FLOORPLAN_$(1))/macros.tcl: $(OUTLINE_DIR)/outline.json $$(NETLIST_$(1)) FORC
 	@for file in $$@ $$(FLOORPLAN_$(1))/pins.tcl; do cmp -s $$$$file.new $$$$file && rm -f $$$$file.new || mv -f $$$$file.new $$$$file; done
 $$(STAMPS_$(1))/floorplan.sig: $$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl FORCE
 	$$(call sign,$$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc $$(FLOORPLAN_$(1))/macros.tcl $$(FLOORPLAN_$(1))/pins.tcl \
-	  $$(CONFIG_$(1)) $$(addprefix flow/scripts/,scan_replace.tcl memory_registers.tcl tracks.tcl route_layers.tcl rows.tcl pdn_partition.tcl pdn_top.tcl))
+	  $$(CONFIG_$(1)) $$(addprefix flow/scripts/,scan_replace.tcl memory_registers.tcl stop_gates.tcl tracks.tcl \
+  route_layers.tcl rows.tcl pdn_partition.tcl pdn_top.tcl))
 $$(RESULTS_$(1))/2_floorplan.odb: $$(STAMPS_$(1))/floorplan.sig
 	$$(ORFS_$(1)) do-floorplan
 	$$(DEF_$(1)) STAGE=2_floorplan
@@ -116,53 +122,86 @@ check-place-$(1): $$(RESULTS_$(1))/3_place.odb
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=3_7_check CHECK_STAGE=3_place > /dev/null
 	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage place --log $$(WORK_$(1))/logs/3_7_check.log
 
-# clock tree, routing and the finished layout follow the same pattern
+# clock tree, routing and the finished layout follow the same pattern, each signed by its own settings
 $$(STAMPS_$(1))/cts.sig: $$(RESULTS_$(1))/3_place.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(CTS_CONFIG_$(1)))
 $$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.sig
 	$$(ORFS_$(1)) do-cts
 	$$(DEF_$(1)) STAGE=4_cts
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb
 
 $$(STAMPS_$(1))/route.sig: $$(RESULTS_$(1))/4_cts.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/4_cts.odb $$(CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/4_cts.odb $$(ROUTE_CONFIG_$(1)))
 $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.sig
 	$$(ORFS_$(1)) do-route
 	$$(DEF_$(1)) STAGE=5_route
 route-$(1): $$(RESULTS_$(1))/5_route.odb
 
+# the last repair on the routed layout in place of metal fill, then the final database, DEF, netlist and SPEF,
+# and the GDS merged from the DEF and the cells' and macros' GDS
 $$(STAMPS_$(1))/finish.sig: $$(RESULTS_$(1))/5_route.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/5_route.odb $$(CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/5_route.odb $$(FINISH_CONFIG_$(1)))
 $$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/finish.sig
-	$$(ORFS_$(1)) do-finish
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$$(ORFS_$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report
 finish-$(1): $$(RESULTS_$(1))/6_final.odb
 
-# picture of the placed level
+# timing of the finished level in each mode at each corner, a session each
+.PHONY: final-report-$(1)
+final-report: final-report-$(1)
+final-report-$(1): $$(RESULTS_$(1))/6_final.odb
+	for mode in func shift; do for corner in slow fast; do \
+	  $$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_final_$$$${mode}_$$$${corner} \
+	    REPORT_MODE=$$$$mode CORNERS=$$$$corner > /dev/null || exit 1; done; done
+	@grep -h "^final:" $$(WORK_$(1))/logs/6_final_*_*.log
+
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb
+	$$(ORFS_$(1)) do-gds
+gds-$(1): $$(RESULTS_$(1))/6_final.gds
+
+# pictures of the placed and the routed level
 picture-$(1): runs/$(1)_placed.png
 runs/$(1)_placed.png: $$(RESULTS_$(1))/3_place.odb
 	PICTURE_DEF=$$(RESULTS_$(1))/3_place.def PICTURE_FILE=$$(WORK_$(1))/reports/placed.png \
 	  PICTURE_LEFS="$(LEFS) $$(PICTURE_LEFS_$(1))" PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH_$(1)),600) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $$(WORK_$(1))/logs/picture.log 2>&1
 	$(CONVERT) $$(WORK_$(1))/reports/placed.png -colors 64 PNG8:$$@
+routed-picture-$(1): runs/$(1)_routed.png
+runs/$(1)_routed.png: $$(RESULTS_$(1))/6_final.odb
+	PICTURE_DEF=$$(RESULTS_$(1))/6_final.def PICTURE_FILE=$$(WORK_$(1))/reports/routed.png \
+	  PICTURE_LEFS="$(LEFS) $$(PICTURE_LEFS_$(1))" PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH_$(1)),600) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $$(WORK_$(1))/logs/routed_picture.log 2>&1
+	$(CONVERT) $$(WORK_$(1))/reports/routed.png -colors 64 PNG8:$$@
 endef
 
-# the top reads the partition's abstract and timing views, written from the placed partition
+# settings and scripts of the later stages, which sign only those stages
+CTS_CONFIG = $(CURDIR)/flow/cts.mk $(addprefix $(CURDIR)/flow/scripts/,clock_prepare.tcl clock_finish.tcl clock_tools.tcl \
+  clock_partitions.tcl fanout_tree.tcl)
+ROUTE_CONFIG = $(CURDIR)/flow/route.mk $(addprefix $(CURDIR)/flow/scripts/,route_prepare.tcl route_gate.tcl)
+FINISH_CONFIG = $(CURDIR)/flow/finish.mk $(addprefix $(CURDIR)/flow/scripts/,eco.tcl corner_spef.tcl)
+
+# the top reads the partition's hand-off views, written from the routed partition
 VIEWS = $(FLOW_BUILD)/pimc_branch/views
 VIEWS_FOR_pimc = $(VIEWS)/pimc_branch.lef $(VIEWS)/pimc_branch_slow.lib $(VIEWS)/pimc_branch_typ.lib \
-  $(VIEWS)/pimc_branch_fast.lib
+  $(VIEWS)/pimc_branch_fast.lib $(VIEWS)/pimc_branch.gds
 PICTURE_LEFS_pimc = $(VIEWS)/pimc_branch.lef
 # the cross is narrow, so the top's picture is drawn wider for its cells to show
 PICTURE_WIDTH_pimc = 1200
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-$(FLOW_BUILD)/pimc_branch/stamps/views.sig: $(FLOW_BUILD)/pimc_branch/results/3_place.odb FORCE
-	$(call sign,$(FLOW_BUILD)/pimc_branch/results/3_place.odb flow/scripts/write_views.tcl)
+# one corner a session, from constraints without the driving cell, which would count into every arc
+$(FLOW_BUILD)/pimc_branch/stamps/views.sig: $(FLOW_BUILD)/pimc_branch/results/6_final.gds FORCE
+	$(call sign,$(addprefix $(FLOW_BUILD)/pimc_branch/results/,6_final.odb 6_final.gds 6_final.spef) flow/scripts/write_views.tcl \
+	  flow/scripts/corner_spef.tcl)
 $(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
-	grep -v set_driving_cell $(RESULTS_pimc_branch)/3_place.sdc > $(RESULTS_pimc_branch)/3_place.views.sdc
+	grep -v set_driving_cell $(RESULTS_pimc_branch)/6_final.sdc > $(RESULTS_pimc_branch)/6_final.views.sdc
 	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS)
 	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ VIEWS_DIR=$(VIEWS)
 	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS)
+	cp $(RESULTS_pimc_branch)/6_final.v $(VIEWS)/pimc_branch.v
+	cp $(RESULTS_pimc_branch)/6_final.spef $(VIEWS)/pimc_branch.spef
+	cp $(RESULTS_pimc_branch)/6_final.gds $(VIEWS)/pimc_branch.gds
 views: $(VIEWS_FOR_pimc)
 
 # floorplan and scan targets on the placed levels, and once on a layout that breaks them

@@ -24,6 +24,14 @@ export ADDITIONAL_SLOW_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(me
 export ADDITIONAL_FAST_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
 
+# clock plan: the memories' clocks and those of the registers behind their read data run this far ahead of
+# the other registers, in ns; placement sees them as ideal latency, the tree builds them
+export CLOCK_MEMORY_ADVANCE = 0.9
+export CLOCK_READ_ADVANCE = 0.3
+
+# wire and via values of the estimates and the extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
 # floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
@@ -41,3 +49,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.15
+
+# clock tree, routing and the finished layout
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

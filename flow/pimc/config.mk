@@ -3,9 +3,10 @@ export DESIGN_NICKNAME = pimc
 MEMORIES = RM_IHPSG13_1P_64x64_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# the partition, as placed
+# the partition's hand-off views, written from its routed layout
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/pimc_branch/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/pimc_branch.lef
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/pimc_branch.gds
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/pimc_branch_slow.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/pimc_branch_typ.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/pimc_branch_fast.lib

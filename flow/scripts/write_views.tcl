@@ -1,8 +1,10 @@
 # one corner a session, or every view takes the slow corner's clock-to-output
 set corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.views.sdc
-estimate_parasitics -placement
+source [file join [file dirname [info script]] corner_spef.tcl]
+load_design 6_final.odb 6_final.views.sdc
+read_spef [corner_spef $::env(RESULTS_DIR)/6_final.spef $corner $::env(OBJECTS_DIR)]
+set_propagated_clock [all_clocks]
 
 # the view carries the clock's latency inside the partition, not the source latency
 set_clock_latency -source 0 [all_clocks]

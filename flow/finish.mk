@@ -1,0 +1,4 @@
+# last repair on the routed layout (flow/scripts/eco.tcl), margins in percent of each limit and in ns
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
+export ECO_SETUP_MARGIN = 0.03
