@@ -113,3 +113,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the scan ports and ties the top's outputs low"
+
+[[coverage.exclude]]
+module = "fir"
+text = ["if (issue_closing) begin"]
+reason = "closing products of a fourth basis term: slope_closing is the constant 0 at NTERMS = 3, so this branch cannot be reached in this configuration"
