@@ -233,5 +233,6 @@ include scripts/checks.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/reset_x/reset_x.mk
+include tests/scan_shift/scan_shift.mk
 
 FORCE:
