@@ -15,7 +15,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 -include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: all synth outline floorplan place cts route finish final-report gds views check-floorplan check-floorplan-bad check-stages pictures FORCE
+.PHONY: all synth outline floorplan place cts route finish final-report gds views check-floorplan check-floorplan-bad check-stages check-routes check-route-bad pictures FORCE
 all: place
 
 # every check of a landing
@@ -122,6 +122,13 @@ check-place-$(1): $$(RESULTS_$(1))/3_place.odb
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=3_7_check CHECK_STAGE=3_place > /dev/null
 	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage place --log $$(WORK_$(1))/logs/3_7_check.log
 
+# the finished layout, with its extracted wires: also hold, the router's markers and nets without wires
+.PHONY: check-route-$(1)
+check-routes: check-route-$(1)
+check-route-$(1): $$(RESULTS_$(1))/6_final.odb
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=6_7_check CHECK_STAGE=6_final > /dev/null
+	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage route --log $$(WORK_$(1))/logs/6_7_check.log
+
 # clock tree, routing and the finished layout follow the same pattern, each signed by its own settings
 $$(STAMPS_$(1))/cts.sig: $$(RESULTS_$(1))/3_place.odb FORCE
 	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(CTS_CONFIG_$(1)))
@@ -205,12 +212,14 @@ $(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
 views: $(VIEWS_FOR_pimc)
 
 # floorplan and scan targets on the placed levels, and once on a layout that breaks them
+# FLOORPLAN_STAGE = 6_final judges the finished layouts, whose utilization counts the trees and repairs too
 CHECK = $(PYTHON) flow/checks/check_floorplan.py $(addprefix --lef ,$(LEFS))
-check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
+FLOORPLAN_STAGE ?= 3_place
+check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/$(FLOORPLAN_STAGE).odb)
 	$(CHECK) --level pimc_branch --outline $(OUTLINE_DIR)/outline.json --config flow/pimc_branch/config.mk \
-	  --def $(RESULTS_pimc_branch)/3_place.def --sdc $(RESULTS_pimc_branch)/3_place.sdc --netlist $(NETLIST_pimc_branch)
+	  --def $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc_branch)
 	$(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
-	  --def $(RESULTS_pimc)/3_place.def --sdc $(RESULTS_pimc)/3_place.sdc --netlist $(NETLIST_pimc)
+	  --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc)
 
 # the stage check on the partition's database before its macros, rows and grid: legality, macros and supplies must fail
 .PHONY: check-stage-bad
@@ -221,12 +230,35 @@ check-stage-bad: $(RESULTS_pimc_branch)/3_place.odb
 	  cat $(WORK_pimc_branch)/logs/check_bad.txt; test $$status -eq 1 && for item in placement macros supply_VDD supply_VSS supply_pins; do \
 	  grep -q "^FAIL pimc_branch.place.$$item " $(WORK_pimc_branch)/logs/check_bad.txt || exit 1; done
 
+# the routed check on the finished partition with wires taken off, router markers and unmeetable clocks
+.PHONY: check-route-bad
+check-route-bad: $(RESULTS_pimc_branch)/6_final.odb
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=check_route_bad CHECK_STAGE=6_final \
+	  CHECK_EDIT=$(CURDIR)/tests/cases/route_bad/edit.tcl CHECK_MARKERS=$(CURDIR)/tests/cases/route_bad/markers.rpt > /dev/null
+	@status=0; $(PYTHON) flow/checks/check_stage.py --level pimc_branch --stage route --pending /dev/null \
+	  --log $(WORK_pimc_branch)/logs/check_route_bad.log > $(WORK_pimc_branch)/logs/check_route_bad.txt || status=$$?; \
+	  cat $(WORK_pimc_branch)/logs/check_route_bad.txt; test $$status -eq 1 && for item in setup hold route_drc unrouted; do \
+	  grep -q "^FAIL pimc_branch.route.$$item " $(WORK_pimc_branch)/logs/check_route_bad.txt || exit 1; done
+
 # passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2)
 check-floorplan-bad:
 	@status=0; $(CHECK) --level pimc_branch --outline tests/cases/floorplan_bad/outline.json \
 	  --config tests/cases/floorplan_bad/config.mk --def tests/cases/floorplan_bad/pimc_branch.def \
 	  --sdc tests/cases/floorplan_bad/pimc_branch.sdc || status=$$?; \
 	  test $$status -eq 1
+
+# every level from the committed files to GDS, the sign-off command on each level, the partition first, and
+# the project's own checks of the finished layouts; outside CI. Each sign-off runs whole, and the target fails
+# when either verdict is FAIL or ERROR.
+SIGNOFF ?= signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) synth gds views pictures final-report
+	$(MAKE) check-routes check-floorplan scan-shift check-hierarchy netlists equiv FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final
+	status=0; \
+	  $(SIGNOFF) run signoff/pimc_branch.toml --out $(BUILD)/signoff/pimc_branch || status=1; \
+	  $(SIGNOFF) run signoff/pimc.toml --out $(BUILD)/signoff/pimc || status=1; \
+	  exit $$status
 
 # netlists of the last stage, the hierarchy checks and the equivalence with the RTL
 include scripts/checks.mk

@@ -7,7 +7,10 @@ import sys
 from pathlib import Path
 
 # items that a stage must pass, each named LEVEL.STAGE.ITEM in signoff/pending
-ITEMS = ("placement", "macros", "supply_VDD", "supply_VSS", "supply_pins", "setup")
+ITEMS = {
+    "place": ("placement", "macros", "supply_VDD", "supply_VSS", "supply_pins", "setup"),
+    "route": ("placement", "macros", "supply_VDD", "supply_VSS", "supply_pins", "setup", "hold", "route_drc", "unrouted"),
+}
 
 
 def pending_rows(path):
@@ -22,7 +25,7 @@ def pending_rows(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--stage", required=True)
+    parser.add_argument("--stage", required=True, choices=sorted(ITEMS))
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -38,7 +41,7 @@ def main():
     rows = pending_rows(args.pending) if Path(args.pending).is_file() else {}
 
     failures = 0
-    for item in ITEMS:
+    for item in ITEMS[args.stage]:
         key = f"{args.level}.{args.stage}.{item}"
         if item not in verdicts:
             print(f"FAIL {key}: the check did not report it")

@@ -2,7 +2,20 @@
 set stage $::env(CHECK_STAGE)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+set routed [string equal $stage 6_final]
+if {$routed} {
+  # the extracted wires, with each corner's capacitance as sign-off reads it
+  source [file join [file dirname [info script]] corner_spef.tcl]
+  foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $::env(RESULTS_DIR)/6_final.spef $corner $::env(OBJECTS_DIR)]
+  }
+} else {
+  estimate_parasitics -placement
+}
+# a deliberate fault, to see the check fail
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) != ""} {
+  source $::env(CHECK_EDIT)
+}
 
 proc verdict {name ok detail} {
   puts [format "check: %s %s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
@@ -54,3 +67,32 @@ verdict setup [expr {$setup >= 0}] [format "%.3f" $setup]
 puts [format "figure: setup_wns_ns %.3f" $setup]
 puts [format "figure: setup_tns_ns %.3f" [total_negative_slack -max -corner slow]]
 puts [format "figure: hold_wns_ns %.3f" $hold]
+
+# routed layout: the markers of the last detailed route, nets without wires, and hold at the fast corner
+if {$routed} {
+  verdict hold [expr {$hold >= 0}] [format "%.3f" $hold]
+  set markers [expr {[info exists ::env(CHECK_MARKERS)] ? $::env(CHECK_MARKERS) : ""}]
+  foreach report {6_eco_drc.rpt 5_route_drc.rpt} {
+    if {$markers == "" && [file exists $::env(REPORTS_DIR)/$report]} {
+      set markers $::env(REPORTS_DIR)/$report
+    }
+  }
+  if {$markers == ""} {
+    verdict route_drc 0 "no report of the router's checker"
+  } else {
+    set file [open $markers]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    verdict route_drc [expr {$count == 0}] "$count violations in [file tail $markers]"
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] == "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  verdict unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 9]"
+}
