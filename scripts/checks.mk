@@ -49,7 +49,8 @@ FLAT_ENV = FLAT_TOP=pimc FLAT_PARTITION=pimc_branch FLAT_CLOCK_TREE=$(CLOCK_TREE
   FLAT_NETLISTS="$(NETLIST_LAST_pimc_branch) $(NETLIST_LAST_pimc)" \
   $(foreach corner,slow fast typ,FLAT_LIBS_$(corner)="$(call corner_libs,$(corner))" \
     FLAT_SPEF_$(corner)=$(PARASITICS_pimc_$(corner)) FLAT_PARTITION_SPEF_$(corner)=$(PARASITICS_pimc_branch_$(corner))) \
-  FLAT_SDC_func="$(FLAT_SDC_func)" FLAT_SDC_shift="$(FLAT_SDC_shift)"
+  FLAT_SDC_func="$(FLAT_SDC_func)" FLAT_SDC_shift="$(FLAT_SDC_shift)" \
+  FLAT_SCALE_SPEF=$(if $(filter 6_final,$(FLOW_LAST_STAGE)),1,0) FLAT_SCRATCH=$(HIERARCHY_OUT)/$(2)_spef
 
 # targets of the clock tree
 CLOCK_ENV = CLOCK_DOMAINS="clk_core:clk_core,clk_br* clk_tx:clk_tx clk_rx:clk_rx clk_reg:clk_reg" \

@@ -55,10 +55,22 @@ foreach mode $flat_modes {
   }
 }
 
-# parasitics: the top's own, and each partition's read into every copy
+# parasitics: the top's own, and each partition's read into every copy. Extracted files are read with each
+# corner's capacitance scaled as sign-off reads them (FLAT_SCALE_SPEF = 1), from copies in FLAT_SCRATCH.
+set flat_scale [expr {[info exists ::env(FLAT_SCALE_SPEF)] && $::env(FLAT_SCALE_SPEF) == 1}]
+if {$flat_scale} {
+  source [file join [file dirname [file normalize [info script]]] .. flow scripts corner_spef.tcl]
+  foreach level {top partition} {
+    file mkdir [file join [flat_setting FLAT_SCRATCH] $level]
+  }
+}
 foreach corner $flat_corners {
   set top_spef [flat_file [flat_setting FLAT_SPEF_$corner]]
   set partition_spef [flat_file [flat_setting FLAT_PARTITION_SPEF_$corner]]
+  if {$flat_scale} {
+    set top_spef [corner_spef $top_spef $corner [file join [flat_setting FLAT_SCRATCH] top]]
+    set partition_spef [corner_spef $partition_spef $corner [file join [flat_setting FLAT_SCRATCH] partition]]
+  }
   foreach mode $flat_modes {
     read_spef -corner ${mode}_$corner $top_spef
     foreach instance $flat_instances {
