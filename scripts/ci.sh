@@ -27,15 +27,23 @@ signoff_step() {
   step "$name" signoff run "$@" --out "build/ci/$name" -j "${CI_CORES:-8}"
 }
 
+# the own checks judge the finished layouts
+export FLOW_LAST_STAGE=6_final
+
 step cases python3 model/gen_cases.py --check
-signoff_step branch_function signoff/pimc_branch.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/pimc.toml --only lock,design,bench,mutants
+signoff_step branch_function signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function signoff/pimc.toml --only lock,design,bench,coverage,mutants
 step synthesis make synth
-step placement make place views
+# both levels to GDS, the partition first, whose views the top reads
+step layout make gds views
 step stage_checks make check-stages
 step stage_check_bad make check-stage-bad
-step floorplan_checks make check-floorplan
+step route_checks make check-routes
+step route_check_bad make check-route-bad
+step floorplan_checks make check-floorplan FLOORPLAN_STAGE=6_final
 step floorplan_check_bad make check-floorplan-bad
+step scan_shift make scan-shift
+step scan_shift_bad make scan-shift-bad
 step equivalence make netlists equiv
 step equivalence_bad make equiv-bad
 step channels make check-channels
