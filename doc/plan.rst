@@ -464,17 +464,30 @@ The outline is derived by ``flow/floorplan/outline.py`` as follows.
    0.42 um track grids, so mirrored copies land on the top's tracks), give
    3,104.64 by 2,217.60 um.
 
-The placed layout has 60.4% in the partition and 54.9% in the top logic.
+The placed layout has 60.4% in the partition and 54.9% in the top logic;
+the finished layouts, with clock trees, repair, hold buffers and antenna
+diodes, have 61.4% and 57.5% (``make check-floorplan
+FLOORPLAN_STAGE=6_final``). Both lie under their targets, so this outline,
+3,104.64 by 2,217.60 um with partitions of 1,441.44 by 1,014.72 um, is the
+one that the utilization targets give, and it is frozen with the RTL.
 
 Power
 -----
 
-Partitions route Metal1 to Metal5 and carry a grid on Metal5 and TopMetal1,
-with Metal5 straps across every memory's Metal4 supply pins (VDD!,
-VDDARRAY!, VSS!) and supply pins on TopMetal1. The top routes to TopMetal1
-and is powered on TopMetal2, joined to the partitions' TopMetal1 pins by a
-macro grid. The static IR-drop limit of 3% is split as 2% at the top, from
-sources on TopMetal2, and 1% in a partition, from its pins.
+Partitions route Metal1 to Metal5. Their rails are fed from TopMetal1
+straps (2.2 um every 50.16 um, the partition's supply pins) through stacked
+vias, and Metal5 straps cross every memory's Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!) and join TopMetal1. Metal5 carries no straps over the
+standard-cell rows: it runs horizontally in this kit, parallel to the
+Metal1 rails, so a strap over a rail would join it by a via stack along its
+whole length and wall off Metal2 to Metal4 across the row boundary, and one
+between rails would join nothing but TopMetal1. The top routes to TopMetal1
+and is powered on horizontal TopMetal2 straps (6 um every 60 um across the
+die), joined to the partitions' TopMetal1 pins by a macro grid. TopMetal2
+is the kit's top layer, so the chip's grid joins these straps where they
+meet the die's west and east edges, and those ends are the top's feed
+points for the IR-drop analysis. The static IR-drop limit of 3% is split as
+2% at the top and 1% in a partition, fed from its pins.
 
 Verification
 ------------
