@@ -266,5 +266,6 @@ include tools/equiv.mk
 include tools/sim.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include tests/latency/latency.mk
 
 FORCE:

@@ -48,6 +48,8 @@ step equivalence make netlists equiv
 step equivalence_bad make equiv-bad
 step channels make check-channels
 step hierarchy_checks_bad make check-hierarchy-bad
+step latency make latency
+step latency_bad make latency-bad
 step reset_x make reset-x
 step reset_x_bad make reset-x-bad
 signoff_step branch_early signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
