@@ -99,3 +99,203 @@ Overflow and DRC count are those of global and detailed routing.
      -
      - 0.38
      - *Placement*
+   * - first routes, stop gates fixed before the rows were cut
+     - ``pimc``
+     - detailed route
+     - +0.230 (global route)
+     - 0
+     - +0.102
+     - 0
+     - 9
+     -
+     - *Routing and finish*, section First run
+   * - first full run, flow's extraction
+     - ``pimc_branch``
+     - GDS
+     - +0.020 (sign-off)
+     - 0
+     - +0.075
+     - 0
+     - 0
+     -
+     - *Routing and finish*, section First run
+   * - first full run, flow's extraction
+     - ``pimc``
+     - GDS
+     - +0.216 (flow)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     -
+     - *Routing and finish*, section First run
+   * - repair margins on global routes
+     - ``pimc_branch``
+     - GDS
+     - +0.302 (sign-off)
+     - 0
+     - +0.066
+     - 0
+     - 0
+     -
+     - *Routing and finish*, section Repair margins
+   * - slew margin 30%, dropped
+     - ``pimc_branch``
+     - GDS
+     - +0.092 (sign-off)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     -
+     - *Routing and finish*, section Repair margins
+   * - via resistance from the LEF, corner capacitance
+     - ``pimc_branch``
+     - GDS
+     - -0.071 (sign-off)
+     - -0.17
+     - +0.071
+     - 0
+     - 0
+     -
+     - *Clock trees*, section Read path into the slope
+   * - read registers clocked 0.4 ns early
+     - ``pimc_branch``
+     - GDS
+     - +0.332 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     -
+     - *Clock trees*, section Read path into the slope
+   * - last repair with ``test_mode`` released
+     - ``pimc``
+     - GDS
+     - +0.540 (sign-off)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     -
+     - *Routing and finish*, section Repair margins
+   * - buffers renamed, scan ends on the register tree
+     - ``pimc_branch``
+     - GDS
+     - -0.381 (flow)
+     - -
+     - +0.063
+     - 0
+     - 0
+     -
+     - *Clock trees*, section Read path into the slope
+   * - read registers clocked 0.7 ns early, flop skew 0.90 ns
+     - ``pimc_branch``
+     - GDS
+     - +0.234 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.61
+     - *Clock trees*, section Read path into the slope
+   * - read registers clocked 0.7 ns early, flop skew 0.85 ns
+     - ``pimc``
+     - GDS
+     - +0.492 (sign-off)
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 0.41
+     - *Clock trees*, section Read path into the slope
+   * - read registers 0.3 ns early, setup in the last repair
+     - ``pimc_branch``
+     - GDS
+     - +0.300 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 0.61
+     - *Routing and finish*, section Results
+   * - read registers 0.3 ns early, setup in the last repair
+     - ``pimc``
+     - GDS
+     - +0.565 (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 0.41
+     - *Routing and finish*, section Results
+   * - placement with the kit's via resistance
+     - ``pimc_branch``
+     - detailed placement
+     - -0.005
+     - -0.00
+     - -0.203
+     -
+     -
+     - 0.59
+     - *Clock trees*, section Read path into the slope
+   * - placement with the planned clock offsets as ideal latency
+     - ``pimc_branch``
+     - detailed placement
+     - +0.279
+     - 0
+     - -0.103
+     -
+     -
+     - 0.59
+     - *Clock trees*, section Read path into the slope
+   * - placement with the planned clock offsets as ideal latency
+     - ``pimc``
+     - detailed placement
+     - +0.262
+     - 0
+     - -0.127
+     -
+     -
+     - 0.38
+     - *Clock trees*, section Read path into the slope
+   * - final run, clock offsets planned from placement on
+     - ``pimc_branch``
+     - GDS
+     - +0.297 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.60
+     - *Routing and finish*, section Results
+   * - final run, clock offsets planned from placement on
+     - ``pimc``
+     - GDS
+     - +0.349 (sign-off)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 0.41
+     - *Routing and finish*, section Results
+   * - whole sign-off, partition
+     - ``pimc_branch``
+     - GDS
+     - +0.297 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.60
+     - *Sign-off*
+   * - tap fetches held while a stop gate closes, whole sign-off
+     - ``pimc``
+     - GDS
+     - +0.568 (sign-off)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 0.41
+     - *Sign-off*
