@@ -5,8 +5,8 @@ The plan was read against the requirements twice, each time by readers who
 had no part in it. Each finding was worked through a concrete case, and the
 plan was changed where the case held. The table keeps the failing case, the
 fix and the test or run that covers it. The testbench runs are named by
-their plusargs (``test=NAME``). The scan and clock-tree rows are not yet
-covered by a landed run.
+their plusargs (``test=NAME``), the project's own checks by their make
+targets, and sign-off checks by their names.
 
 First review
 ------------
@@ -74,9 +74,9 @@ First review
        so shifting zeros resets a partition mid-shift.
      - With ``test_mode`` high every reset comes from the ``rst_n`` pin
        through a mux after the synchronizers and the soft-reset logic.
-     - scan shift simulation with long runs of zeros and every partition
-       ``rst_n`` watched (written, not yet wired into CI); crossings in
-       ``shift``
+     - ``make scan-shift`` on both levels' final netlists, with long runs
+       of zeros and every partition ``rst_n`` watched (``make
+       scan-shift-bad`` undoes the fix and fails); sign-off ``crossings``
    * - R7
      - medium
      - ``NTERMS`` = 5 needs 30 memories and 2 leaves 14, neither the 22 of
@@ -105,8 +105,9 @@ First review
        clock advance leaves about -0.37 ns on some 1,200 memory inputs.
      - Memory clocks tapped about 0.9 ns early, delay cells in the macro
        channel for the rest.
-     - memory input hold after the clock tree at both corners (not built
-       yet: the flow has reached placement only)
+     - sign-off ``slack`` on the routed partition: hold +0.060 ns at the
+       fast corner with the memory clocks 0.9 ns early (*Nzega-PIMC run
+       records*, sections Clock trees and Sign-off)
    * - R11
      - medium
      - A 32-bit write to a 64-bit tap word drives all 64 bits, since A_BM
@@ -204,3 +205,26 @@ Second review
        next transmit index, without closing the gate.
      - ``test=stop_gradient`` (a short pulse during a gradient, corrected
        again 193 samples after it)
+
+Found by the testbench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - A tap fetch granted in the cycle a stop closes the gate is answered
+       into a stopped partition. The fetch stays served, so the branch's
+       next stop never ends.
+     - The tap tables grant a branch no fetch from the cycle its stop may
+       close the gate until the gate opens again. A fetch raised in that
+       window is served after the restart, which has dropped its update.
+     - ``test=stop_fetch`` (stops at eight offsets around the fetch in
+       each branch, four blocks; fails at the first stop without the fix)
