@@ -128,3 +128,47 @@ corners; the smallest margins are 1.764 ns of recovery (the top's
 ``clk_core`` synchronizer, slow) and 0.286 ns of removal (the ``clk_rx``
 synchronizer, fast). The widest plain channel outside the cross is
 11.34 um.
+
+Surviving mutants
+-----------------
+
+The top's draw left four mutants uncaught. Each was analysed against the RTL
+and switched on in an instrumented copy of the testbench that prints every
+receive output and every register acknowledge; across all twelve runs the
+printed output was identical with and without each mutant. None is caught by
+a run that follows the specification, so each stays as a known survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - mutant
+     - why no run at the ports sees it
+   * - 28: ``u_reset_ctrl.u_core_in_tx.stage1`` never reset
+     - The transmit port opens one ``clk_tx`` cycle earlier after some
+       releases (2 of 25 in ``test=reset``). The interface manual requires
+       only that the ports open once every domain behind them is out of
+       reset and gives no latency, so a run that caught this would be
+       testing the synchronizer's depth. A stated port-opening latency
+       would let a run pin it; the manual does not give one.
+   * - 98: ``restart`` stuck at 0 in ``coefficient_last`` of branch 3
+     - A restart in the one cycle the last part of a coefficient pass is
+       shifted lets one extra write reach snapshot basis address 255 and
+       error address 0. The next valid capture rewrites every address
+       before any read, and the gradient and update machines ignore the
+       stray acknowledge in their idle states. A scratch case with eleven
+       short sleep pulses reached the cycle once, with identical outputs.
+   * - 108: ``fetch_issued`` stuck at 1 in ``busy`` of branch 1
+     - ``idle`` stays high one cycle longer at the start of a tap fetch.
+       The tap tables' hold on fetches while a stop gate closes (review row
+       T1) then keeps the fetch ungranted until the restart, which drops
+       its update. The trigger was reached 52 times over the runs, with
+       identical outputs and gate-close times.
+   * - 110: ``apply_error_read`` inverted in the error memory's read enable
+       of branch 2
+     - The error snapshot is read in almost every idle cycle, and not in
+       the apply stages that load a fourth term's coefficients, which
+       NTERMS = 3 does not have. Writes keep priority and the gradient
+       uses only the reads it requested. The snapshot's collision
+       assertions would fire, but mutants are simulated without
+       assertions.
