@@ -75,8 +75,23 @@ Layout
 ------
 
 Routing, antennas, the kit's DRC deck and LVS pass at both levels, the
-partition and the memories as checked black boxes at the top. Metal density
-was not checked, and no metal fill is drawn.
+partition and the memories as checked black boxes at the top. The stricter
+copy of the kit's antenna deck, which does not count a driver joined only
+through a higher metal, found no marker in the top's GDS with the
+partitions inside (16 minutes).
+
+Density is not part of the sign-off of a block, and no metal or active fill
+is drawn yet. The kit's density deck on the top's GDS shows every layer but
+GatPoly under its minimum:
+
+.. code-block:: text
+
+   Activ      Density % = 34.44%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 28.82%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 14.49%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 11.33%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  9.17%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 19.75%  [Min = 25.00%,  Max = 70.00%]
 
 ===========================  ==============  ==============
 figure                       ``pimc_branch`` ``pimc``

@@ -39,6 +39,10 @@ layouts; `signoff/pending` is empty.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | whole sign-off (`coverage`) |
 | power, typical corner, workload | | partition 40.1 mW, chip 193.3 mW | whole sign-off (`power`) |
 
+Not done: no metal or active fill is drawn, so the kit's density deck,
+which a block's sign-off does not run, finds every metal layer and Activ
+under its minimum (`runs/signoff.rst`, section Layout).
+
 The cell counts lie above the plan's, because the kit has no full adder;
 `runs/synthesis.rst` gives the count by unit. Four mutants of the top's
 draw are not caught by the testbench; `runs/signoff.rst` lists them.
