@@ -15,7 +15,11 @@ the runs with ``--record``, against which later runs are compared.
    SIGNOFF PASS pimc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The partition run took 15 minutes and the top run 16, most of it in the
-kit's DRC deck (15 and 14 minutes).
+kit's DRC deck (15 and 14 minutes). ``make signoff`` on a clean checkout of
+commit ``cd57306`` rebuilt both levels, ran the own checks and both
+sign-offs again in 36 minutes; the layouts came out identical (same DEF),
+and both runs passed, their figures within 2% of ``runs/signoff.csv``
+(``record``).
 
 Timing
 ------
