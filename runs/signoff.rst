@@ -97,6 +97,16 @@ GatPoly under its minimum:
    TopMetal1  Density % =  9.17%  [Min = 25.00%,  Max = 70.00%]
    TopMetal2  Density % = 19.75%  [Min = 25.00%,  Max = 70.00%]
 
+A trial fill of rectangles in tiles (1 to 4.9 um on Metal1 to Metal5, kept
+0.45 um from every drawn wire and pin and 2 um from the memories; 5 to
+9.9 um on the top metals; Activ 1.5 um off every cell) added no DRC marker
+and brought Activ, Metal4 and TopMetal1 over their minimums at both levels
+and TopMetal2 at the top, but left Metal1 to Metal3 at 32 to 34% and Metal5
+at 30 to 32% against 35%: the routed area leaves too little room at that
+clearance, and TopMetal2 over the partitions is mostly the top's straps.
+Meeting the minimums needs fill over the memories or density rules agreed
+with the chip's fill step, so the trial was not taken into the flow.
+
 ===========================  ==============  ==============
 figure                       ``pimc_branch`` ``pimc``
 ===========================  ==============  ==============

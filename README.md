@@ -41,7 +41,9 @@ layouts; `signoff/pending` is empty.
 
 Not done: no metal or active fill is drawn, so the kit's density deck,
 which a block's sign-off does not run, finds every metal layer and Activ
-under its minimum (`runs/signoff.rst`, section Layout).
+under its minimum. A tiled fill kept 0.45 um from every wire did not reach
+the minimum on Metal1, Metal2, Metal3 and Metal5, and is not in the flow
+(`runs/signoff.rst`, section Layout).
 
 The cell counts lie above the plan's, because the kit has no full adder;
 `runs/synthesis.rst` gives the count by unit. Four mutants of the top's
@@ -73,7 +75,7 @@ a sign-off.
     make ci
 
 `.ci/run` installs the Python packages that the model imports and runs it
-(about 30 minutes). It checks that the generated cases are current, runs
+(about 20 minutes on this machine). It checks that the generated cases are current, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 synthesizes both levels and takes them through placement, clock trees,
 routing, the last repair, fill and GDS at full size, the partition first.
