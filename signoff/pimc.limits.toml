@@ -75,3 +75,8 @@ input_ns = [0.0, 2.9]
 [[goal]]
 figure = "bench_branch_msps"
 min = 30.72
+
+# the outline that 62% utilization in the partitions and 64% in the top logic give at 1.4:1, on the finished layout
+[[goal]]
+figure = "die_area_um2"
+max = 6840000
