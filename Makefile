@@ -220,6 +220,12 @@ check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/$(FLOORPLAN_STAGE
 	  --def $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc_branch)
 	$(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
 	  --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc)
+	$(PYTHON) flow/floorplan/power_sources.py --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --toml signoff/pimc.toml --check
+
+# the top's IR-drop feed points in its sign-off configuration, from the straps of its grid
+.PHONY: power-sources
+power-sources: $(RESULTS_pimc)/2_floorplan.odb
+	$(PYTHON) flow/floorplan/power_sources.py --def $(RESULTS_pimc)/2_floorplan.def --toml signoff/pimc.toml
 
 # the stage check on the partition's database before its macros, rows and grid: legality, macros and supplies must fail
 .PHONY: check-stage-bad
@@ -240,12 +246,23 @@ check-route-bad: $(RESULTS_pimc_branch)/6_final.odb
 	  cat $(WORK_pimc_branch)/logs/check_route_bad.txt; test $$status -eq 1 && for item in setup hold route_drc unrouted; do \
 	  grep -q "^FAIL pimc_branch.route.$$item " $(WORK_pimc_branch)/logs/check_route_bad.txt || exit 1; done
 
-# passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2)
-check-floorplan-bad:
+# passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2); the top's layout
+# with one scan input moved to the south edge must fail on that pin alone, and feed points off the straps must fail
+PIN_SOUTH = $(FLOW_BUILD)/pimc/check_bad/pin_south.def
+check-floorplan-bad: $(RESULTS_pimc)/$(FLOORPLAN_STAGE).odb
 	@status=0; $(CHECK) --level pimc_branch --outline tests/cases/floorplan_bad/outline.json \
 	  --config tests/cases/floorplan_bad/config.mk --def tests/cases/floorplan_bad/pimc_branch.def \
 	  --sdc tests/cases/floorplan_bad/pimc_branch.sdc || status=$$?; \
 	  test $$status -eq 1
+	@mkdir -p $(dir $(PIN_SOUTH))
+	$(PYTHON) tests/cases/pin_south/move_pin.py --pin 'scan_in[16]' --edge south \
+	  $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def $(PIN_SOUTH)
+	@status=0; $(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
+	  --def $(PIN_SOUTH) > $(PIN_SOUTH).txt || status=$$?; cat $(PIN_SOUTH).txt; test $$status -eq 1 && \
+	  test "$$(grep -c '^FAIL' $(PIN_SOUTH).txt)" -eq 1 && grep -q '^FAIL pin sides: 1 pins off the north edge, such as scan_in\[16\]' $(PIN_SOUTH).txt
+	@sed 's/\["TopMetal2", 1.0, /["TopMetal2", 2.0, /' signoff/pimc.toml > $(dir $(PIN_SOUTH))/feed_off.toml
+	@status=0; $(PYTHON) flow/floorplan/power_sources.py --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def \
+	  --toml $(dir $(PIN_SOUTH))/feed_off.toml --check || status=$$?; test $$status -eq 1
 
 # every level from the committed files to GDS, the sign-off command on each level, the partition first, and
 # the project's own checks of the finished layouts; outside CI. Each sign-off runs whole, and the target fails

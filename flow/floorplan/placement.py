@@ -20,9 +20,8 @@ PARTITION_PINS = {
 TOP_PINS = {
     "west": ["tx_valid", "tx_branch", "tx_data"],
     "east": ["rx_in_valid", "rx_in_branch", "rx_in_data", "rx_out_valid", "rx_out_branch", "rx_out_data"],
-    "north": ["clk_tx", "reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "clk_reg",
-              "clk_core", "rst_n", "br_sleep", "clk_rx"],
-    "south": ["test_mode", "scan_en", "scan_in", "scan_out"],
+    "north": ["scan_in", "test_mode", "clk_tx", "reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata",
+              "clk_reg", "clk_core", "rst_n", "br_sleep", "clk_rx", "scan_en", "scan_out"],
 }
 
 # vertical layers serve the north and south edges, horizontal ones the east and west edges; the second
