@@ -411,19 +411,21 @@ Latency budgets
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle of 3,104.64 by 2,217.60 um (6.88 mm2). The four
-partitions, 1,441.44 by 1,014.72 um each, sit at the corners 10 um inside the
-die edge, placed R0 at the north-west, MY at the north-east, MX at the
+The die is a 1.4:1 rectangle of 3,091.20 by 2,207.52 um (6.82 mm2). The four
+partitions, 1,448.16 by 1,008.00 um each, sit at the corners of the core
+(10.08 um in from the west and east edges, 11.34 um from the south and north
+edges), placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
-201.60 um (vertical) and 166.74 um (horizontal) across. Transmit pins and ``tx_ingress`` are at the west end of
-the cross, receive pins, ``rx_ingress`` and ``rx_egress`` at the east end,
-and the register port, sleep pins, clocks and reset at the north end. The
-two tap tables lie R0 along the north side of the horizontal arm either side
-of the centre, pins south. ``basis_gen`` fills the west arm, and
-``rx_dispatch``, ``basis_route`` and the stop gates are at the centre. All
-partition pins lie within 300 um of the partition's inner corner on its two
-inner edges.
+174.72 um (vertical) and 168.84 um (horizontal) across. Transmit pins and
+``tx_ingress`` are at the west end of the cross, receive pins,
+``rx_ingress`` and ``rx_egress`` at the east end, and the register port,
+sleep pins, clocks, reset and the test pins (``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``) at the north end. The two tap tables lie R0 along
+the north side of the horizontal arm either side of the centre, pins south.
+``basis_gen`` fills the west arm, and ``rx_dispatch``, ``basis_route`` and
+the stop gates are at the centre. All partition pins lie within 300 um of
+the partition's inner corner on its two inner edges.
 
 Inside a partition (R0 frame, inner corner at the south-east) the memories
 form an L along the outer edges: the two history memories in a row along
@@ -434,42 +436,41 @@ its interface registers. ``interp`` and ``fir`` lie under the history row,
 ``gradient`` beside the snapshot column, and ``subtract`` and ``corr_fifo``
 at the inner corner.
 
-Sizes follow the cell area of the first synthesis at 62% utilization in the
-partitions and 64% in the top logic, counted as standard-cell area over core
-area less macros and their channels. Plain channels outside the cross are at
-most 40 um.
+Utilization is standard-cell area over core area less macros and their
+channels. The targets, 62% in the partitions and 64% in the top logic, hold
+for the finished layout, with scan flops, clock trees, repair, hold buffers
+and antenna diodes. Plain channels outside the cross are at most 40 um.
 
 The outline is derived by ``flow/floorplan/outline.py`` as follows.
 
 #. The blocked area of each macro is the macro, a 5 um halo on three sides
    and the 40 um channel on its pin side, clipped to the core.
-#. The layout adds area after synthesis: scan flops (64 against 49 um2
-   each), placement repair and the clock tree. The first placement grew the
-   partition by 18% and the top by 31%, and 3 points more are kept for the
-   tree and hold repair, so the synthesized area is grown by 21% and 34%.
-   Because the targets hold for the finished layout, the outline is sized
-   from the grown area.
-#. A partition of synthesized cell area 499,158 um2 grows to 603,981 um2
-   and needs 974,000 um2 of free core at 62%. With five memories (332,888
-   um2) and their halos and channels, a 1.42:1 partition of 1,441.44 by
-   1,014.72 um gives 981,191 um2 free, so 61.6%.
-#. The horizontal arm holds a tap table (64.36 um), its 40 um channel, two
-   halos and a 40 um band of logic: 166.74 um. The top's 291,465 um2 grow to
-   390,563 um2, which the vertical arm alone would fit at 64% in less than
-   200 um, and 200 um is kept so that the top's long nets have room, as the
-   first placement showed (84% filled at 134 um). The free area of the cross
-   is 700,449 um2, so 55.8% expected.
-#. Width 2 x 1,441.44 + 201.60 + 2 x 10.08 and height 2 x 1,014.72 + 166.74
-   + 2 x 10.08, rounded up to 3.36 um (a step on both the 0.48 um and the
-   0.42 um track grids, so mirrored copies land on the top's tracks), give
-   3,104.64 by 2,217.60 um.
+#. The synthesized cell area is grown to the finished layout's by the ratio
+   that the first finished layouts showed: 602,451 against 499,158 um2 in a
+   partition (20.7%) and 402,758 against 292,265 um2 in the top logic
+   (37.8%). Scan flops (64 against 49 um2 each) and repair make most of it,
+   the clock trees and hold buffers the rest.
+#. A partition of 499,158 um2 synthesized grows to 602,484 um2 and needs
+   971,748 um2 of free core at 62%. With five memories (332,888 um2) and
+   their halos and channels, the solver's partition is 1,445.85 by
+   1,005.48 um. The top's 292,265 um2 grow to 402,742 um2, which need
+   629,284 um2 free at 64%. The horizontal arm must hold a tap table
+   (64.36 um), its 40 um channel, two halos and a 40 um band of logic, so
+   at least 154.36 um. At equal arms of 170.71 um the cross meets 64%, and
+   the die is 3,082.56 by 2,201.83 um at 1.4:1.
+#. Each partition side is rounded up to 3.36 um (a step on both the
+   0.48 um and the 0.42 um track grids, so mirrored copies land on the
+   top's tracks), which gives 1,448.16 by 1,008.00 um and 977,072 um2 free
+   (61.7%). The die height, 2 x 1,008.00 + 170.71 + 2 x 10.08, is rounded up
+   to 2,207.52 um and the width to 1.4 times that, 3,091.20 um. The rows of
+   the top's core then leave arms of 174.72 and 168.84 um and 647,758 um2 of
+   free cross (62.2%).
 
-The placed layout has 60.4% in the partition and 54.9% in the top logic;
-the finished layouts, with clock trees, repair, hold buffers and antenna
-diodes, have 61.4% and 57.5% (``make check-floorplan
-FLOORPLAN_STAGE=6_final``). Both lie under their targets, so this outline,
-3,104.64 by 2,217.60 um with partitions of 1,441.44 by 1,014.72 um, is the
-one that the utilization targets give, and it is frozen with the RTL.
+No floor is set under either arm. The finished layouts at this outline
+hold 603,319 um2 of cells in a partition (61.7%) and 405,693 um2 in the top
+logic (62.6%), and routed without overflow or router violation (``make
+check-floorplan FLOORPLAN_STAGE=6_final`` and ``make check-routes``). This
+outline is frozen with the RTL.
 
 Power
 -----

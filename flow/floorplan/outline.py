@@ -19,12 +19,12 @@ HALO = 5.0
 CHANNEL = 40.0
 PIN_REACH = 300.0
 MIN_LOGIC_BAND = 40.0
-MIN_VERTICAL_ARM = 200.0
 
-# Scan flops, repair and the clock tree add area after synthesis: the first placement grew the partition by 18%
-# and the top by 31%, and three points more are kept for the tree and hold repair. The utilization targets hold
-# for the finished layout, so the outline is sized from the grown area.
-LAYOUT_GROWTH = {"pimc_branch": 0.21, "pimc": 0.34}
+# Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis. The finished
+# layouts of the first signed-off run held 602,451 um2 of cells in a partition against 499,158 synthesized, and
+# 402,758 um2 of top logic against 292,265, so the synthesized area is grown by those ratios. The utilization
+# targets hold for the finished layout.
+LAYOUT_GROWTH = {"pimc_branch": 0.207, "pimc": 0.378}
 PARTITION_MARGIN = (4.8, 3.78)
 
 # grids: rows and sites of the cells, and a step that is on the Metal2 (0.48) and Metal3 (0.42) tracks
@@ -188,8 +188,7 @@ def solve(branch_area, top_area, masters):
         return high
 
     # the horizontal arm holds a tap table, its channel and a band of logic under it, and where that bounds it
-    # the vertical arm alone meets the utilization. The vertical arm is held to 200 um, because at the 134 um that
-    # the first synthesis asked for, the top's scan flops and the buffers of its long nets filled 84% of the cross.
+    # the vertical arm alone meets the utilization
     least = 2 * HALO + masters[TAPS].height + CHANNEL + MIN_LOGIC_BAND
     if top_utilization(least, least) > TOP_UTILIZATION:
         arm = arm_for(lambda arm: top_utilization(arm, arm), least, 2000.0)
@@ -197,7 +196,6 @@ def solve(branch_area, top_area, masters):
     else:
         arm_y = least
         arm_x = arm_for(lambda arm: top_utilization(arm, arm_y), 20.0, 2000.0)
-    arm_x = max(arm_x, MIN_VERTICAL_ARM)
     width, height = partition_for(arm_x, arm_y)
     return arm_x, arm_y, width, height
 
@@ -217,7 +215,6 @@ def pin_zones_top(width, height, arm_x, arm_y):
         "west": {"edge": "west", "from": round(arm_y[0] + inset, 3), "to": round(arm_y[1] - inset, 3)},
         "east": {"edge": "east", "from": round(arm_y[0] + inset, 3), "to": round(arm_y[1] - inset, 3)},
         "north": {"edge": "north", "from": round(arm_x[0] + inset, 3), "to": round(arm_x[1] - inset, 3)},
-        "south": {"edge": "south", "from": round(arm_x[0] + inset, 3), "to": round(arm_x[1] - inset, 3)},
     }
 
 
@@ -267,7 +264,7 @@ def main():
         "rules": {
             "partition_utilization": PARTITION_UTILIZATION, "top_utilization": TOP_UTILIZATION,
             "aspect": ASPECT, "edge": EDGE, "halo": HALO, "channel": CHANNEL, "pin_reach": PIN_REACH,
-            "min_vertical_arm": MIN_VERTICAL_ARM, "layout_growth": LAYOUT_GROWTH,
+            "layout_growth": LAYOUT_GROWTH,
         },
         "pimc_branch": {
             "die": [0.0, 0.0, round(part_width, 3), round(part_height, 3)],
