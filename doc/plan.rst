@@ -20,16 +20,69 @@ The sizing parameter ``NTERMS`` is the number of basis terms per branch
 (accepted range 2 to 5). Term t (t = 0 to ``NTERMS`` - 1) is
 x|x|^(2t+2). A basis sample is 12-bit I and 12-bit Q, 24 bits a term, so
 one 48-bit memory word holds two terms. Two history and two snapshot
-memories per partition hold up to four terms. The 22 memories of the design
-therefore stand for ``NTERMS`` of 3 or 4. The first synthesis gave 43,971
-cells a partition at 4 and 37,159 at 3, against a planned 26,000, so
-``NTERMS`` is 3 (*Nzega-PIMC run records*, section First synthesis). The
-basis terms are then x|x|^2, x|x|^4 and x|x|^6, and the upper half of the
-second history and snapshot memories is written but never read.
+memories per partition hold up to four terms, so the 22 memories of the
+design stand for ``NTERMS`` of 3 or 4. ``NTERMS`` is 3, the one of the two
+that comes nearer the estimate of the requirements: the first synthesis gave
+37,159 logic cells a partition at 3 and 43,971 at 4 (*Nzega-PIMC run
+records*, section First synthesis). The basis terms are then x|x|^2,
+x|x|^4 and x|x|^6, and the upper half of the second history and snapshot
+memories is written but never read.
 
-The kit has no full-adder cell, so a 12 x 16 multiplier maps to roughly 650
-to 850 cells. Complex products use three real multipliers, and every
-multiplier is shared over the 5-cycle slot.
+Complex products use three real multipliers, and every multiplier is
+shared over the 5-cycle slot.
+
+The planned size is the synthesized size of the frozen RTL: 37,520 logic
+cells a partition and 16,807 at the top, 166,887 with the four partitions,
+and 22 memories. Logic cells are all standard cells except buffers and tie
+cells. They are counted by unit from both levels' synthesized netlists
+(``make synth-counts``, RTL of commit 38f205b). Scan flops, clock trees and
+the buffers of repair come on top in the layout.
+
+=================  ===========  =====
+partition unit     logic cells  flops
+=================  ===========  =====
+``u_fir``               13,510    573
+``u_slope``              9,289    491
+``u_interp``             6,816    292
+``u_update``             1,993    251
+``u_branch_regs``        1,582    376
+``u_slot_engine``        1,109    357
+``u_corr_fifo``          1,083    320
+edge registers             981    295
+``u_subtract``             667    192
+``u_snapshot``             395    149
+``u_gradient``              92     26
+``u_reset_sync``             3      2
+total                   37,520  3,324
+=================  ===========  =====
+
+=================  ===========  =====
+top unit           logic cells  flops
+=================  ===========  =====
+``u_basis_gen``          8,755    815
+``u_rx_egress``          1,788    506
+``u_rx_ingress``         1,553    496
+``u_tx_ingress``         1,153    376
+``u_branch_ctrl``          940    208
+``u_reg_file``             820     93
+``u_rx_dispatch``          495    266
+``u_reg_bridge``           417    139
+``u_tap_tables``           383    224
+``u_basis_route``          280    126
+top-level cells            194      0
+``u_reset_ctrl``            29     21
+total                   16,807  3,270
+=================  ===========  =====
+
+The requirements estimate 26,000 cells a partition and 24,000 at the top.
+The partition lies 44% above that estimate and the top 30% below it. The
+multipliers and their accumulators set the size. ``u_fir``, ``u_slope`` and
+``u_interp``, which hold the partition's multipliers, have 29,615 logic
+cells (79% of the partition), and ``u_basis_gen``, which holds the top's,
+has 52% of the top. The kit has no full-adder or half-adder cell, so every
+adder bit is built from two-input XOR, XNOR and and-or-invert cells
+(``u_fir`` alone has 1,716 XOR and XNOR cells). No run has counted a single
+multiplier apart from its accumulator and pipeline registers.
 
 Function
 --------
