@@ -160,23 +160,149 @@ scan outputs low; the chains are stitched in the layout.
 Stream timing
 -------------
 
-The ports open after a chip reset only when every clock domain behind them
-has left reset (``clk_core`` and the port's own clock). Each stream then
-waits until its valid has been low for at least one cycle of its clock. The
-first valid sample after that with branch field 0 starts the stream, and
-every branch of it counts its samples from 0. Samples that arrive before the
-stream starts are dropped and counted in ``TX_DROPPED`` or ``RX_DROPPED``.
+Once its port is open (section Resets), each stream waits until its valid
+has been low for at least one cycle of its clock. The first valid sample
+after that with branch field 0 starts the stream, and every branch of it
+counts its samples from 0. Samples that arrive before the stream starts are
+dropped and counted in ``TX_DROPPED`` or ``RX_DROPPED``.
 
 The radio must start both streams together, each with a sample of branch 0,
 within half a sample period, and keep them continuous. After ``rst_n`` it
 must stop both streams for at least one cycle and start them again, because
-a stream that runs through the reset release is never opened.
+a stream that runs through the reset release is never opened. A stream that
+starts while the other port is still closed is counted from an earlier
+sample than the other, and the pairing of every branch is then undefined
+until the next chip reset, so both streams must stay idle until both ports
+are open.
 
 Receive sample n of branch b is corrected with the estimate built from the
 transmit samples of stream ``SOURCE_b`` up to n - L - D. The output sample
 for receive sample n leaves ``rx_out_*`` in the order in which the receive
 samples arrived, whatever the branch state. The latency from ``rx_in_*`` to
 ``rx_out_*`` is at most 20 ``clk_rx`` cycles.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and closes every port at once:
+``reg_ack`` and ``rx_out_valid`` fall, and no sample is taken at ``tx_*`` or
+``rx_in_*``. It must stay low for the minimum length of the specification
+(*Nzega-PIMC plan*, section Resets). Each clock domain leaves
+reset through its own two-stage synchronizer, and a port opens again only
+when every domain behind it is out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domains behind it
+     - until it opens
+   * - transmit
+     - ``clk_tx``, ``clk_core``
+     - samples at the pins while ``clk_tx`` is still in reset are neither
+       taken nor counted, and later ones are dropped and counted in
+       ``TX_DROPPED``
+   * - receive
+     - ``clk_rx``, ``clk_core``
+     - as the transmit port, counted in ``RX_DROPPED``; ``rx_out_valid``
+       stays low until the first sample taken comes out
+   * - register
+     - ``clk_reg``, ``clk_core``, ``clk_tx``, ``clk_rx``
+     - ``reg_ack`` stays low, and a request that is high waits and is served
+       as a new one once the port opens
+
+A stream port that has opened still waits for the idle cycle and the
+branch-0 sample that start a stream (section Stream timing), so samples in
+the first cycles after a reset are always dropped. A sample counts as taken
+when it starts or continues a stream, and as dropped when it is counted in
+``TX_DROPPED`` or ``RX_DROPPED``.
+
+A clock that is held low through the reset keeps its domain in reset until
+it runs, while the other domains leave reset as usual. The ports behind the
+held domain stay closed meanwhile, and the others open and work as after any
+reset. In particular, with ``clk_tx`` held the receive port passes receive
+samples uncorrected, because ``CFG`` is 0 after the reset, and with
+``clk_reg`` held both stream ports open while no register can be written.
+
+Port opening
+~~~~~~~~~~~~
+
+Edges are the rising edges of the clock named, numbered from 1 after the
+reference. The reference is the rise of ``rst_n``, or the start of a clock
+that was held through the reset for the ports that wait for it. A stream
+port that opens at edge n takes a low valid at edge n or later as its idle
+cycle, so the first sample that it can take is the one at edge n + 1. For
+the register port the table gives the edge at which ``reg_ack`` rises for a
+read of a top register whose ``reg_req`` is high from the reference on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock held
+     - transmit port, ``clk_tx`` edge
+     - receive port, ``clk_rx`` edge
+     - ``reg_ack``, ``clk_reg`` edge
+   * - none
+     - 4 to 6
+     - 4 to 6
+     - 8 to 9
+   * - ``clk_tx``
+     - 4 from its start
+     - 4 to 6
+     - 6 to 7 from the ``clk_tx`` start
+   * - ``clk_rx``
+     - 4 to 6
+     - 4 from its start
+     - 6 to 7 from the ``clk_rx`` start
+   * - ``clk_reg``
+     - 4 to 6
+     - 4 to 6
+     - 8 from its start
+   * - ``clk_core``
+     - 3 to 5 from the ``clk_core`` start
+     - 3 to 5 from the ``clk_core`` start
+     - 6 to 7 from the ``clk_core`` start
+
+The figures hold at the clock periods of the specification (``clk_core``
+6.451 ns, ``clk_tx`` and ``clk_rx`` 8.138 ns, ``clk_reg`` 50 ns), for any
+phase between the clocks and the release, and for a held clock that starts
+after the other ports have opened. They follow from the synchronizers. A
+domain's synchronizer takes the release at its first edge, or at its second
+when the release falls within the first one's recovery window, and the
+domain leaves reset one edge later. The domain then raises its alive flag at
+the next edge. Each other domain that waits for the flag takes it through a
+two-stage synchronizer at its first edge after the flag rises, or at its
+second, and passes it on one edge later. The transmit port therefore opens
+one ``clk_tx`` edge after the later of the edge that follows its own
+release and the edge that takes the ``clk_core`` flag. The register port
+takes a request one ``clk_reg`` edge after it holds all three flags, and the
+request and its acknowledge then cross to ``clk_core`` and back in 3 more
+edges. A clock that starts after the release meets no release within a
+recovery window, so its own count is exact.
+
+Soft reset
+~~~~~~~~~~
+
+A soft reset of branch b (``SOFT_RESET`` bit b) closes no port. While it is
+in progress, which ``BRANCH_STATE`` bit 8 + b shows:
+
+* configuration accesses to branch b complete at the top with read data 0
+  and set ``ERROR`` bit 0, and the partition sees none of them;
+* receive samples of branch b are handled as in a stop (*Nzega-PIMC plan*,
+  section Branch stop and restart): those whose estimates the partition
+  already holds are still corrected, and later ones leave ``rx_out_*``
+  unchanged, in arrival order and within the receive latency;
+* transmit samples are still counted at the top, so the pairing of branch b
+  holds;
+* the other branches, the top registers and the tap tables are served as
+  usual.
+
+From the first ``clk_core`` cycle in which branch b reads as running
+(``BRANCH_STATE`` bit b), configuration accesses reach the partition and
+read the reset values. Receive samples from index R + L on go to the
+partition, R being the first transmit index after the restart, and pass
+uncorrected until ``CFG`` enables correction again. A branch that was
+asleep reads as stopped (bit 4 + b) instead and stays so until it wakes.
 
 Register port
 -------------
@@ -185,8 +311,7 @@ A transfer is four-phase. The host raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the
 access has completed, with ``reg_rdata`` valid. The host then lowers
 ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised
-once ``reg_ack`` is low. While any clock domain is in reset ``reg_ack`` stays
-low; a request that is high at the release is served as a new one.
+once ``reg_ack`` is low.
 
 Addresses that no register decodes read 0, ignore writes and set ``ERROR``
 bit 1. That includes ``BASIS_SHIFT_t`` for t of ``NTERMS`` or more and
@@ -512,8 +637,8 @@ Requests that can meet
      - a request during a soft reset of the same branch is dropped
    * - transfer in the first cycle after a reset ends
      - a register request raised in the first ``clk_reg`` cycle after the
-       release is served; samples in the first cycle after the release are
-       dropped, because a stream starts only after an idle cycle
+       release is served once the port opens; samples in the first cycles
+       after the release are dropped (section Resets)
    * - register access to a top register during a branch stop
      - served normally
    * - write to ``SOURCE_b`` or ``LOOP_OFFSET_b`` while branch b runs

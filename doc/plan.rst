@@ -353,20 +353,99 @@ requirement. The other branches never see the stop.
 Resets
 ------
 
-``rst_n`` asserts asynchronously and releases through the two-stage
-synchronizer of each domain (``clk_core``, ``clk_tx``, ``clk_rx``,
-``clk_reg``). Its minimum low time is 100 ns, two ``clk_reg`` periods, so
-that every synchronizer and both handshakes of the register bridge see it.
+``rst_n`` asserts asynchronously and clears every register that holds
+control state at once, synchronizer stages included, so no clock has to run
+while it is low. Each domain (``clk_core``, ``clk_tx``, ``clk_rx``,
+``clk_reg``) leaves reset through its own two-stage synchronizer in
+``reset_ctrl``. One edge after its release each domain raises an alive flag,
+and ``reset_ctrl`` passes the flags on through two-stage synchronizers: the
+``clk_core`` flag into ``clk_tx`` and ``clk_rx``, and the ``clk_core``,
+``clk_tx`` and ``clk_rx`` flags into ``clk_reg``. The stream gates of
+``tx_ingress`` and ``rx_ingress`` take no sample before the ``clk_core``
+flag has reached their domain, and ``reg_bridge`` takes no request before
+every flag has reached ``clk_reg``.
+No port therefore accepts a transfer while a domain behind it is in reset.
+The latency from the release to the opening of each port is given in
+*Nzega-PIMC interface*, section Resets.
+
 A chip reset returns every register to its reset value, empties every FIFO
-and closes the ports until the streams start again.
+and closes the ports until the streams start again. Datapath registers that
+are qualified by a valid carry no reset. The reset release inside a
+partition reaches its flops through a buffered tree that is timed for
+recovery and removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what sets it
+   * - chip reset (``rst_n`` low)
+     - 100 ns
+     - Every control register clears asynchronously, so no edge of any clock
+       is needed while ``rst_n`` is low. 100 ns is two ``clk_reg`` periods.
+   * - one domain, its clock held through ``rst_n``
+     - until the second edge of that clock after it starts
+     - the domain's own synchronizer
+   * - soft reset of one branch
+     - 4 ``clk_core`` cycles, applied by ``branch_ctrl``
+     - The stop sequence before it has ended every access and tap fetch
+       between the top and the partition, and the partition clears
+       asynchronously. Its synchronizer then releases it at the second
+       ``clk_br`` edge.
+
+Reset of one clock domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock that is held low while ``rst_n`` is low keeps its own domain in
+reset after the release, until the clock runs. The other domains leave reset
+as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock held
+     - while it is held
+     - once it runs
+   * - ``clk_tx``
+     - The transmit port is closed. The receive port opens, and its samples
+       leave ``rx_out`` uncorrected and in order, because ``CFG`` is 0 after
+       the reset. ``reg_ack`` stays low and a request waits, since the
+       ``clk_tx`` flag is missing.
+     - The transmit domain leaves reset, the transmit port opens and the
+       waiting register request is served.
+   * - ``clk_rx``
+     - The receive port is closed and ``rx_out_valid`` is low. The transmit
+       port opens and takes samples, which no receive sample uses.
+       ``reg_ack`` stays low and a request waits.
+     - The receive domain leaves reset, the receive port opens and the
+       waiting register request is served.
+   * - ``clk_reg``
+     - The register port is closed and ``reg_ack`` is low. Both stream ports
+       open, and receive samples pass uncorrected, since no register can be
+       written.
+     - The register port opens and serves a request that is high as a new
+       one.
+   * - ``clk_core``
+     - Every port is closed. The branch clocks stop with ``clk_core``, and
+       the partitions stay in reset.
+     - The ports open, and each branch runs its restart sequence as after
+       any chip reset.
+
+The streams are paired from their first samples after the ports open, so the
+radio must keep both streams idle until both ports are open (*Nzega-PIMC
+interface*, section Stream timing).
+
+Soft reset
+~~~~~~~~~~
 
 Each partition's ``rst_n`` comes from ``branch_ctrl``, asserted by the chip
 reset or by the branch's soft reset, and is synchronized to ``clk_br``
 inside. A soft reset
 
 #. runs the stop sequence if the branch is running;
-#. opens the gate and asserts the partition's reset for 4 ``clk_core``
-   cycles;
+#. opens the gate and asserts the partition's reset for its minimum length
+   (table above);
 #. releases it and waits until the partition reports ``idle``, which shows
    that its synchronizer has released;
 #. restarts the branch, or closes the gate again if the branch should be
@@ -374,15 +453,14 @@ inside. A soft reset
 
 It returns the partition's registers to their reset values and leaves the
 top's registers (``BRANCH_RUN``, ``SOURCE_b``, ``LOOP_OFFSET_b``) as they
-are. The branch's receive samples pass through the bypass meanwhile. The
-top's stream counters, and the other branches, are not touched, so the
-pairing holds.
-
-No port accepts a transfer until every domain behind it is out of reset:
-``reg_ack`` stays low, and samples are dropped and counted. Datapath
-registers that are qualified by a valid carry no reset. The reset release
-inside a partition reaches about 3,500 flops through a buffered tree that
-is timed for recovery and removal.
+are. The top's stream counters and the other branches are not touched, so
+the pairing holds. No port closes. While the soft reset is in progress,
+configuration accesses to the branch end at the top with the error response,
+and the branch's receive samples after those whose estimates the partition
+already holds pass through the bypass unchanged. From the first cycle in
+which the branch runs again, accesses reach its registers at their reset
+values, and its receive samples go to the partition and pass uncorrected
+until ``CFG`` is written (*Nzega-PIMC interface*, section Soft reset).
 
 Clocks and modes
 ----------------
