@@ -887,6 +887,40 @@ def reset_checks(run):
     run.read(branch_address(0, CFG), 0)
 
 
+# least and greatest edge at which the transmit port (clk_tx), the receive port (clk_rx) and reg_ack (clk_reg)
+# open after a reset, by the clock held through it (Nzega-PIMC interface, section Resets)
+PORT_OPENING = {
+    "none": ((4, 6), (4, 6), (8, 9)),
+    "clk_tx": ((4, 4), (4, 6), (6, 7)),
+    "clk_rx": ((4, 6), (4, 4), (6, 7)),
+    "clk_reg": ((4, 6), (4, 6), (8, 8)),
+    "clk_core": ((3, 5), (3, 5), (6, 7)),
+}
+HELD_MASK = {"none": 0, "clk_tx": 1, "clk_rx": 2, "clk_reg": 4, "clk_core": 8}
+HOLD_NS = 800
+
+
+def probe_windows(least, greatest):
+    """One probe bounds a stream port's opening to a window of at least two edges, so an exact edge takes two."""
+    if greatest > least:
+        return [(least, greatest)]
+    return [(least, least + 1), (least - 1, least)]
+
+
+def opening_probes(run):
+    for held, (tx, rx, reg) in PORT_OPENING.items():
+        tx_windows = probe_windows(*tx)
+        rx_windows = probe_windows(*rx)
+        offsets = [300, 3100, 5900] if held == "none" else [1700]
+        for trial in range(max(len(tx_windows), len(rx_windows))):
+            tx_early, tx_late = tx_windows[trial % len(tx_windows)]
+            rx_early, rx_late = rx_windows[trial % len(rx_windows)]
+            for offset in offsets:
+                run.command(OP_CLOCK_RESET, HELD_MASK[held] | (offset << 4),
+                            tx_early | (tx_late << 8) | (rx_early << 16) | (rx_late << 24), reg[0] | (reg[1] << 8),
+                            HOLD_NS)
+
+
 def run_reset(taps):
     # rx edges 0.3 ns ahead of tx edges, so the two-cycle skew is just inside half a sample
     run = Run("reset", taps, rx_phase_ps=TX_PS - 300)
@@ -935,11 +969,9 @@ def run_reset(taps):
     final_reads(run, segments[-1])
     run.read(BRANCH_STATE, 0x00F, 0xFFF)
 
-    # resets with clk_rx, then clk_tx, held: the register port stays closed while that domain is in reset
-    run.command(OP_CLOCK_RESET, 2, ID, ID_VALUE, 800)
+    opening_probes(run)
     run.read(loop_offset_address(2), pm.DEFAULT_LOOP_OFFSET)
-    run.command(OP_CLOCK_RESET, 1, BRANCH_RUN, 0xF, 800)
-    run.read(BRANCH_STATE, 0x00F, 0xFFF)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
 
     # in test mode every reset comes straight from the pin
     run.command(OP_TEST_MODE, 1)

@@ -44,6 +44,7 @@ module pimc_tb;
   localparam int OP_BURST = 23;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
+  localparam logic [31:0] ID_VALUE = 32'h50494D43;
 
   // stream driver modes
   localparam int STREAM_IDLE = 0;
@@ -51,6 +52,7 @@ module pimc_tb;
   localparam int STREAM_START = 2;
   localparam int STREAM_COUNT = 3;
   localparam int STREAM_WAIT = 4;
+  localparam int STREAM_PROBE = 5;
 
   logic clk_core = 1'b0;
   logic clk_tx = 1'b0;
@@ -137,6 +139,8 @@ module pimc_tb;
   bit rx_phase_pending = 1'b0;
   bit tx_hold = 1'b0;
   bit rx_hold = 1'b0;
+  bit reg_hold = 1'b0;
+  bit core_hold = 1'b0;
   event clocks_start;
 
   initial begin : core_clock
@@ -145,7 +149,7 @@ module pimc_tb;
     edge_count = 0;
     forever begin
       #(clock_origin + edge_count * core_period - $realtime);
-      clk_core = 1'b1;
+      clk_core = !core_hold;
       #(clock_origin + (edge_count + 0.5) * core_period - $realtime);
       clk_core = 1'b0;
       edge_count++;
@@ -192,7 +196,7 @@ module pimc_tb;
     edge_count = 0;
     forever begin
       #(clock_origin + 1.7 + edge_count * reg_period - $realtime);
-      clk_reg = 1'b1;
+      clk_reg = !reg_hold;
       #(clock_origin + 1.7 + (edge_count + 0.5) * reg_period - $realtime);
       clk_reg = 1'b0;
       edge_count++;
@@ -230,6 +234,97 @@ module pimc_tb;
     longint cycle;
   } pending_t;
   pending_t pending [$];
+
+  // port-opening probes
+  localparam int PROBE_SAMPLES = 16;
+  localparam int BEFORE_RESET = -2;
+  localparam int BEFORE_PATTERN = -1;
+
+  typedef struct {
+    logic [31:0] data;
+    int branch;
+    int edge_number;
+    longint cycle;
+  } probe_sample_t;
+
+  bit probe_active = 1'b0;
+  bit probe_lead = 1'b0;
+  bit probe_asserted = 1'b0;
+  int probe_number = 0;
+  int tx_since_release = 0;
+  int rx_since_release = 0;
+  int tx_since_reference = 0;
+  int rx_since_reference = 0;
+  int reg_since_reference = 0;
+  bit tx_referenced = 1'b0;
+  bit rx_referenced = 1'b0;
+  bit reg_referenced = 1'b0;
+  int tx_early;
+  int tx_late;
+  int rx_early;
+  int rx_late;
+  int tx_probe_sent;
+  int rx_probe_sent;
+  int rx_probe_serial;
+  int rx_first_edge;
+  bit rx_probe_started;
+  probe_sample_t rx_probe [$];
+
+  // the stream runs into the reset and its first two edges, idles at edge early - 1 and at edge late, and carries
+  // branch-0 samples in between, so the first sample taken tells whether the port opened before edge early,
+  // within the window or after edge late; edges count from the reference, and -1 means idle
+  function automatic int probe_branch(input bit referenced, input int since_release, input int since_reference,
+                                      input int early, input int late, input int sent);
+    int k;
+    k = since_reference + 1;
+    if (referenced && k >= early && k < late) begin
+      return 0;
+    end
+    if (referenced && k > late) begin
+      return sent < PROBE_SAMPLES ? (k - late - 1) % 4 : -1;
+    end
+    if (probe_lead || rst_n !== 1'b1) begin
+      return (since_release + 1) % 4;
+    end
+    if (since_release + 1 <= 2 && (!referenced || k <= early - 2)) begin
+      return (since_release + 1) % 4;
+    end
+    return -1;
+  endfunction
+
+  task automatic drive_tx_probe();
+    int branch;
+    branch = probe_branch(tx_referenced, tx_since_release, tx_since_reference, tx_early, tx_late, tx_probe_sent);
+    if (branch >= 0 && tx_referenced && tx_since_reference + 1 > tx_late) begin
+      tx_probe_sent++;
+    end
+    tx_data <= {8'h5C, 8'(tx_since_reference), 16'(tx_since_release)};
+    tx_branch <= 2'(branch < 0 ? 0 : branch);
+    tx_valid <= branch >= 0;
+  endtask
+
+  task automatic drive_rx_probe();
+    int branch;
+    int k;
+    probe_sample_t entry;
+    branch = probe_branch(rx_referenced, rx_since_release, rx_since_reference, rx_early, rx_late, rx_probe_sent);
+    rx_in_valid <= branch >= 0;
+    if (branch < 0) begin
+      return;
+    end
+    k = rx_since_reference + 1;
+    if (rx_referenced && k > rx_late) begin
+      rx_probe_sent++;
+    end
+    rx_probe_serial++;
+    entry.data = {8'(8'hB0 + probe_number), 8'(k), 16'(rx_probe_serial)};
+    entry.branch = branch;
+    entry.edge_number = !probe_asserted ? BEFORE_RESET : rx_referenced && k >= rx_early ? k : BEFORE_PATTERN;
+    entry.cycle = rx_cycle + 1;
+    rx_probe.push_back(entry);
+    rx_in_data <= entry.data;
+    rx_in_branch <= 2'(branch);
+  endtask
 
   // samples ahead of the first branch-0 sample, which the design drops
   task automatic drive_tx_lead();
@@ -284,6 +379,12 @@ module pimc_tb;
 
   // the leading stream starts at its first edge after the gap, the other one a number of its own edges later
   always @(posedge clk_tx) begin
+    if (rst_n === 1'b1) begin
+      tx_since_release++;
+    end
+    if (tx_referenced) begin
+      tx_since_reference++;
+    end
     if (switch_request) begin
       switch_request = 1'b0;
       tx_valid <= 1'b0;
@@ -337,6 +438,7 @@ module pimc_tb;
             tx_valid <= 1'b0;
           end
         end
+        STREAM_PROBE: drive_tx_probe();
         default: tx_valid <= 1'b0;
       endcase
     end
@@ -346,6 +448,12 @@ module pimc_tb;
   always @(posedge clk_rx) begin
     check_port();
     rx_cycle++;
+    if (rst_n === 1'b1) begin
+      rx_since_release++;
+    end
+    if (rx_referenced) begin
+      rx_since_reference++;
+    end
     if (rx_stop_request) begin
       rx_stop_request = 1'b0;
       rx_in_valid <= 1'b0;
@@ -384,6 +492,7 @@ module pimc_tb;
             rx_in_valid <= 1'b0;
           end
         end
+        STREAM_PROBE: drive_rx_probe();
         default: rx_in_valid <= 1'b0;
       endcase
     end
@@ -533,8 +642,47 @@ module pimc_tb;
     end
   endtask
 
+  task automatic check_probe_output();
+    probe_sample_t entry;
+    if (rx_out_valid !== 1'b1) begin
+      if (rx_out_valid !== 1'b0 && rst_n === 1'b1 && rx_referenced) begin
+        fail("rx_out_valid unknown after the reset");
+      end
+      return;
+    end
+    while (rx_probe.size() != 0 && rx_probe[0].data != rx_out_data) begin
+      entry = rx_probe.pop_front();
+      if (rx_probe_started) begin
+        fail($sformatf("receive sample %08h was lost after the stream started", entry.data));
+      end
+    end
+    if (rx_probe.size() == 0) begin
+      fail($sformatf("rx_out carries %08h, which no receive sample of the probe held", rx_out_data));
+      return;
+    end
+    entry = rx_probe.pop_front();
+    if (entry.edge_number == BEFORE_RESET) begin
+      if (probe_asserted) begin
+        fail($sformatf("receive sample %08h from before the reset came out after it", entry.data));
+      end
+      return;
+    end
+    if (!rx_probe_started) begin
+      rx_probe_started = 1'b1;
+      rx_first_edge = entry.edge_number;
+    end
+    if (int'(rx_out_branch) != entry.branch) begin
+      fail($sformatf("receive sample %08h came out on branch %0d, not %0d", entry.data, rx_out_branch, entry.branch));
+    end
+    if (rx_cycle - entry.cycle > LATENCY_LIMIT) begin
+      fail($sformatf("receive sample %08h took %0d clk_rx cycles", entry.data, rx_cycle - entry.cycle));
+    end
+  endtask
+
   task automatic check_port();
-    if (rx_out_valid === 1'b1) begin
+    if (probe_active) begin
+      check_probe_output();
+    end else if (rx_out_valid === 1'b1) begin
       if (!expect_outputs) begin
         fail($sformatf("output on branch %0d while no stream runs", rx_out_branch));
       end else begin
@@ -549,6 +697,12 @@ module pimc_tb;
   int last_ack_rx_count = 0;
   longint transfer_cycles_total = 0;
   int transfers = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_referenced) begin
+      reg_since_reference++;
+    end
+  end
 
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
@@ -668,55 +822,180 @@ module pimc_tb;
     end
   endtask
 
-  // a chip reset with stream clocks held: no access may complete while their domains are still in reset
-  task automatic clock_reset(input int held, input logic [15:0] address, input logic [31:0] expected, input int hold_ns);
-    int cycles;
-    logic [31:0] read_data;
-    @(negedge clk_reg);
+  task automatic set_references(input bit reg_now, input bit tx_now, input bit rx_now);
+    if (reg_now && !reg_referenced) begin
+      reg_since_reference = 0;
+      reg_referenced = 1'b1;
+    end
+    if (tx_now && !tx_referenced) begin
+      tx_since_reference = 0;
+      tx_referenced = 1'b1;
+    end
+    if (rx_now && !rx_referenced) begin
+      rx_since_reference = 0;
+      rx_referenced = 1'b1;
+    end
+  endtask
+
+  function automatic string held_name(input int held);
+    case (held)
+      0: return "no clock";
+      1: return "clk_tx";
+      2: return "clk_rx";
+      4: return "clk_reg";
+      8: return "clk_core";
+      default: return $sformatf("clock mask %0d", held);
+    endcase
+  endfunction
+
+  // a chip reset of the minimum length in mid-traffic, with the clocks of mask held (1 clk_tx, 2 clk_rx, 4 clk_reg,
+  // 8 clk_core) from before it until hold_ns after it; edges count from the release, or for a port that waits
+  // for the held clock, from that clock's start
+  task automatic probe_reset(input int held, input int offset_ps, input logic [31:0] windows,
+                             input logic [31:0] reg_window, input int hold_ns);
+    int reg_least;
+    int reg_greatest;
+    int ack_edge;
+    int tx_dropped;
+    int rx_dropped;
+    logic [31:0] data;
+    real limit;
+    string tx_result;
+    string rx_result;
+
+    probe_number++;
+    tx_early = int'(windows[7:0]);
+    tx_late = int'(windows[15:8]);
+    rx_early = int'(windows[23:16]);
+    rx_late = int'(windows[31:24]);
+    reg_least = int'(reg_window[7:0]);
+    reg_greatest = int'(reg_window[15:8]);
+    flush_outputs();
+    rx_probe.delete();
+    tx_probe_sent = 0;
+    rx_probe_sent = 0;
+    rx_probe_serial = 0;
+    rx_probe_started = 1'b0;
+    rx_first_edge = -3;
+    tx_referenced = 1'b0;
+    rx_referenced = 1'b0;
+    reg_referenced = 1'b0;
+    probe_asserted = 1'b0;
+    probe_lead = 1'b1;
+    probe_active = 1'b1;
+    tx_mode = STREAM_PROBE;
+    rx_mode = STREAM_PROBE;
+
+    // the held clock stops in mid-traffic, then rst_n falls
+    #(60.0);
     tx_hold = held[0];
     rx_hold = held[1];
-    #(0.37);
+    reg_hold = held[2];
+    core_hold = held[3];
+    #(20.0);
+    if (held[0]) begin
+      @(posedge clk_core);
+    end else begin
+      @(posedge clk_tx);
+    end
+    #(offset_ps / 1000.0);
     rst_n = 1'b0;
-    flush_outputs();
+    probe_asserted = 1'b1;
     #(100.0);
-    release_reset();
+
+    // a register read raised in the first clk_reg cycle after the release
+    rst_n = 1'b1;
+    probe_lead = 1'b0;
+    tx_since_release = 0;
+    rx_since_release = 0;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 16'h0000;
+    reg_wdata = '0;
+    set_references(held == 0, !held[0] && !held[3], !held[1] && !held[3]);
+    if (held != 0) begin
+      for (int waited = 0; waited < hold_ns; waited++) begin
+        #(1.0);
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("reg_ack %b while %s holds its domain in reset", reg_ack, held_name(held)));
+          break;
+        end
+      end
+      tx_hold = 1'b0;
+      rx_hold = 1'b0;
+      reg_hold = 1'b0;
+      core_hold = 1'b0;
+      set_references(1'b1, 1'b1, 1'b1);
+    end
+
+    ack_edge = -1;
+    limit = $realtime + 100 * reg_period;
+    while (reg_ack !== 1'b1 && $realtime < limit) begin
+      #(1.0);
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack after the reset with %s held", held_name(held)));
+    end else begin
+      ack_edge = reg_since_reference;
+      if (ack_edge < reg_least || ack_edge > reg_greatest) begin
+        fail($sformatf("reg_ack rose at clk_reg edge %0d, outside %0d to %0d", ack_edge, reg_least, reg_greatest));
+      end
+      if (reg_rdata !== ID_VALUE) begin
+        fail($sformatf("read of ID in the first cycle after the reset gave %08h", reg_rdata));
+      end
+    end
     @(posedge clk_reg);
-    reg_req <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr <= address;
-    reg_wdata <= '0;
-    cycles = 0;
-    while (cycles * reg_period < hold_ns) begin
+    reg_req <= 1'b0;
+    limit = $realtime + 100 * reg_period;
+    while (reg_ack !== 1'b0 && $realtime < limit) begin
       @(posedge clk_reg);
-      cycles++;
-      if (reg_ack !== 1'b0) begin
-        fail($sformatf("reg_ack %b while clock mask %0d holds a domain in reset", reg_ack, held));
+    end
+
+    // both streams to their end and the receive samples out
+    limit = $realtime + 2000.0;
+    while ((tx_probe_sent < PROBE_SAMPLES || rx_probe_sent < PROBE_SAMPLES) && $realtime < limit) begin
+      #(10.0);
+    end
+    #(30 * rx_period);
+    foreach (rx_probe[i]) begin
+      if (rx_probe[i].edge_number > rx_late) begin
+        fail($sformatf("receive sample %08h of clk_rx edge %0d never came out", rx_probe[i].data,
+                       rx_probe[i].edge_number));
         break;
       end
     end
-    tx_hold = 1'b0;
-    rx_hold = 1'b0;
-    cycles = 0;
-    while (reg_ack !== 1'b1 && cycles < 400) begin
-      @(posedge clk_reg);
-      cycles++;
+
+    // a stream that opens in its window drops exactly its branch-0 samples between the two idle cycles
+    register_read(16'h0014, data);
+    tx_dropped = int'(data);
+    register_read(16'h0018, data);
+    rx_dropped = int'(data);
+    if (tx_dropped == tx_late - tx_early) begin
+      tx_result = $sformatf("opened at clk_tx edge %0d to %0d", tx_early, tx_late);
+    end else begin
+      tx_result = tx_dropped < tx_late - tx_early ? $sformatf("opened before clk_tx edge %0d", tx_early)
+                                                   : $sformatf("was not open at clk_tx edge %0d", tx_late);
+      fail($sformatf("transmit port %s (%0d samples dropped)", tx_result, tx_dropped));
     end
-    if (cycles >= 400) begin
-      fail($sformatf("no acknowledge for %04h once the held clocks run", address));
+    if (rx_first_edge == rx_late + 1 && rx_dropped == rx_late - rx_early) begin
+      rx_result = $sformatf("opened at clk_rx edge %0d to %0d", rx_early, rx_late);
+    end else begin
+      rx_result = rx_first_edge == BEFORE_PATTERN ? "took a sample before its idle cycle"
+                  : rx_first_edge >= 0 && rx_first_edge <= rx_late ? $sformatf("opened before clk_rx edge %0d", rx_early)
+                  : $sformatf("was not open at clk_rx edge %0d", rx_late);
+      fail($sformatf("receive port %s (first sample of edge %0d, %0d samples dropped)", rx_result, rx_first_edge,
+                     rx_dropped));
     end
-    read_data = reg_rdata;
-    if (read_data !== expected) begin
-      fail($sformatf("read %04h after a reset with held clocks: expected %08h, got %08h", address, expected, read_data));
-    end
-    reg_req <= 1'b0;
-    cycles = 0;
-    do begin
-      @(posedge clk_reg);
-      cycles++;
-    end while (reg_ack !== 1'b0 && cycles < 400);
-    if (cycles >= 400) begin
-      fail($sformatf("acknowledge stuck after %04h", address));
-    end
+    $display("%s: reset with %s held: transmit port %s, receive port %s, reg_ack at clk_reg edge %0d", test_name,
+             held_name(held), tx_result, rx_result, ack_edge);
+
+    tx_mode = STREAM_IDLE;
+    rx_mode = STREAM_IDLE;
+    #(4 * rx_period);
+    probe_active = 1'b0;
+    tx_referenced = 1'b0;
+    rx_referenced = 1'b0;
+    reg_referenced = 1'b0;
   endtask
 
   // script
@@ -890,7 +1169,7 @@ module pimc_tb;
           mark_bound[int'(a)] = int'(b);
         end
         OP_TRANSFER_RESET: transfer_reset(a[15:0], b, int'(c), d);
-        OP_CLOCK_RESET: clock_reset(int'(a), b[15:0], c, int'(d));
+        OP_CLOCK_RESET: probe_reset(int'(a[3:0]), int'(a[23:4]), b, c, int'(d));
         OP_TEST_MODE: test_mode = a[0];
         OP_BURST: begin
           burst_position = int'(b);
