@@ -91,7 +91,8 @@ First review
      - A soft reset runs the stop sequence, holds reset with the gate open
        until release is reported, then restarts or closes the gate.
      - ``test=softreset`` (in mid-traffic, asleep, twice, during a stop,
-       with reads right after)
+       every output against the model, reset values read once the branch
+       runs) and ``test=stop_gradient`` (without receive traffic)
    * - R9
      - medium
      - The restart budget 1 + 257 + 14 = 272 has no margin.
@@ -172,7 +173,10 @@ Second review
        so receive n is corrected from transmit n - L - 1 without any flag.
      - Each stream starts only after an idle cycle with a sample of branch
        0. The radio must stop and restart both streams after ``rst_n``.
-     - ``test=reset`` (reset in mid-traffic, streams restarted, bit for bit)
+     - ``test=reset``: resets in mid-traffic with the streams restarted, bit
+       for bit, and resets with every clock running and with each clock
+       held, in which no port may take a transfer outside the edges of
+       *Nzega-PIMC interface*, section Port opening
    * - S3
      - high
      - A stop or soft reset with no receive traffic never ends, and an

@@ -634,3 +634,70 @@ correction resumes within 272 receive samples. A capacity run drives
 period and prints ``FIGURE branch_msps``, the slowest branch's rate of
 corrected outputs that match the model. The workload run keeps the
 signed-off periods for power.
+
+Reset runs
+~~~~~~~~~~
+
+Every reset in these runs holds ``rst_n`` low for its minimum length of
+100 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - resets
+     - checks
+   * - ``test=reset``, segments
+     - the power-on reset, from random register contents; 8 chip resets in
+       mid-traffic, each 0 to 7 ``clk_reg`` cycles into a register write,
+       one of them during a soft reset
+     - the write has landed or reads its reset value; a write request
+       still high at the release is served as a new one; samples driven
+       through the release are dropped; the next segment, with the streams
+       restarted half a sample apart, bit for bit
+   * - ``test=reset``, port opening
+     - 9 chip resets in mid-traffic: 3 with every clock running, 2 each with
+       ``clk_tx`` and ``clk_rx`` held, 1 each with ``clk_reg`` and
+       ``clk_core`` held, each clock held from before the reset until
+       800 ns after the release
+     - the first sample taken at each stream port and the edge at which
+       ``reg_ack`` rises for a read raised in the first ``clk_reg`` cycle
+       after the release, against *Nzega-PIMC interface*, section Port
+       opening; ``reg_ack`` low while a domain behind it is held; samples
+       at the pins while their domain is in reset neither taken nor
+       counted; receive samples taken meanwhile out unchanged, in order and
+       within 20 ``clk_rx`` cycles
+   * - ``test=reset``, test mode
+     - chip resets with ``test_mode`` high, then low
+     - reset values read back, every branch running
+   * - ``test=softreset``
+     - soft resets of branch 0 in mid-traffic, of branch 1 asleep, of
+       branch 2 twice in a row and of branch 3 during a stop
+     - every output sample against the model; a sleeping branch closes its
+       gate again; the second request is dropped; reset values read as soon
+       as ``BRANCH_STATE`` shows the branch running
+   * - ``test=stop_gradient``
+     - a soft reset before the streams start
+     - the soft reset ends without receive traffic
+
+Each port-opening reset starts each stream around a window of edges: the
+stream idles at the edge before the window and at its last edge, with
+branch-0 samples between. The sample that the port takes first shows
+whether it opened before the window, inside it or after it. One reset
+bounds an opening to a window of two edges or more, so an exact edge takes
+two resets whose windows overlap on it. In RTL simulation no release falls
+within a recovery window, so the upper end of a range that only such a
+release reaches (``reg_ack`` at edge 9, for instance) is checked as a bound
+but never met.
+
+These parts of the reset requirements are not covered:
+
+* the register port cannot place an access in one chosen ``clk_core``
+  cycle, so the first cycle after a soft reset is met by the stream samples,
+  which arrive in every cycle, and not by a configuration access, which
+  follows the first read of ``BRANCH_STATE`` that shows the branch running;
+* chip resets meet the register bridge in each of its 8 ``clk_reg`` cycles,
+  but meet the crossings of the sample FIFOs only at the phases that the
+  runs happen to give;
+* only the power-on reset starts from random register contents;
+* no run holds two clocks at once.
