@@ -209,7 +209,7 @@ $(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
 	cp $(RESULTS_pimc_branch)/6_final.v $(VIEWS)/pimc_branch.v
 	cp $(RESULTS_pimc_branch)/6_final.spef $(VIEWS)/pimc_branch.spef
 	cp $(RESULTS_pimc_branch)/6_final.gds $(VIEWS)/pimc_branch.gds
-views: $(VIEWS_FOR_pimc)
+include flow/views.mk
 
 # floorplan and scan targets on the placed levels, and once on a layout that breaks them
 # FLOORPLAN_STAGE = 6_final judges the finished layouts, whose utilization counts the trees and repairs too
