@@ -1,13 +1,17 @@
 # hand-off views of both levels, written from the routed databases into build/views/LEVEL
 HANDOFF = $(BUILD)/views
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+# the sign-off helper that the constraints source for the port budgets
+SDC_HELPER ?= /opt/signoff/sdc.tcl
 MEMORY_LEFS_ALL = $(foreach memory,$(MEMORIES_ALL),$(SRAM_DIR)/lef/$(memory).lef)
 
 define handoff_rules
 HANDOFF_SPEF_$(1) = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+HANDOFF_SDC_$(1) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 HANDOFF_CELL_$(1) = $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typ.lib _fast.lib)
 HANDOFF_LAYOUT_$(1) = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v
-HANDOFF_FILES_$(1) = $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_CELL_$(1)) $$(HANDOFF_LAYOUT_$(1))
+HANDOFF_FILES_$(1) = $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_SDC_$(1)) $$(HANDOFF_CELL_$(1)) $$(HANDOFF_LAYOUT_$(1))
 
 .PHONY: views-$(1)
 views: views-$(1)
@@ -18,6 +22,19 @@ $(HANDOFF)/stamps/$(1).spef.sig: $(RESULTS_$(1))/6_final.odb FORCE
 	$$(call sign,$(RESULTS_$(1))/6_final.spef flow/scripts/views_spef.tcl flow/scripts/corner_spef.tcl)
 $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF)/stamps/$(1).spef.sig
 	tclsh flow/scripts/views_spef.tcl $(RESULTS_$(1))/6_final.spef $(1) $(HANDOFF)/$(1)
+
+# constraints of each mode, evaluated on the routed layout with its parasitics at every corner
+# The timer's own copy of each goes to evaluated/ for the read-back check.
+$(HANDOFF)/stamps/$(1).sdc.sig: $$(HANDOFF_SPEF_$(1)) FORCE
+	$$(call sign,$(RESULTS_$(1))/6_final.odb $$(HANDOFF_SPEF_$(1)) $(wildcard $(CURDIR)/constraints/$(1).*.sdc) \
+	  $(SDC_HELPER) flow/scripts/handoff_sdc.tcl $$(VIEWS_FOR_$(1)),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+$$(HANDOFF_SDC_$(1)) &: $(HANDOFF)/stamps/$(1).sdc.sig
+	@mkdir -p $(HANDOFF)/evaluated
+	for mode in $(HANDOFF_MODES); do \
+	  $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$$$mode \
+	    CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODE=$$$$mode VIEWS_DIR=$(HANDOFF)/$(1) \
+	    VIEWS_EVALUATED=$(HANDOFF)/evaluated/$(1).$$$$mode.sdc > /dev/null || \
+	    { tail -20 $(WORK_$(1))/logs/views_sdc_$$$$mode.log; exit 1; }; done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
