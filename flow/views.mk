@@ -4,6 +4,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 # the sign-off helper that the constraints source for the port budgets
 SDC_HELPER ?= /opt/signoff/sdc.tcl
+STA ?= sta
 MEMORY_LEFS_ALL = $(foreach memory,$(MEMORIES_ALL),$(SRAM_DIR)/lef/$(memory).lef)
 
 define handoff_rules
@@ -66,3 +67,52 @@ $(HANDOFF_LAYOUT_pimc) &: $(HANDOFF)/stamps/pimc.layout.sig
 	cp $(RESULTS_pimc)/6_final.gds $(HANDOFF)/pimc/pimc.gds
 	$(PYTHON) scripts/write_handoff_netlist.py --top $(RESULTS_pimc)/6_final.v --partition $(VIEWS)/pimc_branch.v \
 	  $(addprefix --lef ,$(MEMORY_LEFS_ALL)) --output $(HANDOFF)/pimc/pimc.v
+
+# the check of the views: each level's files, Liberty, GDS and netlist, and for each mode the hand-off SDC
+# read back on the routed layout, and the views timed at the slow corner by a plain timer under the project's
+# constraints and under the hand-off SDC
+CHECK_VIEWS = $(HANDOFF)/check
+VIEWS_CLOCKS_pimc_branch = clk_br
+VIEWS_CLOCKS_pimc = clk_core clk_tx clk_rx clk_reg
+VIEWS_LIBS_pimc_branch = $(call corner_libs,slow)
+VIEWS_LIBS_pimc = $(call corner_libs,slow) $(HANDOFF)/pimc_branch/pimc_branch_slow.lib
+views_timer = VIEWS_TOP=$(1) VIEWS_LEVEL=$(1) VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_$(1))" \
+  VIEWS_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef
+views_logs = LOG_DIR=$(1) REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+
+# sessions of one mode (level, mode, folder of the SDC under test, folder of the logs)
+# The blank line before endef keeps each expansion of a loop on lines of its own.
+define views_sessions
+mkdir -p $(4)
+$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow \
+  VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
+  { tail -20 $(4)/flow_$(2).log; exit 1; }
+$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=readback_$(2) \
+  CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_SDC=$(3)/$(1).$(2).sdc \
+  VIEWS_WRITTEN=$(4)/readback_$(2).sdc NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
+  { tail -20 $(4)/readback_$(2).log; exit 1; }
+$(call views_timer,$(1)) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
+  VIEWS_REPORT=$(4)/project_$(2).rpt $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
+  > $(4)/project_$(2).log 2>&1 || { tail -20 $(4)/project_$(2).log; exit 1; }
+$(call views_timer,$(1)) VIEWS_MODE=$(2) VIEWS_SDC=$(3)/$(1).$(2).sdc VIEWS_REPORT=$(4)/handoff_$(2).rpt \
+  $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
+  > $(4)/handoff_$(2).log 2>&1 || { tail -20 $(4)/handoff_$(2).log; exit 1; }
+
+endef
+
+views_judge = $(PYTHON) scripts/check_views.py --level $(1) --views $(2) --check $(3) --evaluated $(HANDOFF)/evaluated \
+  --clocks $(VIEWS_CLOCKS_$(1)) $(addprefix --macro ,$(MEMORIES_ALL))
+
+.PHONY: check-views check-views-pimc_branch check-views-pimc
+check-views: check-views-pimc_branch check-views-pimc
+
+check-views-pimc_branch: views-pimc_branch
+	$(foreach mode,$(HANDOFF_MODES),$(call views_sessions,pimc_branch,$(mode),$(HANDOFF)/pimc_branch,$(CHECK_VIEWS)/pimc_branch))
+	$(call views_judge,pimc_branch,$(HANDOFF)/pimc_branch,$(CHECK_VIEWS)/pimc_branch)
+
+check-views-pimc: views-pimc views-pimc_branch
+	$(foreach mode,$(HANDOFF_MODES),$(call views_sessions,pimc,$(mode),$(HANDOFF)/pimc,$(CHECK_VIEWS)/pimc))
+	VIEWS_TOP=pimc VIEWS_LIBS="$(call corner_libs,slow)" VIEWS_NETLIST=$(HANDOFF)/pimc/pimc.v \
+	  $(STA) -no_init -exit scripts/read_handoff_netlist.tcl > $(CHECK_VIEWS)/pimc/netlist.log 2>&1 || \
+	  { tail -20 $(CHECK_VIEWS)/pimc/netlist.log; exit 1; }
+	$(call views_judge,pimc,$(HANDOFF)/pimc,$(CHECK_VIEWS)/pimc) --netlist-log $(CHECK_VIEWS)/pimc/netlist.log
