@@ -103,7 +103,7 @@ endef
 views_judge = $(PYTHON) scripts/check_views.py --level $(1) --views $(2) --check $(3) --evaluated $(HANDOFF)/evaluated \
   --clocks $(VIEWS_CLOCKS_$(1)) $(addprefix --macro ,$(MEMORIES_ALL))
 
-.PHONY: check-views check-views-pimc_branch check-views-pimc
+.PHONY: check-views check-views-pimc_branch check-views-pimc check-views-bad
 check-views: check-views-pimc_branch check-views-pimc
 
 check-views-pimc_branch: views-pimc_branch
@@ -116,3 +116,19 @@ check-views-pimc: views-pimc views-pimc_branch
 	  $(STA) -no_init -exit scripts/read_handoff_netlist.tcl > $(CHECK_VIEWS)/pimc/netlist.log 2>&1 || \
 	  { tail -20 $(CHECK_VIEWS)/pimc/netlist.log; exit 1; }
 	$(call views_judge,pimc,$(HANDOFF)/pimc,$(CHECK_VIEWS)/pimc) --netlist-log $(CHECK_VIEWS)/pimc/netlist.log
+
+# the check once on the partition's functional SDC with one input budget 1 ns tighter: the read-back and
+# the timing at the inputs must both find it (exit 1)
+VIEWS_BAD = $(CHECK_VIEWS)/pimc_branch_bad
+check-views-bad: views-pimc_branch
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/views
+	ln -s $(HANDOFF)/pimc_branch/* $(VIEWS_BAD)/views/
+	rm $(VIEWS_BAD)/views/pimc_branch.func.sdc
+	$(PYTHON) tests/cases/views_bad/change_budget.py --sdc $(HANDOFF)/pimc_branch/pimc_branch.func.sdc \
+	  --output $(VIEWS_BAD)/views/pimc_branch.func.sdc
+	$(call views_sessions,pimc_branch,func,$(VIEWS_BAD)/views,$(VIEWS_BAD))
+	@status=0; $(call views_judge,pimc_branch,$(VIEWS_BAD)/views,$(VIEWS_BAD)) --modes func \
+	  > $(VIEWS_BAD)/judge.txt || status=$$?; cat $(VIEWS_BAD)/judge.txt; test $$status -eq 1 && \
+	  grep -q "^FAIL views.pimc_branch.readback.func " $(VIEWS_BAD)/judge.txt && \
+	  grep -q "^FAIL views.pimc_branch.timing.func .*input_setup" $(VIEWS_BAD)/judge.txt && \
+	  echo "check-views-bad: the changed budget was found"
