@@ -425,12 +425,18 @@ Figures that rest on an abstract model are estimates. In this document that
 is the block's power. The top's sign-off slack also rests on the partition's
 models, and flat timing checks it.
 
-No run behind this document read the top's own views, which the chip reads.
-Capture in scan, timing with the chip's fill, and the chip's grid up to the
-strap ends were not analysed.
+``make check-views`` checks the hand-off views of both levels: their
+files, the Liberty clock paths at each corner, the GDS and abstract against
+the netlist, the netlist and each mode's SDC read back, and the slack of the
+views against that of the project's constraints. No figure in this document
+rests on the top's views. Capture in scan, timing with the chip's fill, and
+the chip's grid up to the strap ends were not analysed.
 
 Hand-off views
 --------------
+
+``make views`` writes the views of each level from its finished layout into
+``build/views/LEVEL``.
 
 .. list-table::
    :header-rows: 1
