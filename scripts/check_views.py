@@ -275,7 +275,10 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--macro", action="append", default=[], help="a macro that the GDS must hold as a cell")
     parser.add_argument("--netlist-log", help="the read-back of a hierarchical netlist")
-    parser.add_argument("--tolerance", type=float, default=0.005, help="ns")
+    # One hand-off SDC serves every corner, so each budget's reference register is chosen over all three, while
+    # the project's constraints read at one corner choose it at that corner; the two registers' arrivals differed
+    # by up to 5.2 ps at the slow corner of the top, so boundary slacks may differ by that much.
+    parser.add_argument("--tolerance", type=float, default=0.010, help="ns")
     args = parser.parse_args()
 
     level, views, check = args.level, Path(args.views), Path(args.check)
