@@ -264,17 +264,20 @@ check-floorplan-bad: $(RESULTS_pimc)/$(FLOORPLAN_STAGE).odb
 	@status=0; $(PYTHON) flow/floorplan/power_sources.py --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def \
 	  --toml $(dir $(PIN_SOUTH))/feed_off.toml --check || status=$$?; test $$status -eq 1
 
-# every level from the committed files to GDS, the sign-off command on each level, the partition first, and
-# the project's own checks of the finished layouts; outside CI. Each sign-off runs whole, and the target fails
-# when either verdict is FAIL or ERROR.
+# every level from the committed files to GDS and its hand-off views, the project's own checks of the finished
+# layouts, and the sign-off command's release run on each level, the partition first; outside CI. The stage
+# variables go in the environment, since variables on make's command line sign every stage anew. The target
+# fails when a check or either verdict fails.
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?= --release
 .PHONY: signoff
 signoff:
 	$(MAKE) synth gds views pictures final-report
-	$(MAKE) check-routes check-floorplan scan-shift check-hierarchy netlists equiv FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final
+	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) check-routes check-floorplan scan-shift check-hierarchy \
+	  netlists equiv latency check-views
 	status=0; \
-	  $(SIGNOFF) run signoff/pimc_branch.toml --out $(BUILD)/signoff/pimc_branch || status=1; \
-	  $(SIGNOFF) run signoff/pimc.toml --out $(BUILD)/signoff/pimc || status=1; \
+	  $(SIGNOFF) run signoff/pimc_branch.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc_branch || status=1; \
+	  $(SIGNOFF) run signoff/pimc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc || status=1; \
 	  exit $$status
 
 # netlists of the last stage, the hierarchy checks and the equivalence with the RTL
@@ -284,5 +287,35 @@ include tools/sim.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/latency/latency.mk
+
+# integration notes: clock insertion at every corner, the kit's density check and the tables of the finished top,
+# written into doc/; run with FLOW_LAST_STAGE=6_final in the environment, after make scan-shift
+INTEGRATION_OUT = $(BUILD)/integration
+DENSITY_RUN = $(INTEGRATION_OUT)/density
+DENSITY_LOG = $(DENSITY_RUN)/6_final_pimc_density.log
+
+# the density check takes about 20 minutes, so it is repeated only when the top's GDS changes
+$(INTEGRATION_OUT)/density.sig: FORCE
+	$(call sign,$(RESULTS_pimc)/6_final.gds)
+
+# the check exits 1 while any layer lies under its minimum, which it does without fill, so its figures are judged
+# instead
+$(DENSITY_LOG): $(INTEGRATION_OUT)/density.sig
+	rm -rf $(DENSITY_RUN) && mkdir -p $(DENSITY_RUN)
+	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(RESULTS_pimc)/6_final.gds --topcell=pimc \
+	  --density_only --density_thr=$(CHECK_THREADS) --run_dir=$(DENSITY_RUN) > $(INTEGRATION_OUT)/density.log 2>&1 || true
+	grep -q "Density %" $@
+
+.PHONY: integration-tables
+integration-tables: netlists $(DENSITY_LOG)
+	@for corner in slow typ fast; do \
+	  $(call flat_run,integration_clocks,integration_clocks_$${corner},$(CLOCK_ENV) CLOCK_TABLE=$(HIERARCHY_OUT)/integration_clocks_$${corner}.csv,func,$${corner}); \
+	  test $$status -eq 0 || exit 1; \
+	done
+	$(PYTHON) scripts/integration_tables.py --def $(RESULTS_pimc)/6_final.def \
+	  --clocks $(foreach corner,slow typ fast,$(HIERARCHY_OUT)/integration_clocks_$(corner).csv) \
+	  --scan-log $(SCAN_SHIFT_OUT)/pimc/simulation.log \
+	  --top-config flow/pimc/config.mk --partition-config flow/pimc_branch/config.mk \
+	  --density-log $(DENSITY_LOG) --density-report $(DENSITY_RUN)/6_final_pimc_density.lyrdb --out doc
 
 FORCE:
