@@ -299,3 +299,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.41
      - *Sign-off*
+   * - outline from the finished layouts' growth, no arm floor, whole sign-off
+     - ``pimc_branch``
+     - GDS
+     - +0.303 (sign-off)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.60
+     - *Closure at the derived outline*
+   * - outline from the finished layouts' growth, no arm floor, whole sign-off
+     - ``pimc``
+     - GDS
+     - +0.648 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 0.41
+     - *Closure at the derived outline*
