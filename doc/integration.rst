@@ -367,27 +367,26 @@ supply, so the chip's own drop up to them is not part of these figures.
    * - level
      - share
      - fed from
-     - figure at the previous outline
+     - static IR drop
    * - ``pimc``
      - 2%
      - the ends of the TopMetal2 straps, 1 um inside the west and east die
        edges
-     - 0.28%
+     - 0.29%
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
-     - 0.10%
+     - 0.11%
 
 The top's analysis takes an ideal source at both ends of every strap, 72
 points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
-``signoff/pimc.toml``, table ``[power]``). The drop figures come from the
-whole sign-off at the previous outline (run record *Sign-off*, section
-Layout).
+``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
+power-sources``). The drop figures come from the whole sign-off of each
+level at this outline (``ir``, run record *Closure at the derived outline*).
 
-At the typical corner on the testbench's workload the whole sign-off gave
-40.1 mW a partition and 193.3 mW for the block, at the previous outline. The
-block's figure is an estimate, since it counts each partition at the power
-of its own run.
+At the typical corner on the testbench's workload the same runs gave
+40.2 mW a partition and 194.2 mW for the block. The block's figure is an
+estimate, since it counts each partition at the power of its own run.
 
 Fill and density
 ----------------
@@ -413,6 +412,20 @@ contain no fill, so timing with the chip's fill has not been analysed.
 
 Runs on the views
 -----------------
+
+The views are written from the layouts that the whole sign-off of each level
+checked. The top's GDS in the views is the one on which the top's sign-off
+ran DRC, LVS and the antenna rules with the partitions and memories inside,
+and the partition's Liberty in the views is the one that the top's flow and
+sign-off read. The views were therefore not run through those checks again.
+
+Every timing figure of the block reads the standard cells' Liberty that the
+flow's platform carries (revision 0.1.3), which sign-off reads too. The
+PDK's own copy of the same corners is revision 0.1.4 and differs in pin
+capacitances and conditions. Read with it, the top's ``func`` setup slack at
+the slow corner came out 0.29 ns lower in the views check's timer (+0.19
+against +0.49 ns), still positive. The chip's timer should read the same
+revision as the block, or take that difference into its margins.
 
 The partition's views (LEF, GDS and Liberty at slow, typical and fast) are
 read by the top's flow and by its sign-off. The top's sign-off timing
@@ -494,6 +507,9 @@ Every run but the last read the finished layouts of both levels at the
      - the kit's density check (``run_drc.py --density_only``, 22 minutes
        on 4 threads) on the top's ``6_final.gds``, run and tabled by ``make
        integration-tables``
-   * - IR drop, power, fill trial
-     - whole sign-off and the fill trial at the previous outline (run
-       record *Sign-off*)
+   * - IR drop, power
+     - whole sign-off of each level (``signoff run``), run record *Closure
+       at the derived outline*
+   * - fill trial
+     - the fill trial at the previous outline (run record *Sign-off*,
+       section Layout)
