@@ -108,9 +108,11 @@ floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
 
 # placement, with the chains stitched after a first global placement
 $$(STAMPS_$(1))/place.sig: $$(RESULTS_$(1))/2_floorplan.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/2_floorplan.odb $$(RESULTS_$(1))/2_floorplan.sdc $$(CONFIG_$(1)) flow/scripts/scan_stitch.tcl flow/scripts/report_placed.tcl)
+	$$(call sign,$$(RESULTS_$(1))/2_floorplan.odb $$(RESULTS_$(1))/2_floorplan.sdc $$(CONFIG_$(1)) flow/scripts/scan_stitch.tcl \
+	  flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
 $$(RESULTS_$(1))/3_place.odb: $$(STAMPS_$(1))/place.sig
 	$$(ORFS_$(1)) do-place
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_repair.tcl RUN_LOG_NAME_STEM=3_5_repair
 	$$(DEF_$(1)) STAGE=3_place
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report
 place-$(1): $$(RESULTS_$(1))/3_place.odb

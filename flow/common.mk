@@ -47,8 +47,9 @@ export SCAN_CELLS
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# placement
+# placement, and the setup repair after it
 export PLACE_DENSITY_LB_ADDON = 0.15
+export PLACE_SETUP_MARGIN = 0.05
 
 # clock tree, routing and the finished layout
 include $(FLOW_DIR)/cts.mk

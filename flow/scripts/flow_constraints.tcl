@@ -6,6 +6,13 @@ if {[llength [get_ports -quiet scan_en]]} {
   # functional periods and keep their hold check at the launch edge
   set_multicycle_path -setup 6 -from [get_ports scan_en]
   set_multicycle_path -hold 5 -from [get_ports scan_en]
+
+  # into the other clocks' registers the crossing bound of one clk_core period would take over, so the same six
+  # periods are given there
+  set others [get_clocks -quiet {clk_tx clk_rx clk_reg}]
+  if {[llength $others]} {
+    set_max_delay [expr {6 * 6.451}] -from [get_ports scan_en] -to $others
+  }
 }
 
 # planned clock offsets
