@@ -44,11 +44,12 @@ outline: $(NETLIST_pimc_branch) $(NETLIST_pimc)
 	  --json $(OUTLINE_DIR)/outline.json --make $(OUTLINE_DIR)
 
 # a stage's signature changes only with the content of its inputs and the variables set on the command
-# line, so the stage is redone only then
+# line, so the stage is redone only then; the stage that the own checks read is no setting of any stage
+SIGN_IGNORED = FLOW_LAST_STAGE=% FLOORPLAN_STAGE=%
 define sign
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.sums
-	@{ awk '{print $$1}' $@.sums; echo '$(2) $(subst ','',$(-*-command-variables-*-))'; } > $@.new && rm -f $@.sums
+	@{ awk '{print $$1}' $@.sums; echo '$(2) $(subst ','',$(filter-out $(SIGN_IGNORED),$(-*-command-variables-*-)))'; } > $@.new && rm -f $@.sums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 

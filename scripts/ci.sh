@@ -40,7 +40,7 @@ step stage_checks make check-stages
 step stage_check_bad make check-stage-bad
 step route_checks make check-routes
 step route_check_bad make check-route-bad
-step floorplan_checks make check-floorplan FLOORPLAN_STAGE=6_final
+step floorplan_checks env FLOORPLAN_STAGE=6_final make check-floorplan
 step floorplan_check_bad make check-floorplan-bad
 step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
