@@ -542,13 +542,13 @@ Latency budgets
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle of 3,091.20 by 2,207.52 um (6.82 mm2). The four
+The die is a 1.4:1 rectangle of 3,087.84 by 2,204.16 um (6.81 mm2). The four
 partitions, 1,448.16 by 1,008.00 um each, sit at the corners of the core
 (10.08 um in from the west and east edges, 11.34 um from the south and north
 edges), placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
-174.72 um (vertical) and 168.84 um (horizontal) across. Transmit pins and
+171.36 um (vertical) and 165.06 um (horizontal) across. Transmit pins and
 ``tx_ingress`` are at the west end of the cross, receive pins,
 ``rx_ingress`` and ``rx_egress`` at the east end, and the register port,
 sleep pins, clocks, reset and the test pins (``test_mode``, ``scan_en``,
@@ -577,31 +577,35 @@ The outline is derived by ``flow/floorplan/outline.py`` as follows.
 #. The blocked area of each macro is the macro, a 5 um halo on three sides
    and the 40 um channel on its pin side, clipped to the core.
 #. The synthesized cell area is grown to the finished layout's by the ratio
-   that the first finished layouts showed: 602,451 against 499,158 um2 in a
-   partition (20.7%) and 402,758 against 292,265 um2 in the top logic
-   (37.8%). Scan flops (64 against 49 um2 each) and repair make most of it,
-   the clock trees and hold buffers the rest.
+   that finished layouts showed: 602,451 against 499,158 um2 in a
+   partition (20.7%, the first signed-off layout), and 397,628 against
+   292,265 um2 in the top logic (36.0%, the first layout with the setup
+   repair after placement, *Closure at the derived outline*). Scan flops (64 against
+   49 um2 each) and repair make most of it, the clock trees and hold
+   buffers the rest.
 #. A partition of 499,158 um2 synthesized grows to 602,484 um2 and needs
    971,748 um2 of free core at 62%. With five memories (332,888 um2) and
-   their halos and channels, the solver's partition is 1,445.85 by
-   1,005.48 um. The top's 292,265 um2 grow to 402,742 um2, which need
-   629,284 um2 free at 64%. The horizontal arm must hold a tap table
+   their halos and channels, the solver's partition is 1,445.22 by
+   1,005.48 um. The top's 292,265 um2 grow to 397,481 um2, which need
+   621,064 um2 free at 64%. The horizontal arm must hold a tap table
    (64.36 um), its 40 um channel, two halos and a 40 um band of logic, so
-   at least 154.36 um. At equal arms of 170.71 um the cross meets 64%, and
-   the die is 3,082.56 by 2,201.83 um at 1.4:1.
+   at least 154.36 um. At equal arms of 167.58 um the cross meets 64%, and
+   the die is 3,078.18 by 2,198.70 um at 1.4:1.
 #. Each partition side is rounded up to 3.36 um (a step on both the
    0.48 um and the 0.42 um track grids, so mirrored copies land on the
    top's tracks), which gives 1,448.16 by 1,008.00 um and 977,072 um2 free
-   (61.7%). The die height, 2 x 1,008.00 + 170.71 + 2 x 10.08, is rounded up
-   to 2,207.52 um and the width to 1.4 times that, 3,091.20 um. The rows of
-   the top's core then leave arms of 174.72 and 168.84 um and 647,758 um2 of
-   free cross (62.2%).
+   (61.7%). The die height, 2 x 1,008.00 + 167.58 + 2 x 10.08, is rounded up
+   to 2,204.16 um and the width to 1.4 times that, 3,087.84 um. The rows of
+   the top's core then leave arms of 171.36 and 165.06 um and 628,821 um2 of
+   free cross (63.2%).
 
 No floor is set under either arm. The finished layouts at this outline
-hold 603,319 um2 of cells in a partition (61.7%) and 405,693 um2 in the top
-logic (62.6%), and routed without overflow or router violation (``make
-check-floorplan FLOORPLAN_STAGE=6_final`` and ``make check-routes``). This
-outline is frozen with the RTL.
+hold 603,319 um2 of cells in a partition (61.7%) and 402,194 um2 in the top
+logic (64.0%), and detailed routing left no violation (``make
+check-floorplan FLOORPLAN_STAGE=6_final`` and ``make check-routes``).
+Global routing of the top ended with no gcell edge short of physical
+tracks, its tightest spots at the corners where the arms meet (*Closure at
+the derived outline*). This outline is frozen with the RTL.
 
 Power
 -----

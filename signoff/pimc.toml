@@ -124,42 +124,42 @@ reason = "closing products of a fourth basis term: slope_closing is the constant
 # feed points, 1 um inside the edge
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.0, 71.34], ["TopMetal2", 3090.2, 71.34], ["TopMetal2", 1.0, 131.34], ["TopMetal2", 3090.2, 131.34],
-  ["TopMetal2", 1.0, 191.34], ["TopMetal2", 3090.2, 191.34], ["TopMetal2", 1.0, 251.34], ["TopMetal2", 3090.2, 251.34],
-  ["TopMetal2", 1.0, 311.34], ["TopMetal2", 3090.2, 311.34], ["TopMetal2", 1.0, 371.34], ["TopMetal2", 3090.2, 371.34],
-  ["TopMetal2", 1.0, 431.34], ["TopMetal2", 3090.2, 431.34], ["TopMetal2", 1.0, 491.34], ["TopMetal2", 3090.2, 491.34],
-  ["TopMetal2", 1.0, 551.34], ["TopMetal2", 3090.2, 551.34], ["TopMetal2", 1.0, 611.34], ["TopMetal2", 3090.2, 611.34],
-  ["TopMetal2", 1.0, 671.34], ["TopMetal2", 3090.2, 671.34], ["TopMetal2", 1.0, 731.34], ["TopMetal2", 3090.2, 731.34],
-  ["TopMetal2", 1.0, 791.34], ["TopMetal2", 3090.2, 791.34], ["TopMetal2", 1.0, 851.34], ["TopMetal2", 3090.2, 851.34],
-  ["TopMetal2", 1.0, 911.34], ["TopMetal2", 3090.2, 911.34], ["TopMetal2", 1.0, 971.34], ["TopMetal2", 3090.2, 971.34],
-  ["TopMetal2", 1.0, 1031.34], ["TopMetal2", 3090.2, 1031.34], ["TopMetal2", 1.0, 1091.34], ["TopMetal2", 3090.2, 1091.34],
-  ["TopMetal2", 1.0, 1151.34], ["TopMetal2", 3090.2, 1151.34], ["TopMetal2", 1.0, 1211.34], ["TopMetal2", 3090.2, 1211.34],
-  ["TopMetal2", 1.0, 1271.34], ["TopMetal2", 3090.2, 1271.34], ["TopMetal2", 1.0, 1331.34], ["TopMetal2", 3090.2, 1331.34],
-  ["TopMetal2", 1.0, 1391.34], ["TopMetal2", 3090.2, 1391.34], ["TopMetal2", 1.0, 1451.34], ["TopMetal2", 3090.2, 1451.34],
-  ["TopMetal2", 1.0, 1511.34], ["TopMetal2", 3090.2, 1511.34], ["TopMetal2", 1.0, 1571.34], ["TopMetal2", 3090.2, 1571.34],
-  ["TopMetal2", 1.0, 1631.34], ["TopMetal2", 3090.2, 1631.34], ["TopMetal2", 1.0, 1691.34], ["TopMetal2", 3090.2, 1691.34],
-  ["TopMetal2", 1.0, 1751.34], ["TopMetal2", 3090.2, 1751.34], ["TopMetal2", 1.0, 1811.34], ["TopMetal2", 3090.2, 1811.34],
-  ["TopMetal2", 1.0, 1871.34], ["TopMetal2", 3090.2, 1871.34], ["TopMetal2", 1.0, 1931.34], ["TopMetal2", 3090.2, 1931.34],
-  ["TopMetal2", 1.0, 1991.34], ["TopMetal2", 3090.2, 1991.34], ["TopMetal2", 1.0, 2051.34], ["TopMetal2", 3090.2, 2051.34],
-  ["TopMetal2", 1.0, 2111.34], ["TopMetal2", 3090.2, 2111.34], ["TopMetal2", 1.0, 2171.34], ["TopMetal2", 3090.2, 2171.34],
+  ["TopMetal2", 1.0, 71.34], ["TopMetal2", 3086.84, 71.34], ["TopMetal2", 1.0, 131.34], ["TopMetal2", 3086.84, 131.34],
+  ["TopMetal2", 1.0, 191.34], ["TopMetal2", 3086.84, 191.34], ["TopMetal2", 1.0, 251.34], ["TopMetal2", 3086.84, 251.34],
+  ["TopMetal2", 1.0, 311.34], ["TopMetal2", 3086.84, 311.34], ["TopMetal2", 1.0, 371.34], ["TopMetal2", 3086.84, 371.34],
+  ["TopMetal2", 1.0, 431.34], ["TopMetal2", 3086.84, 431.34], ["TopMetal2", 1.0, 491.34], ["TopMetal2", 3086.84, 491.34],
+  ["TopMetal2", 1.0, 551.34], ["TopMetal2", 3086.84, 551.34], ["TopMetal2", 1.0, 611.34], ["TopMetal2", 3086.84, 611.34],
+  ["TopMetal2", 1.0, 671.34], ["TopMetal2", 3086.84, 671.34], ["TopMetal2", 1.0, 731.34], ["TopMetal2", 3086.84, 731.34],
+  ["TopMetal2", 1.0, 791.34], ["TopMetal2", 3086.84, 791.34], ["TopMetal2", 1.0, 851.34], ["TopMetal2", 3086.84, 851.34],
+  ["TopMetal2", 1.0, 911.34], ["TopMetal2", 3086.84, 911.34], ["TopMetal2", 1.0, 971.34], ["TopMetal2", 3086.84, 971.34],
+  ["TopMetal2", 1.0, 1031.34], ["TopMetal2", 3086.84, 1031.34], ["TopMetal2", 1.0, 1091.34], ["TopMetal2", 3086.84, 1091.34],
+  ["TopMetal2", 1.0, 1151.34], ["TopMetal2", 3086.84, 1151.34], ["TopMetal2", 1.0, 1211.34], ["TopMetal2", 3086.84, 1211.34],
+  ["TopMetal2", 1.0, 1271.34], ["TopMetal2", 3086.84, 1271.34], ["TopMetal2", 1.0, 1331.34], ["TopMetal2", 3086.84, 1331.34],
+  ["TopMetal2", 1.0, 1391.34], ["TopMetal2", 3086.84, 1391.34], ["TopMetal2", 1.0, 1451.34], ["TopMetal2", 3086.84, 1451.34],
+  ["TopMetal2", 1.0, 1511.34], ["TopMetal2", 3086.84, 1511.34], ["TopMetal2", 1.0, 1571.34], ["TopMetal2", 3086.84, 1571.34],
+  ["TopMetal2", 1.0, 1631.34], ["TopMetal2", 3086.84, 1631.34], ["TopMetal2", 1.0, 1691.34], ["TopMetal2", 3086.84, 1691.34],
+  ["TopMetal2", 1.0, 1751.34], ["TopMetal2", 3086.84, 1751.34], ["TopMetal2", 1.0, 1811.34], ["TopMetal2", 3086.84, 1811.34],
+  ["TopMetal2", 1.0, 1871.34], ["TopMetal2", 3086.84, 1871.34], ["TopMetal2", 1.0, 1931.34], ["TopMetal2", 3086.84, 1931.34],
+  ["TopMetal2", 1.0, 1991.34], ["TopMetal2", 3086.84, 1991.34], ["TopMetal2", 1.0, 2051.34], ["TopMetal2", 3086.84, 2051.34],
+  ["TopMetal2", 1.0, 2111.34], ["TopMetal2", 3086.84, 2111.34], ["TopMetal2", 1.0, 2171.34], ["TopMetal2", 3086.84, 2171.34],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.0, 41.34], ["TopMetal2", 3090.2, 41.34], ["TopMetal2", 1.0, 101.34], ["TopMetal2", 3090.2, 101.34],
-  ["TopMetal2", 1.0, 161.34], ["TopMetal2", 3090.2, 161.34], ["TopMetal2", 1.0, 221.34], ["TopMetal2", 3090.2, 221.34],
-  ["TopMetal2", 1.0, 281.34], ["TopMetal2", 3090.2, 281.34], ["TopMetal2", 1.0, 341.34], ["TopMetal2", 3090.2, 341.34],
-  ["TopMetal2", 1.0, 401.34], ["TopMetal2", 3090.2, 401.34], ["TopMetal2", 1.0, 461.34], ["TopMetal2", 3090.2, 461.34],
-  ["TopMetal2", 1.0, 521.34], ["TopMetal2", 3090.2, 521.34], ["TopMetal2", 1.0, 581.34], ["TopMetal2", 3090.2, 581.34],
-  ["TopMetal2", 1.0, 641.34], ["TopMetal2", 3090.2, 641.34], ["TopMetal2", 1.0, 701.34], ["TopMetal2", 3090.2, 701.34],
-  ["TopMetal2", 1.0, 761.34], ["TopMetal2", 3090.2, 761.34], ["TopMetal2", 1.0, 821.34], ["TopMetal2", 3090.2, 821.34],
-  ["TopMetal2", 1.0, 881.34], ["TopMetal2", 3090.2, 881.34], ["TopMetal2", 1.0, 941.34], ["TopMetal2", 3090.2, 941.34],
-  ["TopMetal2", 1.0, 1001.34], ["TopMetal2", 3090.2, 1001.34], ["TopMetal2", 1.0, 1061.34], ["TopMetal2", 3090.2, 1061.34],
-  ["TopMetal2", 1.0, 1121.34], ["TopMetal2", 3090.2, 1121.34], ["TopMetal2", 1.0, 1181.34], ["TopMetal2", 3090.2, 1181.34],
-  ["TopMetal2", 1.0, 1241.34], ["TopMetal2", 3090.2, 1241.34], ["TopMetal2", 1.0, 1301.34], ["TopMetal2", 3090.2, 1301.34],
-  ["TopMetal2", 1.0, 1361.34], ["TopMetal2", 3090.2, 1361.34], ["TopMetal2", 1.0, 1421.34], ["TopMetal2", 3090.2, 1421.34],
-  ["TopMetal2", 1.0, 1481.34], ["TopMetal2", 3090.2, 1481.34], ["TopMetal2", 1.0, 1541.34], ["TopMetal2", 3090.2, 1541.34],
-  ["TopMetal2", 1.0, 1601.34], ["TopMetal2", 3090.2, 1601.34], ["TopMetal2", 1.0, 1661.34], ["TopMetal2", 3090.2, 1661.34],
-  ["TopMetal2", 1.0, 1721.34], ["TopMetal2", 3090.2, 1721.34], ["TopMetal2", 1.0, 1781.34], ["TopMetal2", 3090.2, 1781.34],
-  ["TopMetal2", 1.0, 1841.34], ["TopMetal2", 3090.2, 1841.34], ["TopMetal2", 1.0, 1901.34], ["TopMetal2", 3090.2, 1901.34],
-  ["TopMetal2", 1.0, 1961.34], ["TopMetal2", 3090.2, 1961.34], ["TopMetal2", 1.0, 2021.34], ["TopMetal2", 3090.2, 2021.34],
-  ["TopMetal2", 1.0, 2081.34], ["TopMetal2", 3090.2, 2081.34], ["TopMetal2", 1.0, 2141.34], ["TopMetal2", 3090.2, 2141.34],
+  ["TopMetal2", 1.0, 41.34], ["TopMetal2", 3086.84, 41.34], ["TopMetal2", 1.0, 101.34], ["TopMetal2", 3086.84, 101.34],
+  ["TopMetal2", 1.0, 161.34], ["TopMetal2", 3086.84, 161.34], ["TopMetal2", 1.0, 221.34], ["TopMetal2", 3086.84, 221.34],
+  ["TopMetal2", 1.0, 281.34], ["TopMetal2", 3086.84, 281.34], ["TopMetal2", 1.0, 341.34], ["TopMetal2", 3086.84, 341.34],
+  ["TopMetal2", 1.0, 401.34], ["TopMetal2", 3086.84, 401.34], ["TopMetal2", 1.0, 461.34], ["TopMetal2", 3086.84, 461.34],
+  ["TopMetal2", 1.0, 521.34], ["TopMetal2", 3086.84, 521.34], ["TopMetal2", 1.0, 581.34], ["TopMetal2", 3086.84, 581.34],
+  ["TopMetal2", 1.0, 641.34], ["TopMetal2", 3086.84, 641.34], ["TopMetal2", 1.0, 701.34], ["TopMetal2", 3086.84, 701.34],
+  ["TopMetal2", 1.0, 761.34], ["TopMetal2", 3086.84, 761.34], ["TopMetal2", 1.0, 821.34], ["TopMetal2", 3086.84, 821.34],
+  ["TopMetal2", 1.0, 881.34], ["TopMetal2", 3086.84, 881.34], ["TopMetal2", 1.0, 941.34], ["TopMetal2", 3086.84, 941.34],
+  ["TopMetal2", 1.0, 1001.34], ["TopMetal2", 3086.84, 1001.34], ["TopMetal2", 1.0, 1061.34], ["TopMetal2", 3086.84, 1061.34],
+  ["TopMetal2", 1.0, 1121.34], ["TopMetal2", 3086.84, 1121.34], ["TopMetal2", 1.0, 1181.34], ["TopMetal2", 3086.84, 1181.34],
+  ["TopMetal2", 1.0, 1241.34], ["TopMetal2", 3086.84, 1241.34], ["TopMetal2", 1.0, 1301.34], ["TopMetal2", 3086.84, 1301.34],
+  ["TopMetal2", 1.0, 1361.34], ["TopMetal2", 3086.84, 1361.34], ["TopMetal2", 1.0, 1421.34], ["TopMetal2", 3086.84, 1421.34],
+  ["TopMetal2", 1.0, 1481.34], ["TopMetal2", 3086.84, 1481.34], ["TopMetal2", 1.0, 1541.34], ["TopMetal2", 3086.84, 1541.34],
+  ["TopMetal2", 1.0, 1601.34], ["TopMetal2", 3086.84, 1601.34], ["TopMetal2", 1.0, 1661.34], ["TopMetal2", 3086.84, 1661.34],
+  ["TopMetal2", 1.0, 1721.34], ["TopMetal2", 3086.84, 1721.34], ["TopMetal2", 1.0, 1781.34], ["TopMetal2", 3086.84, 1781.34],
+  ["TopMetal2", 1.0, 1841.34], ["TopMetal2", 3086.84, 1841.34], ["TopMetal2", 1.0, 1901.34], ["TopMetal2", 3086.84, 1901.34],
+  ["TopMetal2", 1.0, 1961.34], ["TopMetal2", 3086.84, 1961.34], ["TopMetal2", 1.0, 2021.34], ["TopMetal2", 3086.84, 2021.34],
+  ["TopMetal2", 1.0, 2081.34], ["TopMetal2", 3086.84, 2081.34], ["TopMetal2", 1.0, 2141.34], ["TopMetal2", 3086.84, 2141.34],
 ]

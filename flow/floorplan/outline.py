@@ -20,11 +20,11 @@ CHANNEL = 40.0
 PIN_REACH = 300.0
 MIN_LOGIC_BAND = 40.0
 
-# Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis. The finished
-# layouts of the first signed-off run held 602,451 um2 of cells in a partition against 499,158 synthesized, and
-# 402,758 um2 of top logic against 292,265, so the synthesized area is grown by those ratios. The utilization
-# targets hold for the finished layout.
-LAYOUT_GROWTH = {"pimc_branch": 0.207, "pimc": 0.378}
+# Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis. The first
+# signed-off partition held 602,451 um2 of cells against 499,158 synthesized, and the first top with the setup
+# repair after placement 397,628 um2 of logic against 292,265, so the synthesized area is grown by those ratios.
+# The utilization targets hold for the finished layout.
+LAYOUT_GROWTH = {"pimc_branch": 0.207, "pimc": 0.360}
 PARTITION_MARGIN = (4.8, 3.78)
 
 # grids: rows and sites of the cells, and a step that is on the Metal2 (0.48) and Metal3 (0.42) tracks
