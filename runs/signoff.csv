@@ -14,16 +14,16 @@ pimc,synth_cells,17495
 pimc,timed_endpoints,17922
 pimc,wire_length_um,1.8238e+06
 pimc_branch,bench_branch_msps,31
-pimc_branch,cell_area_um2,602181
-pimc_branch,core_area_um2,1.43969e+06
-pimc_branch,die_area_um2,1.46266e+06
+pimc_branch,cell_area_um2,603428
+pimc_branch,core_area_um2,1.43557e+06
+pimc_branch,die_area_um2,1.45975e+06
 pimc_branch,excepted_endpoints,1300
 pimc_branch,exceptions,8
-pimc_branch,hold_slack_ns,0.060373
+pimc_branch,hold_slack_ns,0.078304
 pimc_branch,max_delays_ns,26.451
 pimc_branch,period_ns,6.451
-pimc_branch,power_mw,40.079
-pimc_branch,setup_slack_ns,0.297434
+pimc_branch,power_mw,40.1553
+pimc_branch,setup_slack_ns,0.303402
 pimc_branch,synth_cells,38304
 pimc_branch,timed_endpoints,15255
-pimc_branch,wire_length_um,2.274e+06
+pimc_branch,wire_length_um,2.30332e+06
