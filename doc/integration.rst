@@ -2,7 +2,7 @@ Nzega-PIMC integration
 ======================
 
 Nzega-PIMC (``pimc``) is placed in the radio ASIC as one hard block in IHP
-SG13G2. Its die of 3,091.20 by 2,207.52 um holds the top logic, the two tap
+SG13G2. Its die of 3,087.84 by 2,204.16 um holds the top logic, the two tap
 tables and four copies of the hardened partition ``pimc_branch``. The chip
 takes it as GDS with an abstract LEF, and times it with its Liberty views or
 with its netlist and extracted parasitics. The ports and registers are
@@ -125,7 +125,7 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.224 ns of it at the slow corner. To balance a neighbour against the
+most 3.209 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
@@ -372,7 +372,7 @@ supply, so the chip's own drop up to them is not part of these figures.
      - 2%
      - the ends of the TopMetal2 straps, 1 um inside the west and east die
        edges
-     - 0.29%
+     - 0.35%
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
@@ -381,11 +381,11 @@ supply, so the chip's own drop up to them is not part of these figures.
 The top's analysis takes an ideal source at both ends of every strap, 72
 points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
-power-sources``). The drop figures come from the whole sign-off of each
-level at this outline (``ir``, run record *Closure at the derived outline*).
+power-sources``). The drop figures come from the release run's sign-off of
+each level (``ir``, run record *Release 1.0*).
 
 At the typical corner on the testbench's workload the same runs gave
-40.2 mW a partition and 194.2 mW for the block. The block's figure is an
+40.2 mW a partition and 194.8 mW for the block. The block's figure is an
 estimate, since it counts each partition at the power of its own run.
 
 Fill and density
@@ -482,7 +482,7 @@ Runs behind the figures
 -----------------------
 
 Every run but the last read the finished layouts of both levels at the
-3,091.20 by 2,207.52 um outline.
+3,087.84 by 2,204.16 um outline.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +508,8 @@ Every run but the last read the finished layouts of both levels at the
        on 4 threads) on the top's ``6_final.gds``, run and tabled by ``make
        integration-tables``
    * - IR drop, power
-     - whole sign-off of each level (``signoff run``), run record *Closure
-       at the derived outline*
+     - the release run's sign-off of each level (``signoff run
+       --release``), run record *Release 1.0*
    * - fill trial
      - the fill trial at the previous outline (run record *Sign-off*,
        section Layout)

@@ -37,52 +37,91 @@ the arms meet, over the partitions' inner corners, where their pins enter:
 Detailed routing finished both levels with no violation, so the narrower
 cross needs no floor under either arm.
 
-Results
--------
+Placement repair and the second outline
+---------------------------------------
 
-Figures before are those of the signed-off layouts at the earlier outline
-(*Sign-off*). Figures after come from this run: whole ``signoff run`` of
-the partition (commit ``5c76957``) and of the top (commit ``e9c14d1``, the
-same layouts), both ``SIGNOFF PASS`` with the die goal met, and ``make
-check-floorplan FLOORPLAN_STAGE=6_final``, ``make check-hierarchy``, ``make
-scan-shift``, ``make netlists equiv`` and ``make latency``, each with
-``FLOW_LAST_STAGE=6_final`` in the environment.
+The first CI run on this layout failed the placed top's stage check at
+-0.238 ns. The path ran from ``scan_en``, which the flow leaves free so
+that shift paths get hold repair, into the transmit registers at the west
+end of the cross. The flow gives ``scan_en`` six ``clk_core`` periods
+within its own clock, but into ``clk_tx``, ``clk_rx`` and ``clk_reg``
+registers the crossing bound of one period took over. The flow now gives
+those paths the same six periods. The next path, at -0.137 ns, ran through
+the fanout buffers that the placement's design repair hangs on
+``basis_gen``'s pipeline registers. A setup repair now follows placement
+on a level that misses a 0.05 ns margin, which took the top to +0.999 ns
+placed and +0.717 ns routed. The partition places at +0.266 ns and is left
+as placed, so its layout is unchanged (same DEF).
 
 .. code-block:: text
 
-   SIGNOFF PASS pimc_branch: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+   FAIL pimc.place.setup -0.238
+   place repair: setup wns -0.137 ns as placed
+   place repair: setup wns 0.999 ns after repair
 
-===========================================  ===================  ===================
-figure                                       before               after
-===========================================  ===================  ===================
-die (um)                                     3,104.64 x 2,217.60  3,091.20 x 2,207.52
-die area (um2), goal at most 6,840,000       6,884,851            6,823,886
-partition (um)                               1,441.44 x 1,014.72  1,448.16 x 1,008.00
-arms, vertical and horizontal (um)           201.60, 166.74       174.72, 168.84
-utilization, partition, finished             61.4%                61.7%
-utilization, top logic, finished             57.5%                62.6%
-setup, partition, slow (ns)                  +0.297               +0.303
-hold, partition, fast (ns)                   +0.060               +0.078
-setup, top, slow (ns)                        +0.568               +0.648
-hold, top, fast (ns)                         +0.087               +0.090
-flat setup, func, slow (ns)                  +0.231               +0.231
-flat hold, fast (ns)                         +0.091               +0.079
-clk_core insertion, slow (ns)                2.72 to 3.21         2.69 to 3.22
-clk_core skew, top / partition (ns)          0.350 / 0.362        0.535 / 0.367
-clk_core skew, top to partition (ns)         0.482                0.464
-clk_tx, clk_rx insertion, slow (ns)          0.88, 0.96           1.08, 1.03
-least recovery / removal (ns)                1.764 / 0.286        1.195 / 0.318
-widest plain channel (um)                    11.34                11.34
-static IR drop, top / partition              0.28% / 0.10%        0.29% / 0.11%
-power, partition / block (mW)                40.1 / 193.3         40.2 / 194.2
-router violations, DRC, LVS, antennas        clean                clean
-===========================================  ===================  ===================
+The repaired top needed fewer buffers later and finished at 397,628 um2,
+61.4% of the cross, under the two points that the 64% target allows. The
+solver's growth for the top was therefore set to that layout's ratio,
+36.0% against 37.8%, which narrows the arms to 171.36 and 165.06 um and the
+die to 3,087.84 by 2,204.16 um. The partition's size did not change. At
+this outline the top placed at +0.287 ns and needed no repair. Global
+routing ended with 3,325 tracks over the adjusted capacity on 2,162 gcell
+edges, 109 after the repairs that follow it, again with no edge short of
+physical tracks, and detailed routing left no violation:
 
-The top's ``clk_core`` skew rose to 0.535 ns against the 0.6 ns limit. Its
-earliest flops are the tap tables' read registers at 2.689 ns, which the
-clock plan runs 0.3 ns ahead of the other registers on purpose (the memory
-read path), and the latest are the receive FIFO's words at 3.224 ns. Scan shift passed through
-all 4 chains of each partition and the top's 23, both final netlists were
-proven equal to the RTL, and the transmit-to-subtractor latency stayed at
-29 ``clk_core`` cycles.
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 3325 tracks on 2162 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9011] Tightest area (1425.6, 1180.8) (1454.4, 1209.6) um: 112% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+The tightest spots are again the corners where the arms meet, so the
+cross is near what the router can take at this width; a narrower one was
+not tried.
+
+Results
+-------
+
+Figures before are those of the signed-off layouts at the previous outline
+(*Sign-off* at that time). The first derived outline's come from its own
+whole sign-off runs (partition at commit ``5c76957``, top at ``e9c14d1``).
+The final outline's come from the whole sign-off runs with ``--record``
+(partition at commit ``54b9b0a``, whose layout the final outline did not
+change, top at commit ``8826986``), and from ``make check-floorplan
+FLOORPLAN_STAGE=6_final``, ``make check-hierarchy``, ``make scan-shift``,
+``make netlists equiv`` and ``make latency`` with
+``FLOW_LAST_STAGE=6_final`` in the environment.
+
+=======================================  ===================  ===================  ===================
+figure                                   previous outline     first derived        final
+=======================================  ===================  ===================  ===================
+die (um)                                 3,104.64 x 2,217.60  3,091.20 x 2,207.52  3,087.84 x 2,204.16
+die area (um2), goal at most 6,840,000   6,884,851            6,823,886            6,806,093
+partition (um)                           1,441.44 x 1,014.72  1,448.16 x 1,008.00  1,448.16 x 1,008.00
+arms, vertical and horizontal (um)       201.60, 166.74       174.72, 168.84       171.36, 165.06
+utilization, partition, finished         61.4%                61.7%                61.7%
+utilization, top logic, finished         57.5%                62.6%                64.0%
+setup, partition, slow (ns)              +0.297               +0.303               +0.303
+hold, partition, fast (ns)               +0.060               +0.078               +0.078
+setup, top, slow (ns)                    +0.568               +0.648               +0.590
+hold, top, fast (ns)                     +0.087               +0.090               +0.092
+flat setup, func, slow (ns)              +0.231               +0.231               +0.231
+flat hold, fast (ns)                     +0.091               +0.079               +0.071
+clk_core insertion, slow (ns)            2.72 to 3.21         2.69 to 3.22         2.75 to 3.21
+clk_core skew, top / partition (ns)      0.350 / 0.362        0.535 / 0.367        0.381 / 0.367
+clk_core skew, top to partition (ns)     0.482                0.464                0.461
+clk_tx, clk_rx insertion, slow (ns)      0.88, 0.96           1.08, 1.03           1.14, 1.12
+least recovery / removal (ns)            1.764 / 0.286        1.195 / 0.318        1.219 / 0.294
+widest plain channel (um)                11.34                11.34                11.76
+static IR drop, top / partition          0.28% / 0.10%        0.29% / 0.11%        0.35% / 0.11%
+power, partition / block (mW)            40.1 / 193.3         40.2 / 194.2         40.2 / 194.8
+router violations, DRC, LVS, antennas    clean                clean                clean
+=======================================  ===================  ===================  ===================
+
+In the first derived outline the top's ``clk_core`` skew reached 0.535 ns,
+its earliest flops being the tap tables' read registers, which the clock
+plan runs 0.3 ns ahead on purpose. In the final one it is 0.381 ns. At
+every stage scan shift passed through the 4 chains of each partition and
+the top's 23, both final netlists were proven equal to the RTL, and the
+transmit-to-subtractor latency stayed at 29 ``clk_core`` cycles. The
+stricter copy of the kit's antenna deck, which does not count a driver joined only through a higher metal, found
+no marker in the final top's GDS (20 minutes).

@@ -319,3 +319,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.41
      - *Closure at the derived outline*
+   * - placement setup repair, top grown by its repaired ratio, release run
+     - ``pimc_branch``
+     - GDS
+     - +0.303 (sign-off)
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.603
+     - *Closure at the derived outline*, *Release 1.0*
+   * - placement setup repair, top grown by its repaired ratio, release run
+     - ``pimc``
+     - GDS
+     - +0.590 (sign-off)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.411
+     - *Closure at the derived outline*, *Release 1.0*
