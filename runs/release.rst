@@ -1,0 +1,97 @@
+Release 1.0
+===========
+
+Release 1.0 is tagged ``v1.0``. Its figures come from ``make signoff`` run
+on a clean clone of commit ``bf866d9``, in a folder of its own with an
+empty ``build/``, on 15 cores. The commit that adds this record changes
+nothing else. The run synthesized both levels, took them to GDS and
+hand-off views, ran the own checks on the finished layouts and then
+``signoff run --release`` on the partition and on the top, in 25 minutes
+(02:38 to 03:04). The layouts came out identical to those of the working
+build and of an earlier release attempt (same DEF at both levels).
+
+That attempt, on commit ``610acf4``, passed the partition but was stopped
+by hand in the top's step, because ``runs/signoff.csv`` still held the top's
+figures of the previous outline, with which the ``record`` check compares.
+The top's figures were then recorded by ``signoff run signoff/pimc.toml
+--only bench,size,placement,routing,power,slack,constrained,exceptions,levels
+--record`` on that build (commit ``53866de``), and its top step, run again
+alone, passed in 9 minutes.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Own checks
+----------
+
+The summary lines of the own checks of ``make signoff`` on the finished
+layouts:
+
+.. code-block:: text
+
+   check_stage: pimc_branch route: PASS (0 failures)
+   check_stage: pimc route: PASS (0 failures)
+   check_floorplan: pimc_branch: PASS (0 failures)
+   check_floorplan: pimc: PASS (0 failures)
+   power sources: PASS 72 straps fed at both ends
+   scan shift: PASS: pimc_branch, 4 chains, 3324 flops, no partition reset
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset
+   flat timing: PASS
+   clocks: PASS
+   resets: PASS
+   channels: 4 partitions, widest plain channel 11.76 um, limit 40.00 um
+   channels: PASS
+   Verdict: EQUIVALENT (exit 0)   (pimc_branch, final netlist against the RTL)
+   Verdict: EQUIVALENT (exit 0)   (pimc, final netlist against the RTL)
+   latency: PASS, worst 29 clk_core over 1004 samples, bound 48
+   check_views: pimc_branch: PASS (0 failures, 0 not run)
+   check_views: pimc: PASS (0 failures, 0 not run)
+
+``make integration-tables``, which is not part of ``make signoff``, was run
+on the working build of the same layouts for the tables of the integration
+notes. CI (``make ci``) passed on commit ``bf866d9`` in 21 minutes.
+
+Figures against the record
+--------------------------
+
+======================  ==================  ============  ============  ========
+level                   figure              record        release       change
+======================  ==================  ============  ============  ========
+``pimc_branch``         bench_branch_msps   31            31            0.00%
+``pimc_branch``         cell_area_um2       603428        603428        0.00%
+``pimc_branch``         core_area_um2       1.43557e+06   1.43557e+06   0.00%
+``pimc_branch``         die_area_um2        1.45975e+06   1.45975e+06   0.00%
+``pimc_branch``         excepted_endpoints  1300          1300          0.00%
+``pimc_branch``         exceptions          8             8             0.00%
+``pimc_branch``         hold_slack_ns       0.078304      0.078304      0.00%
+``pimc_branch``         max_delays_ns       26.451        26.451        0.00%
+``pimc_branch``         period_ns           6.451         6.451         0.00%
+``pimc_branch``         power_mw            40.1553       40.1553       0.00%
+``pimc_branch``         setup_slack_ns      0.303402      0.303402      0.00%
+``pimc_branch``         synth_cells         38304         38304         0.00%
+``pimc_branch``         timed_endpoints     15255         15255         0.00%
+``pimc_branch``         wire_length_um      2.30332e+06   2.30332e+06   0.00%
+``pimc``                bench_branch_msps   31            31            0.00%
+``pimc``                cell_area_um2       410626        410626        0.00%
+``pimc``                core_area_um2       6.69079e+06   6.69079e+06   0.00%
+``pimc``                die_area_um2        6.80609e+06   6.80609e+06   0.00%
+``pimc``                excepted_endpoints  2722          2722          0.00%
+``pimc``                exceptions          10            10            0.00%
+``pimc``                hold_slack_ns       0.092222      0.092222      0.00%
+``pimc``                max_delays_ns       26.451        26.451        0.00%
+``pimc``                period_ns           6.451         6.451         0.00%
+``pimc``                power_mw            194.845       194.845       0.00%
+``pimc``                setup_slack_ns      0.589934      0.589934      0.00%
+``pimc``                synth_cells         17495         17495         0.00%
+``pimc``                timed_endpoints     17922         17922         0.00%
+``pimc``                wire_length_um      1.7263e+06    1.7263e+06    0.00%
+======================  ==================  ============  ============  ========
+
+Not run in this release: fill and the kit's density check as a gate (no
+fill is drawn; *Sign-off*, section Layout), capture in scan, and timing of
+the hand-off views at the typical and fast corners.

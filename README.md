@@ -124,7 +124,7 @@ a sign-off.
     make ci
 
 `.ci/run` installs the Python packages that the model imports and runs it
-(about 28 minutes on this machine). It checks that the generated cases are
+(about 21 minutes on this machine). It checks that the generated cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, synthesizes both levels and takes them through placement,
 clock trees, routing, the last repair, fill, GDS and the hand-off views at
