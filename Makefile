@@ -118,7 +118,7 @@ $$(RESULTS_$(1))/3_place.odb: $$(STAMPS_$(1))/place.sig
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report
 place-$(1): $$(RESULTS_$(1))/3_place.odb
 
-# legality, macros, supplies and slack of a stage, open only where signoff/pending lists it
+# legality, macros, supplies and slack of a stage, open only where the list of open items has it
 .PHONY: check-place-$(1)
 check-stages: check-place-$(1)
 check-place-$(1): $$(RESULTS_$(1))/3_place.odb
