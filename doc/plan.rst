@@ -514,6 +514,87 @@ pin and 2.0 ns inside the partition. Partition flops then sit near 4.0 ns,
 and the top tree pads its own flops to 3.6 to 4.2 ns, inside 0.8 ns of the
 partitions and 0.6 ns among themselves.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 had no clock gates but the four stop gates, so every register
+bank that loads under an enable was clocked at 155 MHz and held its value
+through a feedback mux. The power report of its sign-off run put 21.7 mW of
+a partition's 40.2 mW into flops and 8.6 mW into the clock tree, and each
+flop took 6.0 to 7.7 uW whatever its data did. Release 1.1 gates those
+banks, for at most 30.0 mW a partition and 150.0 mW for the block on the
+same workload and corner.
+
+A bank is a set of flops that share one load enable in the RTL of
+release 1.0. A bank gets a gate when it pays for it: at least 8 bits, and
+an enable that is high in clearly fewer than half of the clock cycles of the
+workload. Each gate is an instance of the wrapper ``clock_gate``
+(sg13g2_slgcp_1), written by hand in the RTL, one for each enable, and named
+``u_gate_<bank>``. The bank's flops then load on every edge of the gated
+clock, without the feedback mux. Registers keep their names and
+asynchronous resets, and a synchronous clear such as ``restart`` is one of
+the enable's terms. A register with no enable keeps its clock, so the
+multiplier products, the accumulators that load every cycle and the
+partition's edge registers for samples and register accesses stay ungated.
+Synchronizers, Gray pointers, the memories' read registers and the stop
+gates' control are never gated.
+
+Each enable is a register or short logic after registers, at most a compare
+or a few gates, because the gate's latch is timed against a clock that
+arrives ahead of its bank's flops (below). Its test enable is ``scan_en``,
+so that shift clocks every flop and the chains keep their flops and lengths.
+In capture the functional enable holds, as in ``func``.
+
+The tables give each bank of release 1.0 with its width and the share of
+cycles in which its contents changed on the workload, and each gate of this
+release with the share of its clock's rising edges at which its enable was
+high. Both come from simulation of the workload run of the testbench on the
+RTL (``make bank-activity``). A change share is a lower bound of the
+enable's share, since a load can write the value a bank already holds.
+
+.. include:: plan_banks.inc
+
+.. include:: plan_gates.inc
+
+The functional gates hang below each partition's stop gate and below the
+``clk_core`` root at the top, in the same domain as their banks. A gate is
+placed like any cell, and since before the tree it drives its bank's flops
+directly, the placer puts it among them. The tree builder then builds a tree
+of its own below each gate, eight loads at most on a net, and the gates'
+clock pins form a group whose tree is fed from the delay line at the root
+(``clock_gates`` in the partition, ``clock_core_gates`` at the top), at the
+point where the gated flops' mean arrival comes nearest to that of the
+ungated flops. The advance of that group is the gate's delay and the mean
+depth of the trees below it, about 0.6 ns at the slow corner. Gates in
+``clk_tx`` and ``clk_rx`` stand in the tree that the tree builder builds
+from the port, and their banks' flops come later than the ungated flops of
+the domain by the gate and the tree below it.
+
+The clock budget keeps its figures. The partition's flops sit 2.0 ns behind
+``clk_br`` with or without a gate above them, so their insertion from the
+``clk_core`` pin stays near 4.0 ns against the limit of 5.1 ns. The gates'
+clock pins sit about 0.6 ns earlier. Skew within a level stays at most
+0.6 ns and top to partition at most 0.8 ns, gated flops included.
+
+The early clock at the gate costs the enable path that advance. An enable
+launched by a flop at the mean arrival reaches a gate clocked 0.6 ns
+earlier, which leaves about 5.5 ns of the 6.451 ns period, after the setup
+uncertainty and the latch's setup, for clock-to-output and the short logic.
+The same advance is hold margin at the gate, since the launching flop's
+clock comes later than the gate's. Hold between gated and ungated flops is
+that of any two flops of the tree, and hold repair treats it so.
+
+A stop of the branch closes the stop gate at a sample boundary, above the
+functional gates. Every gated clock of the partition then stops too, and
+each functional gate's latch keeps the value its enable had at the last
+low phase. No bank loads while the branch is stopped, and on the restart
+the first edge through the stop gate meets enables computed from registers
+that have not changed. A chip reset or a soft reset acts on the flops
+asynchronously, with no clock needed, whether their gates are open or
+closed. The gates themselves hold no reset, and their enables come from
+reset flops or are the clears themselves, so from the first low phase of the
+clock after the release every latch holds a known value.
+
 Latency budgets
 ---------------
 
