@@ -175,14 +175,18 @@ runs/$(1)_placed.png: $$(RESULTS_$(1))/3_place.odb
 	PICTURE_DEF=$$(RESULTS_$(1))/3_place.def PICTURE_FILE=$$(WORK_$(1))/reports/placed.png \
 	  PICTURE_LEFS="$(LEFS) $$(PICTURE_LEFS_$(1))" PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH_$(1)),600) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $$(WORK_$(1))/logs/picture.log 2>&1
-	$(CONVERT) $$(WORK_$(1))/reports/placed.png -colors 64 PNG8:$$@
+	$(CONVERT) $$(WORK_$(1))/reports/placed.png $(PICTURE_CONVERT) PNG8:$$@
 routed-picture-$(1): runs/$(1)_routed.png
 runs/$(1)_routed.png: $$(RESULTS_$(1))/6_final.odb
 	PICTURE_DEF=$$(RESULTS_$(1))/6_final.def PICTURE_FILE=$$(WORK_$(1))/reports/routed.png \
 	  PICTURE_LEFS="$(LEFS) $$(PICTURE_LEFS_$(1))" PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH_$(1)),600) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $$(WORK_$(1))/logs/routed_picture.log 2>&1
-	$(CONVERT) $$(WORK_$(1))/reports/routed.png -colors 64 PNG8:$$@
+	$(CONVERT) $$(WORK_$(1))/reports/routed.png $(PICTURE_CONVERT) PNG8:$$@
 endef
+
+# the pictures in 64 colours, without the date chunks and the time chunk that the converter would write, so that the
+# same layout gives the same file byte for byte, and a release run on the layouts that they show leaves runs/ unchanged
+PICTURE_CONVERT = -colors 64 -define png:exclude-chunks=date,time
 
 # settings and scripts of the later stages, which sign only those stages
 CTS_CONFIG = $(CURDIR)/flow/cts.mk $(addprefix $(CURDIR)/flow/scripts/,clock_prepare.tcl clock_finish.tcl clock_tools.tcl \
