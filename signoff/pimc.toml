@@ -119,6 +119,11 @@ module = "fir"
 text = ["if (issue_closing) begin"]
 reason = "closing products of a fourth basis term: slope_closing is the constant 0 at NTERMS = 3, so this branch cannot be reached in this configuration"
 
+# release 1.1: clock gating of the register banks, on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
 # the kit's top layer is TopMetal2, so the chip's grid can join the top's horizontal TopMetal2 straps (6 um wide,
 # 60 um apart, flow/scripts/pdn_top.tcl) only where they meet the die's west and east edges: those ends are the
 # feed points, 1 um inside the edge

@@ -59,3 +59,8 @@ reason = "scan chains are stitched in the layout; the RTL declares the scan port
 module = "fir"
 text = ["if (issue_closing) begin"]
 reason = "closing products of a fourth basis term: slope_closing is the constant 0 at NTERMS = 3, so this branch cannot be reached in this configuration"
+
+# release 1.1: clock gating of the register banks, on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 30.0
