@@ -1,14 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 is tagged ``v1.0``. Its figures come from ``make signoff`` run
-on a clean clone of commit ``bf866d9``, in a folder of its own with an
-empty ``build/``, on 15 cores. The commit that adds this record changes
-nothing else. The run synthesized both levels, took them to GDS and
-hand-off views, ran the own checks on the finished layouts and then
-``signoff run --release`` on the partition and on the top, in 25 minutes
-(02:38 to 03:04). The layouts came out identical to those of the working
-build and of an earlier release attempt (same DEF at both levels).
+Release 1.0 is commit ``215110c``, which adds this record to ``bf866d9``.
+Its figures come from ``make signoff`` run on a clean clone of commit
+``bf866d9``, in a folder of its own with an empty ``build/``, on 15 cores.
+The commit that adds this record changes nothing else. The run synthesized
+both levels, took them to GDS and hand-off views, ran the own checks on the
+finished layouts and then ``signoff run --release`` on the partition and on
+the top, in 25 minutes (02:38 to 03:04). The layouts came out identical to
+those of the working build and of an earlier release attempt (same DEF at
+both levels).
 
 That attempt, on commit ``610acf4``, passed the partition but was stopped
 by hand in the top's step, because ``runs/signoff.csv`` still held the top's
