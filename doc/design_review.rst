@@ -210,6 +210,184 @@ Second review
      - ``test=stop_gradient`` (a short pulse during a gradient, corrected
        again 193 samples after it)
 
+Review of the clock gating
+--------------------------
+
+The functional clock gates of release 1.1 were worked through the clocking,
+stop, reset and test rules of the plan, with the gate cell's figures taken
+from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
+-40 C). Rows that hold are kept short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - none
+     - The gating check holds. An enable launched at the flops' mean (about
+       0.45 ns clock-to-output at slow) meets a latch setup of 0.09 to
+       0.25 ns at a gate clocked up to 0.8 ns early, which leaves about
+       4.8 ns of logic in 6.451 ns after the setup uncertainty. At the fast
+       corner the gate is at least 0.17 ns early, and with 0.17 ns of
+       clock-to-output that covers a latch hold of at most 0.09 ns and the
+       50 ps of uncertainty.
+     - The plan gives the advance and the margins at both corners. Before
+       the tree the gates' clock pins carry their group's advance as ideal
+       latency, so placement times the enable paths as the tree will.
+     - sign-off ``slack`` (setup at slow, hold at fast, ``func`` and
+       ``shift``)
+   * - G2
+     - low
+     - A stop gate closing above a functional gate holds ``clk_br`` low, so
+       the gate's latch (transparent while its clock is low) stays open for
+       the whole stop and follows its enable. The plan said that it keeps
+       the value of the last low phase. The outcome holds, because the
+       enables come from flops and edge registers that no clock reaches
+       while stopped. A bank whose enable was high after the last edge (a
+       gradient stopped in mid-block) loads at the first edge after the
+       restart, as the feedback mux of release 1.0 did, and ``restart_q``
+       reaches the enables one edge later.
+     - Plan text corrected (section Clock gating).
+     - ``test=stop_pin``, ``test=stop_gradient`` and ``test=stop_fetch``
+       bit for bit on the gated RTL, sign-off ``gatesim``
+   * - G3
+     - medium
+     - Resets clear the flops without a clock, ``restart`` is an enable
+       term, and reset values read back as before. But an enable that
+       compares a register without a reset (the index of a FIFO entry, say)
+       is unknown after a chip reset. The latch then holds X, the gated
+       clock goes from 0 to X, and the RTL's ``posedge`` loads the bank,
+       so the four-state simulation shows a load that the chip may or may
+       not make, and the netlist simulation can leave a control register
+       unknown.
+     - Every enable term is a flop with a reset or is qualified by one that
+       resets to 0. ``clock_gate`` asserts in simulation that its enable
+       is known at each rising edge once its domain's reset has released.
+       Plan text changed.
+     - ``make reset-x`` with the assertion, ``make reset-x-bad`` with a
+       gate fed from a flop without reset, sign-off ``gatesim``,
+       ``test=softreset`` and ``test=regmap`` for the reset values
+   * - G4
+     - none
+     - Shift and capture hold. ``scan_en`` on the gates' test enable opens
+       every functional gate in shift, so the chains keep their flops and
+       lengths wherever they cross gated and ungated flops. The flow leaves
+       ``scan_en`` free, so the scan stitches between them get hold repair.
+       In capture (``scan_en`` 0, ``test_mode`` 1) the stop gates stay
+       open and the functional enables act, so their logic is tested.
+     - None.
+     - ``make scan-shift`` on both final netlists, sign-off ``slack`` in
+       ``shift``
+   * - G5
+     - high
+     - One group of gate clock pins fed from one tap of the delay line
+       sets only the mean of all gated flops. A gate that drives 8 flops
+       puts them 0.36 ns behind its clock pin at slow, while a 72-bit bank
+       (``u_interp`` sample) sits two buffer levels, about 0.4 ns, further
+       down. Added to the 0.37 ns skew of a partition's flops in
+       release 1.0, the partition reaches about 0.75 ns against 0.6 ns, and
+       top to partition about 0.85 ns against 0.8 ns.
+     - Gates are grouped by the depth of the tree below them (none, one or
+       two buffer levels), and each group is fed from its own tap of the
+       delay line, where its gated flops' mean meets the ungated flops'.
+       Plan text changed.
+     - sign-off ``clocks`` (skew within each level and top to partition),
+       ``make check-hierarchy``, the flow's clock report for each group
+   * - G6
+     - high
+     - The ``u_interp`` sample (72 bits at ``NTERMS`` = 3, loaded once a
+       5-cycle slot, so 20% of edges) qualifies for a gate and drives
+       A_DIN of the basis snapshot memories. Their hold (up to 1.06 ns at
+       slow) rests on a memory clock 0.9 ns ahead of the register mean,
+       with about 0.1 ns to spare (+0.060 ns at the fast corner at sign-off
+       of release 1.0). A gated bank that lands 0.1 ns before the mean
+       fails hold on every bit it writes.
+     - Registers that drive a memory input stay ungated, like the read
+       registers. Plan text changed.
+     - sign-off ``slack`` (hold into A_DIN and A_ADDR at slow and fast)
+   * - G7
+     - none
+     - Hold between gated and ungated flops and between two gated banks
+       holds at the fast corner, given the groups of G5 and hold repair
+       in both modes. Their common point moves up to the delay line, so
+       5% OCV also counts on the gates' tree, the gate and the tree below
+       it, about 0.02 ns at fast. Paths such as an input register into a
+       FIFO word get delay cells.
+     - The plan states it. None beyond G5.
+     - sign-off ``slack`` (hold at fast, ``func`` and ``shift``),
+       ``make check-hierarchy``
+   * - G8
+     - none
+     - Enables that depend on their bank's output hold. A counter enabled
+       by ``count != 0`` closes its gate in the low phase after it reaches
+       0 and reopens only through another term. A flag that a write clears
+       and an event sets has both in its enable, and so has a FIFO entry's
+       valid bit (push, pop, flush). Such an enable is launched through its
+       own gate, so its setup is as in G1.
+     - The plan requires every term that can change a bank, clears
+       included, in its enable.
+     - ``test=workload``, ``test=corners`` and ``test=faults`` bit for bit
+       on the gated RTL, ``make equiv-release`` (G12)
+   * - G9
+     - medium
+     - Gates left in the stock trees of ``clk_tx`` and ``clk_rx`` put their
+       banks 0.36 to 0.8 ns behind the domain's other flops (0.05 ns of
+       skew in release 1.0), at or past the limit of 0.6 ns. The gates'
+       clock pins then sit level with the flops that launch their enables,
+       so hold at the gate rests on clock-to-output alone (about 0.03 ns at
+       fast), and every path from the input registers into the FIFO words
+       needs delay cells.
+     - As in ``clk_core``, the ungated flops of each domain hang behind a
+       delay line at the port that brings them to the gated flops' mean
+       (about 0.5 ns more, 1.6 ns against 2.7 ns). Plan text changed.
+     - sign-off ``clocks`` (insertion and skew of ``clk_tx`` and
+       ``clk_rx``), sign-off ``slack`` (hold at fast) and ``crossings``
+   * - G10
+     - medium
+     - The top's clock script of release 1.0 takes every sg13g2_slgcp_1 as
+       a stop gate, centres the trunk on all of them and hangs them at its
+       end, ahead of the delay line. A functional gate at the top would
+       then clock its bank at 1.5 to 1.9 ns against 2.8 to 3.2 ns for the
+       top's other flops, which breaks skew and hold on every path in or
+       out of the bank.
+     - The flow tells a stop gate by the partition clock pin it drives and
+       fails where it finds no stop gate. Plan text changed.
+     - the flow's clock report (stop and functional gates counted),
+       sign-off ``clocks`` at the top
+   * - G11
+     - medium
+     - "Clearly fewer than half" is not a figure, and the change share is
+       only a lower bound of the enable share, so a bank that loads its own
+       value every cycle looks fit. Banks grouped by register name miss the
+       rule too: ``u_branch_regs/coefficients`` (288 bits) loads as 9 words
+       of 32 bits under their own enables. The goals of 30.0 mW a partition
+       and 150.0 mW for the block were not derived, and the top must come
+       from 34.0 mW to 30.0 mW with its multipliers and edge registers
+       ungated.
+     - A bank needs at least 8 bits and an enable (its whole load
+       condition) high at no more than half of the edges, measured on
+       release 1.0's RTL. The table gives both shares and the expected
+       saving of each level (10.2 mW a partition, 4.0 mW at the top).
+       Plan text changed.
+     - ``make bank-activity``, failing on a gated bank above one half or a
+       bank without a figure, sign-off power goal ``power_mw``
+   * - G12
+     - medium
+     - Sign-off ``equiv`` compares the netlist with release 1.1's RTL only.
+       Only the testbench shows that the gated RTL keeps release 1.0's
+       function, and it misses an enable term that matters only in a state
+       it never reaches (a restart at one phase of the slot, say).
+     - ``make equiv-release`` compares the two releases' RTL from reset
+       with the gate cell's model and passes only on a proof. Until it
+       does, the documents say that the function rests on the testbench.
+       Plan text changed.
+     - ``make equiv-release``, the testbench's runs bit for bit
+
 Found by the testbench
 ----------------------
 

@@ -523,77 +523,125 @@ through a feedback mux. The power report of its sign-off run put 21.7 mW of
 a partition's 40.2 mW into flops and 8.6 mW into the clock tree, and each
 flop took 6.0 to 7.7 uW whatever its data did. Release 1.1 gates those
 banks, for at most 30.0 mW a partition and 150.0 mW for the block on the
-same workload and corner.
+same workload and corner. A partition must therefore save 10.2 mW of its
+30.3 mW in flops and tree, and the top 4.0 mW of its 34.0 mW.
 
 A bank is a set of flops that share one load enable in the RTL of
-release 1.0. A bank gets a gate when it pays for it: at least 8 bits, and
-an enable that is high in clearly fewer than half of the clock cycles of the
-workload. Each gate is an instance of the wrapper ``clock_gate``
+release 1.0, where the enable is the whole condition under which the bank
+loads, synchronous clears included. A bank gets a gate when it pays for it:
+at least 8 bits, and an enable that is high at no more than half of the
+rising edges of its clock on the workload, measured on the RTL of
+release 1.0. Each gate is an instance of the wrapper ``clock_gate``
 (sg13g2_slgcp_1), written by hand in the RTL, one for each enable, and named
 ``u_gate_<bank>``. The bank's flops then load on every edge of the gated
 clock, without the feedback mux. Registers keep their names and
-asynchronous resets, and a synchronous clear such as ``restart`` is one of
-the enable's terms. A register with no enable keeps its clock, so the
-multiplier products, the accumulators that load every cycle and the
-partition's edge registers for samples and register accesses stay ungated.
-Synchronizers, Gray pointers, the memories' read registers and the stop
-gates' control are never gated.
+asynchronous resets, and every term that can change a bank, a synchronous
+clear such as ``restart`` included, is a term of its enable. A register with
+no enable keeps its clock, so the multiplier products, the accumulators that
+load every cycle and the partition's edge registers for samples and register
+accesses stay ungated. Synchronizers, Gray pointers, the memories' read
+registers, the registers that drive a memory input and the stop gates'
+control are never gated. The memory inputs are excluded because their hold
+rests on the 0.9 ns advance of the memory clock over the register mean, with
+about 0.1 ns to spare (the interpolated sample of ``interp``, which the basis
+snapshot writes, is one of them).
 
 Each enable is a register or short logic after registers, at most a compare
 or a few gates, because the gate's latch is timed against a clock that
-arrives ahead of its bank's flops (below). Its test enable is ``scan_en``,
-so that shift clocks every flop and the chains keep their flops and lengths.
-In capture the functional enable holds, as in ``func``.
+arrives ahead of its bank's flops (below). Every term of an enable is a flop
+with a reset, or is qualified by one that resets to 0, so that no enable is
+unknown after a reset. The wrapper asserts in simulation that its enable is
+known at every rising edge of its clock once its domain's reset has
+released. Its test enable is ``scan_en``, so that shift clocks every flop and
+the chains keep their flops and lengths. In capture the functional enable
+holds, as in ``func``, so the enable logic is tested too.
 
-The tables give each bank of release 1.0 with its width and the share of
-cycles in which its contents changed on the workload, and each gate of this
-release with the share of its clock's rising edges at which its enable was
-high. Both come from simulation of the workload run of the testbench on the
-RTL (``make bank-activity``). A change share is a lower bound of the
-enable's share, since a load can write the value a bank already holds.
+The tables give each bank of release 1.0 with its width, the share of its
+clock's rising edges at which its enable was high and the share of cycles in
+which its contents changed on the workload, and each gate of this release
+with the share of its clock's rising edges at which its enable was high. The
+change share alone is only a lower bound of the enable share, since a load
+can write the value a bank already holds. Both tables come from simulation
+of the workload run of the testbench on the RTL (``make bank-activity``),
+which also adds up the expected saving of each level and fails on a gated
+bank whose enable share is above one half or a bank without a figure.
 
 .. include:: plan_banks.inc
 
 .. include:: plan_gates.inc
 
 The functional gates hang below each partition's stop gate and below the
-``clk_core`` root at the top, in the same domain as their banks. A gate is
-placed like any cell, and since before the tree it drives its bank's flops
-directly, the placer puts it among them. The tree builder then builds a tree
-of its own below each gate, eight loads at most on a net, and the gates'
-clock pins form a group whose tree is fed from the delay line at the root
-(``clock_gates`` in the partition, ``clock_core_gates`` at the top), at the
-point where the gated flops' mean arrival comes nearest to that of the
-ungated flops. The advance of that group is the gate's delay and the mean
-depth of the trees below it, about 0.6 ns at the slow corner. Gates in
-``clk_tx`` and ``clk_rx`` stand in the tree that the tree builder builds
-from the port, and their banks' flops come later than the ungated flops of
-the domain by the gate and the tree below it.
+``clk_core`` root at the top, in the same domain as their banks. Stop gates
+and functional gates are the same cell, so the flow tells them apart by the
+partition clock pin that a stop gate drives. A gate is placed like any cell,
+and since before the tree it drives its bank's flops directly, the placer
+puts it among them. The tree builder then builds a tree of its own below
+each gate, eight loads at most on a net, so a gate drives up to 8 flops
+directly, 9 to 64 through one level of buffers and 65 to 512 through two.
+Each level adds about 0.2 ns at the slow corner, and one group for every gate
+would spread the gated flops over about 0.4 ns on top of the 0.37 ns skew of
+a partition's flops in release 1.0. The gates are therefore grouped by that
+depth, and each group's clock pins get a tree of their own, fed from the
+delay line at the root (``clock_gates_<depth>`` in the partition,
+``clock_core_gates_<depth>`` at the top) at the point where the mean arrival
+of that group's gated flops comes nearest to that of the ungated flops.
+
+The advance of a gate over its flops is the gate's delay and the depth of
+the tree below it. The gate's clock-to-output is 0.36 ns at the slow corner
+and 0.17 ns at the fast one (rising, 0.039 pF, clock slew 0.17 ns), so the
+advance is about 0.36 to 0.8 ns at slow and 0.17 to 0.35 ns at fast.
+
+In ``clk_tx`` and ``clk_rx`` the gates' clock pins and the ungated flops hang
+on roots of their own at the port, and the ungated flops' root is fed from a
+delay line that brings them to the gated flops' mean, as in ``clk_core``.
+Their insertion rises by about 0.5 ns, to about 1.6 ns against the limit of
+2.7 ns. The data words of the asynchronous FIFOs may be gated. Their bound of
+one ``clk_core`` period leaves out the gate's delay, which stays well inside
+the synchronizers' second period.
 
 The clock budget keeps its figures. The partition's flops sit 2.0 ns behind
 ``clk_br`` with or without a gate above them, so their insertion from the
-``clk_core`` pin stays near 4.0 ns against the limit of 5.1 ns. The gates'
-clock pins sit about 0.6 ns earlier. Skew within a level stays at most
-0.6 ns and top to partition at most 0.8 ns, gated flops included.
+``clk_core`` pin stays near 4.0 ns against the limit of 5.1 ns. Skew within a
+level stays at most 0.6 ns and top to partition at most 0.8 ns, gated flops
+included.
 
-The early clock at the gate costs the enable path that advance. An enable
-launched by a flop at the mean arrival reaches a gate clocked 0.6 ns
-earlier, which leaves about 5.5 ns of the 6.451 ns period, after the setup
-uncertainty and the latch's setup, for clock-to-output and the short logic.
-The same advance is hold margin at the gate, since the launching flop's
-clock comes later than the gate's. Hold between gated and ungated flops is
-that of any two flops of the tree, and hold repair treats it so.
+The early clock at the gate costs the enable path that advance. With the
+deepest group's advance of 0.8 ns, the setup uncertainty of 0.194 ns, the
+latch's setup of at most 0.25 ns (slews up to 0.5 ns) and a flop's
+clock-to-output of about 0.45 ns, about 4.8 ns of the 6.451 ns period
+remain for the enable logic at the slow corner. The same advance is hold
+margin at the gate. At the fast corner the launching flop's clock comes at
+least 0.17 ns after the gate's, and with its clock-to-output of about
+0.17 ns that covers the latch's hold of at most 0.09 ns and the hold
+uncertainty. Until the tree is built, the gates' clock pins carry their
+group's advance as ideal latency, as the memories' clock pins do, so that
+placement times the enable paths as the tree will. Hold between gated and
+ungated flops, and between the banks of two gates, is repaired as between
+any two flops of the tree in both modes. The common point of such a pair is
+the delay line, so 5% OCV also counts on the gates' tree, the gate and the
+tree below it (about 0.02 ns at the fast corner).
 
 A stop of the branch closes the stop gate at a sample boundary, above the
-functional gates. Every gated clock of the partition then stops too, and
-each functional gate's latch keeps the value its enable had at the last
-low phase. No bank loads while the branch is stopped, and on the restart
-the first edge through the stop gate meets enables computed from registers
-that have not changed. A chip reset or a soft reset acts on the flops
+functional gates. The stop gate holds ``clk_br`` low, so every functional
+gate's latch stays transparent through the stop and follows its enable,
+while its output stays low. The enables come from the partition's flops and
+the edge registers of its inputs, which no clock reaches during the stop, so
+they change only if a reset clears those flops. The first edge through the
+stop gate on the restart therefore loads exactly the banks whose enables
+were high after the last edge before the stop, as the feedback muxes of
+release 1.0 did, and ``restart`` reaches the enables one edge later through
+its edge register. A chip reset or a soft reset acts on the flops
 asynchronously, with no clock needed, whether their gates are open or
-closed. The gates themselves hold no reset, and their enables come from
-reset flops or are the clears themselves, so from the first low phase of the
-clock after the release every latch holds a known value.
+closed. The gates themselves hold no reset. While a gate's clock is low its
+latch follows its enable, which the reset has made 0, so from the first low
+phase of the clock during the reset every latch holds a known value and no
+bank loads at the release.
+
+The equivalence check of sign-off compares each netlist with the RTL of this
+release. That the gated RTL keeps the function of release 1.0 is shown by
+``make equiv-release``, a comparison from reset of the two releases' RTL
+with the gate cell's model, which passes only on a proof, and by the
+testbench's runs bit for bit against the model.
 
 Latency budgets
 ---------------
