@@ -291,6 +291,7 @@ signoff:
 include scripts/checks.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/activity.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/latency/latency.mk
