@@ -441,7 +441,16 @@ models, and flat timing checks it.
 ``make check-views`` checks the hand-off views of both levels: their
 files, the Liberty clock paths at each corner, the GDS and abstract against
 the netlist, the netlist and each mode's SDC read back, and the slack of the
-views against that of the project's constraints. No figure in this document
+views against that of the project's constraints at the slow corner. It also
+checks hold at the fast corner on the fast views, read as the chip's timer
+reads them (the fast Liberty of the cells and memories and, at the top, the
+partition's ``pimc_branch_fast.lib``, with the level's fast SPEF): their hold
+under the hand-off SDC must lie within 10 ps of the same views under the
+project's constraints and of the routed layout timed by the flow at the fast
+corner, including at the top the paths into and out of the partitions. A
+partition view whose clock-to-output is 0.1 ns slower at the fast corner
+fails that check (``make check-views-bad``). Timing at the typical corner
+and setup at the fast corner are not checked. No figure in this document
 rests on the top's views. Capture in scan, timing with the chip's fill, and
 the chip's grid up to the strap ends were not analysed.
 

@@ -69,39 +69,66 @@ $(HANDOFF_LAYOUT_pimc) &: $(HANDOFF)/stamps/pimc.layout.sig
 	  $(addprefix --lef ,$(MEMORY_LEFS_ALL)) --output $(HANDOFF)/pimc/pimc.v
 
 # the check of the views: each level's files, Liberty, GDS and netlist, and for each mode the hand-off SDC
-# read back on the routed layout, and the views timed at the slow corner by a plain timer under the project's
-# constraints and under the hand-off SDC
+# read back on the routed layout, the views timed at the slow corner by a plain timer under the project's
+# constraints and under the hand-off SDC, and hold of the fast views (the fast Liberty of the cells, the memories
+# and, at the top, the partition, with the fast SPEF, as a chip's timer reads them) against the project's
+# constraints on them and against the routed layout timed by the flow at the fast corner
 CHECK_VIEWS = $(HANDOFF)/check
 VIEWS_CLOCKS_pimc_branch = clk_br
 VIEWS_CLOCKS_pimc = clk_core clk_tx clk_rx clk_reg
-VIEWS_LIBS_pimc_branch = $(call corner_libs,slow)
-VIEWS_LIBS_pimc = $(call corner_libs,slow) $(HANDOFF)/pimc_branch/pimc_branch_slow.lib
-views_timer = VIEWS_TOP=$(1) VIEWS_LEVEL=$(1) VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_$(1))" \
-  VIEWS_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef
+VIEWS_HOLD_CORNER = fast
+# the hardened partition, whose instances' pins the figures of the top follow into and out of
+VIEWS_BLOCKS = pimc_branch
+# libraries of a level at a corner (level, corner, folder of the partition's views)
+views_libs = $(call corner_libs,$(2)) $(if $(filter pimc,$(1)),$(3)/pimc_branch_$(2).lib)
+# a plain timer on a level's views at a corner (level, corner, folder of the partition's views)
+views_timer = VIEWS_TOP=$(1) VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(1),$(2),$(3))" \
+  VIEWS_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef VIEWS_BLOCKS="$(VIEWS_BLOCKS)"
 views_logs = LOG_DIR=$(1) REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
-# sessions of one mode (level, mode, folder of the SDC under test, folder of the logs)
+# sessions of one mode at the slow corner and the read-back (level, mode, folder of the SDC under test, folder of
+# the logs), then those of hold at the fast corner
 # The blank line before endef keeps each expansion of a loop on lines of its own.
 define views_sessions
 mkdir -p $(4)
 $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow \
-  VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
-  { tail -20 $(4)/flow_$(2).log; exit 1; }
+  VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" NUM_CORES=$(CHECK_THREADS) \
+  $(call views_logs,$(4)) > /dev/null || { tail -20 $(4)/flow_$(2).log; exit 1; }
 $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=readback_$(2) \
   CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_SDC=$(3)/$(1).$(2).sdc \
   VIEWS_WRITTEN=$(4)/readback_$(2).sdc NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
   { tail -20 $(4)/readback_$(2).log; exit 1; }
-$(call views_timer,$(1)) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
+$(call views_timer,$(1),slow,$(HANDOFF)/pimc_branch) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
   VIEWS_REPORT=$(4)/project_$(2).rpt $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
   > $(4)/project_$(2).log 2>&1 || { tail -20 $(4)/project_$(2).log; exit 1; }
-$(call views_timer,$(1)) VIEWS_MODE=$(2) VIEWS_SDC=$(3)/$(1).$(2).sdc VIEWS_REPORT=$(4)/handoff_$(2).rpt \
+$(call views_timer,$(1),slow,$(HANDOFF)/pimc_branch) VIEWS_MODE=$(2) VIEWS_SDC=$(3)/$(1).$(2).sdc VIEWS_REPORT=$(4)/handoff_$(2).rpt \
   $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
   > $(4)/handoff_$(2).log 2>&1 || { tail -20 $(4)/handoff_$(2).log; exit 1; }
+$(call views_hold_sessions,$(1),$(2),$(3),$(4),$(HANDOFF)/pimc_branch)
+endef
+
+# sessions of hold at the fast corner (level, mode, folder of the SDC under test, folder of the logs, folder of the
+# partition's views that the top reads): the routed layout in the flow's timer, then the views in a plain one
+# under the project's constraints and under the hand-off SDC
+define views_hold_sessions
+mkdir -p $(4)
+$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2)_$(VIEWS_HOLD_CORNER) \
+  CORNERS=$(VIEWS_HOLD_CORNER) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" \
+  NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
+  { tail -20 $(4)/flow_$(2)_$(VIEWS_HOLD_CORNER).log; exit 1; }
+$(call views_timer,$(1),$(VIEWS_HOLD_CORNER),$(5)) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
+  VIEWS_REPORT=$(4)/project_$(2)_$(VIEWS_HOLD_CORNER).rpt $(STA) -no_init -threads $(CHECK_THREADS) -exit \
+  scripts/handoff_timing.tcl > $(4)/project_$(2)_$(VIEWS_HOLD_CORNER).log 2>&1 || \
+  { tail -20 $(4)/project_$(2)_$(VIEWS_HOLD_CORNER).log; exit 1; }
+$(call views_timer,$(1),$(VIEWS_HOLD_CORNER),$(5)) VIEWS_MODE=$(2) VIEWS_SDC=$(3)/$(1).$(2).sdc \
+  VIEWS_REPORT=$(4)/handoff_$(2)_$(VIEWS_HOLD_CORNER).rpt $(STA) -no_init -threads $(CHECK_THREADS) -exit \
+  scripts/handoff_timing.tcl > $(4)/handoff_$(2)_$(VIEWS_HOLD_CORNER).log 2>&1 || \
+  { tail -20 $(4)/handoff_$(2)_$(VIEWS_HOLD_CORNER).log; exit 1; }
 
 endef
 
 views_judge = $(PYTHON) scripts/check_views.py --level $(1) --views $(2) --check $(3) --evaluated $(HANDOFF)/evaluated \
-  --clocks $(VIEWS_CLOCKS_$(1)) $(addprefix --macro ,$(MEMORIES_ALL))
+  --clocks $(VIEWS_CLOCKS_$(1)) $(addprefix --macro ,$(MEMORIES_ALL)) --hold-corner $(VIEWS_HOLD_CORNER)
 
 .PHONY: check-views check-views-pimc_branch check-views-pimc check-views-bad
 check-views: check-views-pimc_branch check-views-pimc
@@ -118,9 +145,12 @@ check-views-pimc: views-pimc views-pimc_branch
 	$(call views_judge,pimc,$(HANDOFF)/pimc,$(CHECK_VIEWS)/pimc) --netlist-log $(CHECK_VIEWS)/pimc/netlist.log
 
 # the check once on the partition's functional SDC with one input budget 1 ns tighter: the read-back and
-# the timing at the inputs must both find it (exit 1)
+# the timing at the inputs must both find it (exit 1); then once on the top read with a copy of the partition's
+# fast Liberty whose clock-to-output arcs are 0.1 ns slower: hold at the fast corner must differ from the routed
+# layout's on the paths out of the partitions and nowhere else (exit 1)
 VIEWS_BAD = $(CHECK_VIEWS)/pimc_branch_bad
-check-views-bad: views-pimc_branch
+VIEWS_FAST_BAD = $(CHECK_VIEWS)/pimc_fast_bad
+check-views-bad: views-pimc_branch views-pimc
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/views
 	ln -s $(HANDOFF)/pimc_branch/* $(VIEWS_BAD)/views/
 	rm $(VIEWS_BAD)/views/pimc_branch.func.sdc
@@ -132,3 +162,14 @@ check-views-bad: views-pimc_branch
 	  grep -q "^FAIL views.pimc_branch.readback.func " $(VIEWS_BAD)/judge.txt && \
 	  grep -q "^FAIL views.pimc_branch.timing.func .*input_setup" $(VIEWS_BAD)/judge.txt && \
 	  echo "check-views-bad: the changed budget was found"
+	@rm -rf $(VIEWS_FAST_BAD) && mkdir -p $(VIEWS_FAST_BAD)/partition
+	ln -s $(HANDOFF)/pimc_branch/* $(VIEWS_FAST_BAD)/partition/
+	rm $(VIEWS_FAST_BAD)/partition/pimc_branch_fast.lib
+	$(PYTHON) tests/cases/views_fast_bad/slow_clock_to_output.py --lib $(HANDOFF)/pimc_branch/pimc_branch_fast.lib \
+	  --change 0.1 --output $(VIEWS_FAST_BAD)/partition/pimc_branch_fast.lib
+	$(call views_hold_sessions,pimc,func,$(HANDOFF)/pimc,$(VIEWS_FAST_BAD),$(VIEWS_FAST_BAD)/partition)
+	@status=0; $(call views_judge,pimc,$(HANDOFF)/pimc,$(VIEWS_FAST_BAD)) --modes func --parts hold \
+	  > $(VIEWS_FAST_BAD)/judge.txt || status=$$?; cat $(VIEWS_FAST_BAD)/judge.txt; test $$status -eq 1 && \
+	  test "$$(grep -c '^FAIL' $(VIEWS_FAST_BAD)/judge.txt)" -eq 1 && \
+	  grep -q "^FAIL views.pimc.holdflow.func fast, .*block_out_hold" $(VIEWS_FAST_BAD)/judge.txt && \
+	  echo "check-views-bad: the slower clock-to-output of the fast view was found"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Judge a level's hand-off views: every file present, the Liberty of each corner, the GDS against the
-netlist, the netlist read back, and the hand-off SDC against the project's constraints."""
+netlist, the netlist read back, the hand-off SDC against the project's constraints at the slow corner, and hold of
+the fast views against the project's constraints and the routed layout at the fast corner."""
 
 import argparse
 import re
@@ -9,6 +10,13 @@ from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "input_setup", "input_hold", "output_setup", "output_hold")
+# hold at the fast corner, where a view's early times could hide a miss: the whole level, its ports, and the paths
+# into and out of the partitions that it holds, which the partition's Liberty times at the top
+HOLD_FIGURES = ("hold_wns", "hold_tns", "input_hold", "output_hold", "block_in_hold", "block_out_hold")
+# the flow's timer and a plain one refer the port budgets to registers of their own choice (the sign-off helper has
+# an implementation for each), so against the routed layout, as at the slow corner, the ports' own figures are left
+# out and the paths through the partitions' pins kept
+FLOW_HOLD_FIGURES = ("hold_wns", "hold_tns", "block_in_hold", "block_out_hold")
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
               "set_clock_groups", "set_disable_timing")
 MODULE = re.compile(r"^\s*module\s+(\S+?)\s*[(;](.*?)^\s*endmodule", re.M | re.S)
@@ -26,15 +34,15 @@ def read(path):
     return path.read_text(errors="replace")
 
 
-def figures(path, reading, level, mode, corner):
+def figures(path, reading, level, mode, corner, keys=FIGURES):
     head = f"views: {reading} {level} {mode} {corner} "
     for line in read(path).splitlines():
         found = re.match(re.escape(head) + r"(.*)$", line)
         if found:
             values = dict(item.split("=", 1) for item in found.group(1).split())
-            if set(FIGURES) - set(values):
-                raise Unreadable(f"{path}: figures {', '.join(sorted(set(FIGURES) - set(values)))} missing")
-            return {key: None if values[key] == "none" else float(values[key]) for key in FIGURES}
+            if set(keys) - set(values):
+                raise Unreadable(f"{path}: figures {', '.join(sorted(set(keys) - set(values)))} missing")
+            return {key: None if values[key] == "none" else float(values[key]) for key in keys}
     raise Unreadable(f"{path}: no line '{head.strip()} ...'")
 
 
@@ -272,6 +280,11 @@ def main():
     parser.add_argument("--evaluated", required=True, help="the constraints as the layout's session wrote them")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corner", default="slow")
+    parser.add_argument("--hold-corner", default="fast", help="the corner at which hold of the views is judged")
+    parser.add_argument("--parts", nargs="+", choices=("views", "sdc", "timing", "hold"),
+                        default=["views", "sdc", "timing", "hold"],
+                        help="the items judged: files, Liberty, GDS, abstract and netlist; the SDC and its read-back; "
+                             "the timing at --corner; hold at --hold-corner")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--macro", action="append", default=[], help="a macro that the GDS must hold as a cell")
     parser.add_argument("--netlist-log", help="the read-back of a hierarchical netlist")
@@ -299,8 +312,10 @@ def main():
             read(views / name)
         return True, " ".join(names)
 
-    judge("files", files)
-    judge("liberty", lambda: check_liberty(level, views, args.clocks))
+    parts = set(args.parts)
+    if "views" in parts:
+        judge("files", files)
+        judge("liberty", lambda: check_liberty(level, views, args.clocks))
 
     def structure():
         text = read(views / f"{level}.v")
@@ -314,24 +329,25 @@ def main():
         layout.append(load_gds(views / f"{level}.gds"))
         return check_gds(level, layout[0], {module: blocks for module, blocks in counts.items() if blocks})
 
-    judge("gds", gds)
-
     def lef():
         if not layout:
             raise Unreadable("the GDS was not read")
         return check_lef(level, views, layout[0], read(views / f"{level}.v"))
 
-    judge("lef", lef)
-    if args.netlist_log:
-        def netlist():
-            return check_netlist(args.netlist_log, read(views / f"{level}.v"))
+    def netlist():
+        return check_netlist(args.netlist_log, read(views / f"{level}.v"))
 
-        judge("netlist", netlist)
+    if "views" in parts:
+        judge("gds", gds)
+        judge("lef", lef)
+        if args.netlist_log:
+            judge("netlist", netlist)
 
     for mode in args.modes:
-        judge(f"sdc.{mode}", lambda mode=mode: check_sdc_text(views / f"{level}.{mode}.sdc"))
-        judge(f"readback.{mode}", lambda mode=mode: check_readback(Path(args.evaluated) / f"{level}.{mode}.sdc",
-                                                                   check / f"readback_{mode}.sdc"))
+        if "sdc" in parts:
+            judge(f"sdc.{mode}", lambda mode=mode: check_sdc_text(views / f"{level}.{mode}.sdc"))
+            judge(f"readback.{mode}", lambda mode=mode: check_readback(Path(args.evaluated) / f"{level}.{mode}.sdc",
+                                                                       check / f"readback_{mode}.sdc"))
 
         def timing(mode=mode):
             project = figures(check / f"project_{mode}.log", "project", level, mode, args.corner)
@@ -349,9 +365,35 @@ def main():
                 return False, f"{args.corner}, routed layout against hand-off: {', '.join(misses)}"
             return True, f"{args.corner}, routed layout/hand-off in ns: {', '.join(rows)}"
 
-        judge(f"timing.{mode}", timing)
-        judge(f"flow.{mode}", flow)
-        judge(f"spef.{mode}", lambda mode=mode: check_spef(check / f"handoff_{mode}.log"))
+        # hold at the fast corner: the views as a chip's timer reads them (the fast Liberty of the cells, the
+        # memories and, at the top, the partition, with the fast SPEF) against the project's constraints on the same
+        # views and against the routed layout as the flow times it, each within the tolerance of the slow check
+        corner = args.hold_corner
+
+        def hold(mode=mode):
+            project = figures(check / f"project_{mode}_{corner}.log", "project", level, mode, corner, HOLD_FIGURES)
+            handoff = figures(check / f"handoff_{mode}_{corner}.log", "handoff", level, mode, corner, HOLD_FIGURES)
+            rows, misses = compare(project, handoff, HOLD_FIGURES, args.tolerance)
+            if misses:
+                return False, f"{corner}, project against hand-off: {', '.join(misses)}"
+            return True, f"{corner}, project/hand-off in ns: {', '.join(rows)}"
+
+        def hold_flow(mode=mode):
+            routed = figures(check / f"flow_{mode}_{corner}.log", "flow", level, mode, corner, FLOW_HOLD_FIGURES)
+            handoff = figures(check / f"handoff_{mode}_{corner}.log", "handoff", level, mode, corner, FLOW_HOLD_FIGURES)
+            rows, misses = compare(routed, handoff, FLOW_HOLD_FIGURES, args.tolerance)
+            if misses:
+                return False, f"{corner}, routed layout against hand-off: {', '.join(misses)}"
+            return True, f"{corner}, routed layout/hand-off in ns: {', '.join(rows)}"
+
+        if "timing" in parts:
+            judge(f"timing.{mode}", timing)
+            judge(f"flow.{mode}", flow)
+            judge(f"spef.{mode}", lambda mode=mode: check_spef(check / f"handoff_{mode}.log"))
+        if "hold" in parts:
+            judge(f"hold.{mode}", hold)
+            judge(f"holdflow.{mode}", hold_flow)
+            judge(f"spef.{mode}.{corner}", lambda mode=mode: check_spef(check / f"handoff_{mode}_{corner}.log"))
 
     for verdict, item, detail in results:
         print(f"{verdict} views.{level}.{item} {detail}")

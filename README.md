@@ -93,9 +93,21 @@ top's GDS is the one on which its sign-off ran DRC, LVS and the antenna
 rules, and the partition's Liberty is the one that the top's sign-off read.
 `make check-views` checks the views (files, clock paths, GDS and abstract
 against the netlist, the netlist and each SDC read back, and slack under the
-hand-off SDC against the project's constraints at the slow corner);
-typical and fast timing of the views is not checked. The integration notes
-for the chip team are in [doc/integration.rst](doc/integration.rst).
+hand-off SDC against the project's constraints at the slow corner). It also
+checks hold at the fast corner on the fast views as a chip's timer reads
+them: the cells' and memories' fast Liberty and, at the top, the partition's
+`pimc_branch_fast.lib`, with the level's `_fast.spef`. Their hold figures
+under the hand-off SDC (worst and total slack, the ports, and at the top the
+paths into and out of the partitions, which the partition's view times) must
+lie within 10 ps of the same views under the project's constraints, and
+those but the ports within 10 ps of the routed layout in the flow's timer at
+the fast corner, which refers the port budgets to registers of its own
+choice. Timing at the typical corner and setup at the fast corner are not
+checked. `make check-views-bad` runs the check once with one input budget
+tightened and once with the top read with a copy of `pimc_branch_fast.lib`
+whose clock-to-output is 0.1 ns slower (`tests/cases/views_fast_bad/`), and
+passes only when each fault is found. The integration notes for the chip
+team are in [doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze
 
