@@ -24,6 +24,12 @@ set grouped {}
 foreach name [concat {*}[dict values $::clock_groups]] {
   lappend grouped [get_full_name [get_pins $name]]
 }
+# the delay line sets the ungated registers, and the gates' group is then fed where the registers behind
+# the gates meet them
+set gated [clock_gated_sinks [clock_functional_gates]]
+foreach pin $gated {
+  lappend grouped [get_full_name $pin]
+}
 set registers {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   if {[get_full_name $pin] ni $grouped} {
@@ -32,6 +38,9 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
 }
 set line [clock_delay_line $root_net $registers $target $clock]
 set mean [clock_mean_arrival $registers]
+foreach name [clock_gate_group_names $prefix] {
+  clock_tap $name $line $mean [clock_gated_sinks [clock_group_gates $name]]
+}
 
 # memories run ahead of the registers that write them, for their input hold, and the registers behind the
 # memories' read data run ahead too, for the long way from the memory channels into the logic
@@ -40,6 +49,31 @@ if {[dict exists $::clock_groups ${prefix}_memories]} {
 }
 if {[dict exists $::clock_groups ${prefix}_read_registers]} {
   clock_tap ${prefix}_read_registers $line [expr {$mean - $::env(CLOCK_READ_ADVANCE)}]
+}
+
+# clk_tx and clk_rx with gates: the ungated registers wait behind a delay line for the deepest group's flops,
+# and each group is then fed where its flops meet them
+foreach name {clk_tx clk_rx} {
+  set root_net [$block findNet ${name}_registers]
+  if {$root_net == "NULL"} {
+    continue
+  }
+  set target 0.0
+  foreach group [clock_gate_group_names $name] {
+    set target [expr {max($target, [clock_mean_arrival [clock_gated_sinks [clock_group_gates $group]]])}]
+  }
+  set registers {}
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ni $grouped} {
+      lappend registers $pin
+    }
+  }
+  set port_line [clock_delay_line $root_net $registers $target $name]
+  set port_mean [clock_mean_arrival $registers]
+  foreach group [clock_gate_group_names $name] {
+    clock_tap $group [concat [list [[$block findBTerm $name] getNet]] $port_line] $port_mean \
+      [clock_gated_sinks [clock_group_gates $group]]
+  }
 }
 
 # hand-built cells and nets stay as built

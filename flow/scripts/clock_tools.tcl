@@ -254,11 +254,14 @@ proc clock_undo_split {head next} {
   odb::dbNet_destroy $next
 }
 
-# a group's tree is fed from the point of the delay line where its clocks land nearest to target
-proc clock_tap {name line target} {
+# a group's tree is fed from the point of the delay line where its clocks, or the given pins behind them,
+# land nearest to target
+proc clock_tap {name line target {pins ""}} {
   set root [[ord::get_db_block] findInst ${name}_buffer]
   set input [$root findITerm A]
-  set pins [lmap pin [dict get $::clock_groups $name] {get_pins $pin}]
+  if {$pins == ""} {
+    set pins [lmap pin [dict get $::clock_groups $name] {get_pins $pin}]
+  }
   set best_tap ""
   foreach candidate [concat [list [$input getNet]] $line] {
     $input disconnect
@@ -276,4 +279,99 @@ proc clock_tap {name line target} {
   lassign [clock_spread $pins] early late
   puts [format "clock: %s fed from %s, %d pins at %.3f to %.3f ns, target %.3f" $name [$best_tap getName] \
     [llength $pins] $early $late $target]
+}
+
+# functional clock gates: every sg13g2_slgcp_1 but the stop gates, which drive a partition's clock pin
+proc clock_is_stop_gate {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_functional_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1" && ![clock_is_stop_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# clock pins of the functional gates among a net's loads
+proc clock_gate_pins {net} {
+  set pins {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] == "CLK"
+        && ![clock_is_stop_gate $inst]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# each gate's output net gets a tree of its own, so it joins the nets that the tree builder is given
+proc clock_add_tree_nets {names} {
+  set arguments $::env(CTS_ARGS)
+  set index [lsearch -exact $arguments -clk_nets]
+  if {$index < 0} {
+    error "clock: CTS_ARGS has no -clk_nets"
+  }
+  incr index
+  lset arguments $index [concat [lindex $arguments $index] $names]
+  set ::env(CTS_ARGS) $arguments
+}
+
+# clock pins of the flops behind the given gates, through the tree below each
+proc clock_gated_sinks {gates} {
+  set pins {}
+  foreach gate $gates {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[fanout_is_repeater $inst]} {
+          set output [[fanout_output $inst] getNet]
+          if {$output != "NULL"} {
+            lappend nets $output
+          }
+        } else {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# functional gates among a net's loads, grouped by the depth of the tree below each at eight loads a net,
+# each group behind a root cell of its own
+proc clock_gate_groups {net prefix} {
+  set groups [dict create]
+  foreach iterm [clock_gate_pins $net] {
+    set loads [llength [clock_loads [[[$iterm getInst] findITerm GCLK] getNet]]]
+    set depth 0
+    for {set reach 8} {$reach < $loads} {set reach [expr {$reach * 8}]} {
+      incr depth
+    }
+    dict lappend groups ${prefix}_gates_$depth $iterm
+  }
+  foreach name [lsort [dict keys $groups]] {
+    clock_group $net $name [dict get $groups $name]
+  }
+}
+
+# names of a clock's gate groups, and the instances of the gates in one
+proc clock_gate_group_names {prefix} {
+  return [lsort [lsearch -all -inline -glob [dict keys $::clock_groups] ${prefix}_gates_*]]
+}
+
+proc clock_group_gates {name} {
+  set block [ord::get_db_block]
+  return [lmap pin [dict get $::clock_groups $name] {$block findInst [string range $pin 0 end-4]}]
 }
