@@ -3,6 +3,7 @@ module branch_regs #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          cfg_req,
   input  logic                          cfg_write,
   input  logic [9:0]                    cfg_addr,
@@ -44,22 +45,19 @@ module branch_regs #(
   logic [15:0]   blocks;
   logic          write_strobe;
   logic [31:0]   read_value;
+  logic          clk_step;
 
   assign write_strobe = cfg_req && cfg_write;
   assign reload = write_strobe && (cfg_addr == ADDRESS_DELAY || cfg_addr == ADDRESS_RELOAD);
 
-  // a bus write wins over an update applied in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_enable <= 1'b0;
       adapt_coefficients <= 1'b0;
       adapt_delay <= 1'b0;
       delay_word <= 22'd0;
-      step_coefficients <= 5'd0;
-      step_delay <= 5'd0;
       flags <= 4'd0;
       blocks <= 16'd0;
-      coefficients <= '0;
     end else begin
       if (write_strobe && cfg_addr == ADDRESS_CFG) begin
         correction_enable <= cfg_wdata[0];
@@ -71,10 +69,6 @@ module branch_regs #(
       end else if (delay_write) begin
         delay_word <= delay_value;
       end
-      if (write_strobe && cfg_addr == ADDRESS_STEP) begin
-        step_coefficients <= cfg_wdata[4:0];
-        step_delay <= cfg_wdata[12:8];
-      end
       if (write_strobe && cfg_addr == ADDRESS_FLAGS) begin
         flags <= (flags & ~cfg_wdata[3:0]) | flag_set;
       end else begin
@@ -83,15 +77,58 @@ module branch_regs #(
       if (block_applied) begin
         blocks <= blocks + 16'd1;
       end
-      for (int k = 0; k < TERMS; k++) begin
-        for (int m = 0; m < 3; m++) begin
-          if (write_strobe && cfg_addr == ADDRESS_COEF + 10'(3 * k + m)) begin
-            coefficients[k][m] <= cfg_wdata;
-          end else if (k < HELD && basis_load && basis_tap == 2'(m)) begin
-            coefficients[k][m] <= basis_word[32*(k % HELD) +: 32];
-          end else if (k >= HELD && error_load && error_tap == 2'(m)) begin
-            coefficients[k][m] <= error_word;
-          end
+    end
+  end
+
+  // step sizes
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (write_strobe && cfg_addr == ADDRESS_STEP),
+    .test_enable (scan_en),
+    .gated_clk   (clk_step)
+  );
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      step_coefficients <= 5'd0;
+      step_delay <= 5'd0;
+    end else begin
+      step_coefficients <= cfg_wdata[4:0];
+      step_delay <= cfg_wdata[12:8];
+    end
+  end
+
+  // coefficient words
+  for (genvar k = 0; k < TERMS; k++) begin : g_term
+    for (genvar m = 0; m < 3; m++) begin : g_tap
+      logic          write_hit;
+      logic          load_hit;
+      logic [31:0]   load_word;
+      logic          clk_coefficient;
+
+      assign write_hit = write_strobe && cfg_addr == ADDRESS_COEF + 10'(3 * k + m);
+
+      if (k < HELD) begin : g_basis
+        assign load_hit = basis_load && basis_tap == 2'(m);
+        assign load_word = basis_word[32*(k % HELD) +: 32];
+      end else begin : g_error
+        assign load_hit = error_load && error_tap == 2'(m);
+        assign load_word = error_word;
+      end
+
+      clock_gate u_gate_coefficient (
+        .clk         (clk),
+        .enable      (write_hit || load_hit),
+        .test_enable (scan_en),
+        .gated_clk   (clk_coefficient)
+      );
+
+      // a bus write wins over an update applied in the same cycle
+      always_ff @(posedge clk_coefficient or negedge rst_n) begin
+        if (!rst_n) begin
+          coefficients[k][m] <= 32'd0;
+        end else begin
+          coefficients[k][m] <= write_hit ? cfg_wdata : load_word;
         end
       end
     end

@@ -3,6 +3,7 @@ module corr_fifo #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          restart,
   input  logic          push,
   input  logic [4:0]    push_tag,
@@ -85,14 +86,21 @@ module corr_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (push && slot[i]) begin
-        tag[i] <= push_tag;
-        estimate[i] <= push_estimate;
-        capture[i] <= push_capture;
-        last[i] <= push_last;
-      end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push && slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      tag[i] <= push_tag;
+      estimate[i] <= push_estimate;
+      capture[i] <= push_capture;
+      last[i] <= push_last;
     end
   end
 

@@ -5,6 +5,7 @@ module fir
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          restart,
   input  logic                          sample_load,
   input  logic [TERMS-1:0][23:0]        sample,
@@ -67,12 +68,21 @@ module fir
   logic signed [33:0]        slope_re;
   logic signed [33:0]        slope_im;
 
+  logic                      clk_delayed;
+  logic                      clk_estimate_context;
+  logic                      clk_slope;
+
   // b(j-1) and b(j-2) shift in as the interpolator loads b(j)
-  always_ff @(posedge clk) begin
-    if (sample_load) begin
-      delayed1 <= sample;
-      delayed2 <= delayed1;
-    end
+  clock_gate u_gate_delayed (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_delayed)
+  );
+
+  always_ff @(posedge clk_delayed) begin
+    delayed1 <= sample;
+    delayed2 <= delayed1;
   end
 
   // one term a cycle for yhat, then one cycle of s products during a capture
@@ -230,9 +240,17 @@ module fir
     product_last <= term_select[TERMS-1];
     product_slope_first <= slope_first;
     product_slope_last <= slope_last;
-    if (product_estimate && product_last) begin
-      estimate_context <= sample_context;
-    end
+  end
+
+  clock_gate u_gate_estimate_context (
+    .clk         (clk),
+    .enable      (product_estimate && product_last),
+    .test_enable (scan_en),
+    .gated_clk   (clk_estimate_context)
+  );
+
+  always_ff @(posedge clk_estimate_context) begin
+    estimate_context <= sample_context;
   end
 
   // rounding constant 2^10 enters with the first product of yhat and of s
@@ -252,12 +270,20 @@ module fir
   // yhat is read in the cycle after its last term, before the s products can reach the sum,
   // so the yhat sum loads every cycle
   always_ff @(posedge clk) begin
-    if (product_slope) begin
-      slope_re <= total_re;
-      slope_im <= total_im;
-    end
     acc_re <= total_re;
     acc_im <= total_im;
+  end
+
+  clock_gate u_gate_slope (
+    .clk         (clk),
+    .enable      (product_slope),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slope)
+  );
+
+  always_ff @(posedge clk_slope) begin
+    slope_re <= total_re;
+    slope_im <= total_im;
   end
 
   assign estimate = {saturate16(acc_re[33:11]), saturate16(acc_im[33:11])};

@@ -5,6 +5,7 @@ module interp
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         restart,
   input  logic                         return_valid,
   input  logic [1:0]                   return_tap,
@@ -26,6 +27,8 @@ module interp
 
   logic signed [15:0]        tap;
   sample_context_t           context_hold;
+  logic                      clk_context_hold;
+  logic                      clk_sample;
 
   // tap operand for the return of the next cycle
   always_ff @(posedge clk) begin
@@ -46,13 +49,27 @@ module interp
   end
 
   // the slot context is still valid when tap 1 returns
-  always_ff @(posedge clk) begin
-    if (return_valid && return_tap == 2'd1) begin
-      context_hold <= slot_context;
-    end
-    if (sample_load) begin
-      sample_context <= context_hold;
-    end
+  clock_gate u_gate_context_hold (
+    .clk         (clk),
+    .enable      (return_valid && return_tap == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_context_hold)
+  );
+
+  always_ff @(posedge clk_context_hold) begin
+    context_hold <= slot_context;
+  end
+
+  // interpolated sample and its context
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    sample_context <= context_hold;
   end
 
   // lane i takes term i/2, I for even i and Q for odd i; the read register is the operand.
@@ -84,9 +101,10 @@ module interp
 
     always_ff @(posedge clk) begin
       sum <= base + 30'(product);
-      if (sample_load) begin
-        sample[LSB +: 12] <= saturate12(rounded);
-      end
+    end
+
+    always_ff @(posedge clk_sample) begin
+      sample[LSB +: 12] <= saturate12(rounded);
     end
 
     assign rounded = sum[29:14];

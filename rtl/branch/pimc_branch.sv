@@ -32,6 +32,7 @@ module pimc_branch
 );
 
   logic                           reset_n;
+  logic                           clk_tap_data;
 
   logic                           basis_valid_q;
   logic [INDEX_WIDTH-1:0]         basis_index_q;
@@ -177,7 +178,6 @@ module pimc_branch
     end
   end
 
-  // fetched taps stay in the edge register until they are applied
   always_ff @(posedge clk_br) begin
     basis_index_q <= basis_index;
     basis_data_q <= basis_data;
@@ -186,9 +186,18 @@ module pimc_branch
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
-    if (tap_req && tap_valid) begin
-      tap_data_q <= tap_data;
-    end
+  end
+
+  // fetched taps stay in the edge register until they are applied
+  clock_gate u_gate_tap_data (
+    .clk         (clk_br),
+    .enable      (tap_req && tap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tap_data)
+  );
+
+  always_ff @(posedge clk_tap_data) begin
+    tap_data_q <= tap_data;
   end
 
   branch_regs #(
@@ -196,6 +205,7 @@ module pimc_branch
   ) u_branch_regs (
     .clk                (clk_br),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .cfg_req            (cfg_req_q),
     .cfg_write          (cfg_write_q),
     .cfg_addr           (cfg_addr_q),
@@ -229,6 +239,7 @@ module pimc_branch
   ) u_slot_engine (
     .clk           (clk_br),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .restart       (restart_q),
     .in_valid      (basis_valid_q),
     .in_index      (basis_index_q),
@@ -255,6 +266,7 @@ module pimc_branch
   ) u_interp (
     .clk             (clk_br),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .restart         (restart_q),
     .return_valid    (return_valid),
     .return_tap      (return_tap),
@@ -277,6 +289,7 @@ module pimc_branch
   ) u_slope (
     .clk             (clk_br),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .restart         (restart_q),
     .capture_start   (slot_boundary),
     .return_tap      (return_tap),
@@ -316,6 +329,7 @@ module pimc_branch
   ) u_fir (
     .clk              (clk_br),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .restart          (restart_q),
     .sample_load      (sample_load),
     .sample           (sample),
@@ -335,6 +349,7 @@ module pimc_branch
   corr_fifo u_corr_fifo (
     .clk           (clk_br),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .restart       (restart_q),
     .push          (estimate_valid && estimate_context.push),
     .push_tag      (estimate_context.index[TAG_WIDTH-1:0]),
@@ -426,6 +441,7 @@ module pimc_branch
   ) u_update (
     .clk                (clk_br),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .restart            (restart_q),
     .adapt_coefficients (adapt_coefficients),
     .adapt_delay        (adapt_delay),
@@ -487,7 +503,7 @@ module pimc_branch
 
   // chains are stitched in the layout
   assign scan_out = 4'd0;
-  assign unused_scan = ^{scan_en, scan_in, slot_start, return_slope, gradient_active, estimate_context.boundary,
+  assign unused_scan = ^{scan_in, slot_start, return_slope, gradient_active, estimate_context.boundary,
                          estimate_context.slope, estimate_context.slope_last, estimate_context.index[9:8]};
 
 endmodule

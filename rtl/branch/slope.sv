@@ -3,6 +3,7 @@ module slope #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         restart,
   input  logic                         capture_start,
   input  logic [1:0]                   return_tap,
@@ -54,6 +55,9 @@ module slope #(
   logic                      product_next;
   logic                      product_done;
 
+  logic                      clk_bd;
+  logic                      clk_error_hold;
+
   // derivative tap for the return of the next cycle
   always_ff @(posedge clk) begin
     tap <= taps[16*next_tap +: 16];
@@ -72,6 +76,14 @@ module slope #(
       bd_pending <= bd_cycle && (return_tap == 2'd3);
     end
   end
+
+  // bd after its last tap
+  clock_gate u_gate_bd (
+    .clk         (clk),
+    .enable      (bd_pending),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bd)
+  );
 
   // lane i takes term i/2, I for even i and Q for odd i: bd on the history reads during a capture,
   // Re (I lane) or Im (Q lane) of conj(b) * e on the snapshot reads for the gradient
@@ -131,20 +143,16 @@ module slope #(
 
     assign rounded = value[36:14];
 
-    always_ff @(posedge clk) begin
-      if (bd_pending) begin
-        bd[LSB +: 12] <= saturate12(rounded);
-      end
+    always_ff @(posedge clk_bd) begin
+      bd[LSB +: 12] <= saturate12(rounded);
     end
   end
 
   // term 3 of the two samples before the current one, for the closing products of a group
   if (TERMS > 3) begin : g_held
-    always_ff @(posedge clk) begin
-      if (bd_pending) begin
-        held1 <= bd[24*(TERMS-1) +: 24];
-        held2 <= held1;
-      end
+    always_ff @(posedge clk_bd) begin
+      held1 <= bd[24*(TERMS-1) +: 24];
+      held2 <= held1;
     end
   end else begin : g_no_held
     assign held1 = '0;
@@ -207,15 +215,30 @@ module slope #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < QUEUE; k++) begin
-      if (slope_valid && queue_write == 2'(k)) begin
-        queue[k] <= slope_value;
-      end
+  for (genvar k = 0; k < QUEUE; k++) begin : g_queue
+    logic clk_queue;
+
+    clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (slope_valid && queue_write == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_queue)
+    );
+
+    always_ff @(posedge clk_queue) begin
+      queue[k] <= slope_value;
     end
-    if (error_valid) begin
-      error_hold <= error_value;
-    end
+  end
+
+  clock_gate u_gate_error_hold (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_error_hold)
+  );
+
+  always_ff @(posedge clk_error_hold) begin
+    error_hold <= error_value;
   end
 
   // e_I*s_I + e_Q*s_Q on four interpolator lanes, with s split in a signed high byte and an

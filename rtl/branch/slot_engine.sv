@@ -5,6 +5,7 @@ module slot_engine
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  restart,
   input  logic                  in_valid,
   input  logic [9:0]            in_index,
@@ -40,6 +41,8 @@ module slot_engine
   logic                    push_skid;
   logic [1:0]              level_after_pop;
   logic                    accept;
+  logic                    clk_skid_head;
+  logic                    clk_skid_tail;
 
   logic                    slot_active;
   logic [2:0]              phase;
@@ -51,6 +54,8 @@ module slot_engine
   logic                    head_window;
   logic                    head_slope;
   logic                    head_slope_last;
+  logic                    clk_history_count;
+  logic                    clk_slot_context;
 
   logic                    mem_enable;
   logic                    mem_write;
@@ -84,19 +89,29 @@ module slot_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_skid) begin
-      skid_index[0] <= skid_index[1];
-      skid_data[0] <= skid_data[1];
-    end
-    if (accept && level_after_pop == 2'd0) begin
-      skid_index[0] <= in_index;
-      skid_data[0] <= in_data;
-    end
-    if (accept && level_after_pop == 2'd1) begin
-      skid_index[1] <= in_index;
-      skid_data[1] <= in_data;
-    end
+  // a sample accepted into an emptied buffer wins over the shift
+  clock_gate u_gate_skid_head (
+    .clk         (clk),
+    .enable      (pop_skid || (accept && level_after_pop == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_skid_head)
+  );
+
+  always_ff @(posedge clk_skid_head) begin
+    skid_index[0] <= (accept && level_after_pop == 2'd0) ? in_index : skid_index[1];
+    skid_data[0] <= (accept && level_after_pop == 2'd0) ? in_data : skid_data[1];
+  end
+
+  clock_gate u_gate_skid_tail (
+    .clk         (clk),
+    .enable      (accept && level_after_pop == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_skid_tail)
+  );
+
+  always_ff @(posedge clk_skid_tail) begin
+    skid_index[1] <= in_index;
+    skid_data[1] <= in_data;
   end
 
   // sample context at the slot start
@@ -110,17 +125,29 @@ module slot_engine
   assign slot_start = pop;
   assign slot_boundary = pop && head_boundary;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_history_count (
+    .clk         (clk),
+    .enable      (restart || (pop && history_count != 9'(COUNT_MAX))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_history_count)
+  );
+
+  always_ff @(posedge clk_history_count or negedge rst_n) begin
     if (!rst_n) begin
       history_count <= 9'd0;
-      capture_armed <= 1'b0;
     end else if (restart) begin
       history_count <= 9'd0;
+    end else begin
+      history_count <= history_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_armed <= 1'b0;
+    end else if (restart) begin
       capture_armed <= 1'b0;
     end else begin
-      if (pop && history_count != 9'(COUNT_MAX)) begin
-        history_count <= history_count + 9'd1;
-      end
       if (!adapt_enable) begin
         capture_armed <= 1'b0;
       end else if (pop && head_boundary) begin
@@ -131,15 +158,20 @@ module slot_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      slot_context.index <= head_index;
-      slot_context.push <= head_push;
-      slot_context.boundary <= head_boundary;
-      slot_context.capture <= head_capture;
-      slot_context.slope <= head_slope;
-      slot_context.slope_last <= head_slope_last;
-    end
+  clock_gate u_gate_slot_context (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot_context)
+  );
+
+  always_ff @(posedge clk_slot_context) begin
+    slot_context.index <= head_index;
+    slot_context.push <= head_push;
+    slot_context.boundary <= head_boundary;
+    slot_context.capture <= head_capture;
+    slot_context.slope <= head_slope;
+    slot_context.slope_last <= head_slope_last;
   end
 
   // slot phases: write in phase 0, reads of j - D - u in phases 1 to 4

@@ -3,6 +3,7 @@ module update #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          restart,
   input  logic                          adapt_coefficients,
   input  logic                          adapt_delay,
@@ -73,6 +74,8 @@ module update #(
   logic [8:0]                apply_stage;
   logic [21:0]               delay_pending;
   logic [127:0]              taps_active;
+  logic                      clk_taps_active;
+  logic                      clk_delay_pending;
 
   logic                      part_running;
   logic [PART_BITS-1:0]      part;
@@ -171,17 +174,28 @@ module update #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applying_taps <= 1'b0;
-      taps_active <= '0;
     end else begin
       if (block_applied) begin
         applying_taps <= pending_delay;
       end
       if (applying_taps && (taps_apply || restart)) begin
-        taps_active <= tap_data;
         applying_taps <= 1'b0;
-      end else if (landing && !fetch_to_pending) begin
-        taps_active <= tap_data;
       end
+    end
+  end
+
+  clock_gate u_gate_taps_active (
+    .clk         (clk),
+    .enable      ((applying_taps && (taps_apply || restart)) || (landing && !fetch_to_pending)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_taps_active)
+  );
+
+  always_ff @(posedge clk_taps_active or negedge rst_n) begin
+    if (!rst_n) begin
+      taps_active <= '0;
+    end else begin
+      taps_active <= tap_data;
     end
   end
 
@@ -285,10 +299,15 @@ module update #(
   assign total_saturated = (total > 43'sd32767) ? 16'h7fff : (total < -43'sd32768) ? 16'h8000 : total[15:0];
   assign total_clamped = (total < 43'sd0) ? 22'd0 : (total > DELAY_LIMIT) ? DELAY_LIMIT[21:0] : total[21:0];
 
-  always_ff @(posedge clk) begin
-    if (shift_valid && shift_delay) begin
-      delay_pending <= pending_delay ? total_clamped : delay_word;
-    end
+  clock_gate u_gate_delay_pending (
+    .clk         (clk),
+    .enable      (shift_valid && shift_delay),
+    .test_enable (scan_en),
+    .gated_clk   (clk_delay_pending)
+  );
+
+  always_ff @(posedge clk_delay_pending) begin
+    delay_pending <= pending_delay ? total_clamped : delay_word;
   end
 
   // each c' part replaces its G in the accumulator, and a pass ends with one memory write
