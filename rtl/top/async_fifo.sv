@@ -3,6 +3,7 @@ module async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
@@ -15,7 +16,9 @@ module async_fifo #(
 
   localparam int DEPTH = 8;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] words [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       write_bin;
   logic [3:0]       write_bin_next;
   logic [3:0]       write_gray;
@@ -39,9 +42,19 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push && !full) begin
-      words[write_bin[2:0]] <= push_data;
+  // one gate per entry, on the write clock
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic clk_word;
+
+    clock_gate u_gate_word (
+      .clk         (write_clk),
+      .enable      (push && !full && write_bin[2:0] == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_word)
+    );
+
+    always_ff @(posedge clk_word) begin
+      words[k] <= push_data;
     end
   end
 

@@ -1,6 +1,7 @@
 module basis_route (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             in_valid,
   input  logic [1:0]                       in_stream,
   input  logic [pimc_pkg::BASIS_WIDTH-1:0] in_terms,
@@ -12,21 +13,30 @@ module basis_route (
   output logic [pimc_pkg::BASIS_WIDTH-1:0] basis_data
 );
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [9:0] count [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] source_sample;
 
   // transmit index per stream, ahead of the source select
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        count[s] <= '0;
-      end
-    end else if (in_valid) begin
-      count[in_stream] <= count[in_stream] + 10'd1;
-    end
-  end
-
   for (genvar s = 0; s < 4; s++) begin : g_count
+    logic clk_count;
+
+    clock_gate u_gate_count (
+      .clk         (clk),
+      .enable      (in_valid && in_stream == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+      if (!rst_n) begin
+        count[s] <= '0;
+      end else begin
+        count[s] <= count[s] + 10'd1;
+      end
+    end
+
     assign stream_count[10*s+:10] = count[s];
   end
 

@@ -2,6 +2,7 @@ module branch_ctrl (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [3:0]  br_sleep,
   input  logic [3:0]  branch_run,
   input  logic [3:0]  soft_reset,
@@ -50,6 +51,7 @@ module branch_ctrl (
     branch_seq u_seq (
       .clk               (clk_core),
       .rst_n             (rst_core_n),
+      .scan_en           (scan_en),
       .run               (branch_run[b] && !sleep[b]),
       .soft_request      (soft_reset[b]),
       .idle              (idle[b]),

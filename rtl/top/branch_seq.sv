@@ -1,6 +1,7 @@
 module branch_seq (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       run,
   input  logic       soft_request,
   input  logic       idle,
@@ -57,6 +58,8 @@ module branch_seq (
   logic       receive_done;
   logic       stop_done;
   logic       soft_wanted;
+  logic       clk_rx_start;
+  logic       clk_rx_stop;
 
   // partition quiet and stream idle timers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,9 +105,7 @@ module branch_seq (
       partition_reset_n <= 1'b0;
       rx_bypass <= 1'b1;
       rx_start_enable <= 1'b0;
-      rx_start <= '0;
       rx_stop_enable <= 1'b0;
-      rx_stop <= '0;
     end else begin
       soft_pending <= soft_wanted;
       if (start_reached) begin
@@ -145,7 +146,6 @@ module branch_seq (
           state <= RESUME;
         end
         RESUME: begin
-          rx_start <= stream_count;
           rx_start_enable <= 1'b1;
           rx_stop_enable <= 1'b0;
           rx_bypass <= 1'b0;
@@ -163,7 +163,6 @@ module branch_seq (
         end
         STOP: begin
           if (capture_stop) begin
-            rx_stop <= stream_count;
             rx_stop_enable <= 1'b1;
             capture_stop <= 1'b0;
           end
@@ -201,6 +200,37 @@ module branch_seq (
           end
         end
       endcase
+    end
+  end
+
+  // receive window bounds, taken from the stream count
+  clock_gate u_gate_rx_start (
+    .clk         (clk),
+    .enable      (state == RESUME),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rx_start)
+  );
+
+  always_ff @(posedge clk_rx_start or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_start <= '0;
+    end else begin
+      rx_start <= stream_count;
+    end
+  end
+
+  clock_gate u_gate_rx_stop (
+    .clk         (clk),
+    .enable      (state == STOP && capture_stop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rx_stop)
+  );
+
+  always_ff @(posedge clk_rx_stop or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_stop <= '0;
+    end else begin
+      rx_stop <= stream_count;
     end
   end
 

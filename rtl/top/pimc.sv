@@ -155,6 +155,7 @@ module pimc (
     .tx_branch     (tx_branch),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
+    .scan_en       (scan_en),
     .sample_valid  (tx_sample_valid),
     .sample_stream (tx_sample_stream),
     .sample_i      (tx_sample_i),
@@ -178,6 +179,7 @@ module pimc (
   basis_route u_basis_route (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .in_valid      (terms_valid),
     .in_stream     (terms_stream),
     .in_terms      (terms),
@@ -198,6 +200,7 @@ module pimc (
     .rx_in_branch  (rx_in_branch),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
+    .scan_en       (scan_en),
     .sample_valid  (rx_sample_valid),
     .sample_branch (rx_sample_branch),
     .sample_data   (rx_sample_data),
@@ -232,6 +235,7 @@ module pimc (
   rx_egress u_rx_egress (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_corrected   (out_corrected),
@@ -258,6 +262,7 @@ module pimc (
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
+    .scan_en      (scan_en),
     .access_req   (access_req),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -269,6 +274,7 @@ module pimc (
   reg_file u_reg_file (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .access_req      (access_req),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -324,6 +330,7 @@ module pimc (
   branch_ctrl u_branch_ctrl (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .br_sleep        (br_sleep),
     .branch_run      (branch_run),

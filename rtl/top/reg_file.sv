@@ -1,6 +1,7 @@
 module reg_file (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          access_req,
   input  logic                          access_write,
   input  logic [15:2]                   access_addr,
@@ -59,6 +60,8 @@ module reg_file (
   logic [1:0]  index;
   logic        known;
   logic [31:0] top_rdata;
+  logic        access_rdata_load;
+  logic        clk_access_rdata;
 
   assign top_area = access_addr[15:7] == '0;
   assign tap_area = access_addr[15:10] == 6'b000100;
@@ -165,12 +168,21 @@ module reg_file (
   end
 
   // read data, 0 after a write or a refused access
-  always_ff @(posedge clk) begin
+  assign access_rdata_load = (state == IDLE && access_req) || (state == TAP_WAIT && tap_done) || (state == CFG_WAIT && cfg_ack[target]);
+
+  clock_gate u_gate_access_rdata (
+    .clk         (clk),
+    .enable      (access_rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_access_rdata)
+  );
+
+  always_ff @(posedge clk_access_rdata) begin
     if (state == IDLE && access_req) begin
       access_rdata <= (access_write || !top_area || !known) ? 32'd0 : top_rdata;
-    end else if (state == TAP_WAIT && tap_done) begin
+    end else if (state == TAP_WAIT) begin
       access_rdata <= access_write ? 32'd0 : tap_rdata;
-    end else if (state == CFG_WAIT && cfg_ack[target]) begin
+    end else begin
       access_rdata <= access_write ? 32'd0 : cfg_rdata[32*target+:32];
     end
   end

@@ -1,6 +1,7 @@
 module rx_egress (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
   input  logic [3:0]   out_valid,
   input  logic [127:0] out_data,
   input  logic [3:0]   out_corrected,
@@ -21,7 +22,9 @@ module rx_egress (
   logic [1:0]  select_branch;
   logic [31:0] select_data;
   logic [3:0]  corrected;
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] count [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic        fifo_empty;
   logic [33:0] fifo_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,27 +59,31 @@ module rx_egress (
   end
 
   // corrected samples per branch
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    logic clk_count;
+
+    clock_gate u_gate_count (
+      .clk         (clk_core),
+      .enable      (corrected[b]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_core_n) begin
+      if (!rst_core_n) begin
         count[b] <= '0;
-      end
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (corrected[b]) begin
-          count[b] <= count[b] + 32'd1;
-        end
+      end else begin
+        count[b] <= count[b] + 32'd1;
       end
     end
-  end
 
-  for (genvar b = 0; b < 4; b++) begin : g_count
     assign corrected_count[32*b+:32] = count[b];
   end
 
   async_fifo #(.WIDTH(34)) u_fifo (
     .write_clk   (clk_core),
     .write_rst_n (rst_core_n),
+    .scan_en     (scan_en),
     .push        (merge_valid),
     .push_data   ({merge_branch, merge_data}),
     .full        (fifo_full),

@@ -7,6 +7,7 @@ module rx_ingress (
   input  logic [1:0]  rx_in_branch,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   output logic        sample_valid,
   output logic [1:0]  sample_branch,
   output logic [31:0] sample_data,
@@ -22,7 +23,9 @@ module rx_ingress (
   logic [15:0] dropped_gray;
   logic        fifo_empty;
   logic [33:0] fifo_word;
+  /* verilator lint_off MULTIDRIVEN */
   logic [9:0]  count [4];
+  /* verilator lint_on MULTIDRIVEN */
 
   // input registers
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
@@ -52,6 +55,7 @@ module rx_ingress (
   async_fifo #(.WIDTH(34)) u_fifo (
     .write_clk   (clk_rx),
     .write_rst_n (rst_rx_n),
+    .scan_en     (scan_en),
     .push        (accept),
     .push_data   ({in_branch, in_data}),
     .full        (fifo_full),
@@ -79,13 +83,22 @@ module rx_ingress (
   end
 
   // receive count n of each branch, from the start of the stream
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    logic clk_count;
+
+    clock_gate u_gate_count (
+      .clk         (clk_core),
+      .enable      (sample_valid && sample_branch == 2'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_core_n) begin
+      if (!rst_core_n) begin
         count[b] <= '0;
+      end else begin
+        count[b] <= count[b] + 10'd1;
       end
-    end else if (sample_valid) begin
-      count[sample_branch] <= count[sample_branch] + 10'd1;
     end
   end
 

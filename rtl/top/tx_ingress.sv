@@ -8,6 +8,7 @@ module tx_ingress (
   input  logic [1:0]  tx_branch,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   output logic        sample_valid,
   output logic [1:0]  sample_stream,
   output logic [11:0] sample_i,
@@ -54,6 +55,7 @@ module tx_ingress (
   async_fifo #(.WIDTH(26)) u_fifo (
     .write_clk   (clk_tx),
     .write_rst_n (rst_tx_n),
+    .scan_en     (scan_en),
     .push        (accept),
     .push_data   ({in_branch, in_i, in_q}),
     .full        (fifo_full),
