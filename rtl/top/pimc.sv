@@ -262,7 +262,6 @@ module pimc (
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
-    .scan_en      (scan_en),
     .access_req   (access_req),
     .access_write (access_write),
     .access_addr  (access_addr),

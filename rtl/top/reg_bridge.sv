@@ -10,7 +10,6 @@ module reg_bridge (
   output logic [31:0] reg_rdata,
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        scan_en,
   output logic        access_req,
   output logic        access_write,
   output logic [15:2] access_addr,
@@ -42,7 +41,6 @@ module reg_bridge (
   logic        hold_write;
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
-  logic        clk_access;
 
   // register port side
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -139,18 +137,12 @@ module reg_bridge (
     end
   end
 
-  // access registers, loaded once per request
-  clock_gate u_gate_access (
-    .clk         (clk_core),
-    .enable      (core_state == CORE_IDLE && request_in_core),
-    .test_enable (scan_en),
-    .gated_clk   (clk_access)
-  );
-
-  always_ff @(posedge clk_access) begin
-    access_write <= hold_write;
-    access_addr <= hold_addr;
-    access_wdata <= hold_wdata;
+  always_ff @(posedge clk_core) begin
+    if (core_state == CORE_IDLE && request_in_core) begin
+      access_write <= hold_write;
+      access_addr <= hold_addr;
+      access_wdata <= hold_wdata;
+    end
   end
 
 endmodule
