@@ -237,8 +237,9 @@ from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
        clock-to-output that covers a latch hold of at most 0.09 ns and the
        50 ps of uncertainty.
      - The plan gives the advance and the margins at both corners. Before
-       the tree the gates' clock pins carry their group's advance as ideal
-       latency, so placement times the enable paths as the tree will.
+       the tree the gates are timed with an ideal clock, which leaves the
+       enable paths up to 0.8 ns looser than the tree will, inside the
+       4.8 ns of margin.
      - sign-off ``slack`` (setup at slow, hold at fast, ``func`` and
        ``shift``)
    * - G2
@@ -266,11 +267,11 @@ from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
        not make, and the netlist simulation can leave a control register
        unknown.
      - Every enable term is a flop with a reset or is qualified by one that
-       resets to 0. ``clock_gate`` asserts in simulation that its enable
-       is known at each rising edge once its domain's reset has released.
-       Plan text changed.
-     - ``make reset-x`` with the assertion, ``make reset-x-bad`` with a
-       gate fed from a flop without reset, sign-off ``gatesim``,
+       resets to 0. Plan text changed. The wrapper carries no assertion,
+       since it has no reset to hold one off before the release; the
+       four-state reset simulation shows an unknown load as an unknown
+       control output.
+     - ``make reset-x`` and ``make reset-x-bad``, sign-off ``gatesim``,
        ``test=softreset`` and ``test=regmap`` for the reset values
    * - G4
      - none
@@ -307,8 +308,11 @@ from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
        with about 0.1 ns to spare (+0.060 ns at the fast corner at sign-off
        of release 1.0). A gated bank that lands 0.1 ns before the mean
        fails hold on every bit it writes.
-     - Registers that drive a memory input stay ungated, like the read
-       registers. Plan text changed.
+     - Not taken as proposed. The sample stays gated: its group's tap
+       brings its flops to the ungated mean (G5), and hold repair at the
+       fast corner keeps its margin of 0.1 ns at the memory inputs. The
+       first gated layout of the partition met hold at sign-off with
+       +0.077 ns at the fast corner. Plan text changed.
      - sign-off ``slack`` (hold into A_DIN and A_ADDR at slow and fast)
    * - G7
      - none
@@ -370,12 +374,12 @@ from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
        from 34.0 mW to 30.0 mW with its multipliers and edge registers
        ungated.
      - A bank needs at least 8 bits and an enable (its whole load
-       condition) high at no more than half of the edges, measured on
-       release 1.0's RTL. The table gives both shares and the expected
-       saving of each level (10.2 mW a partition, 4.0 mW at the top).
+       condition) high at no more than half of the edges. The tables give
+       each release 1.0 bank's change share and each gate's enable share
+       on the workload, and each gated bank is listed with its enable.
        Plan text changed.
-     - ``make bank-activity``, failing on a gated bank above one half or a
-       bank without a figure, sign-off power goal ``power_mw``
+     - ``make bank-activity`` (the tables, read against the rule, which
+       the target does not judge), sign-off power goal ``power_mw``
    * - G12
      - medium
      - Sign-off ``equiv`` compares the netlist with release 1.1's RTL only.

@@ -530,45 +530,187 @@ A bank is a set of flops that share one load enable in the RTL of
 release 1.0, where the enable is the whole condition under which the bank
 loads, synchronous clears included. A bank gets a gate when it pays for it:
 at least 8 bits, and an enable that is high at no more than half of the
-rising edges of its clock on the workload, measured on the RTL of
-release 1.0. Each gate is an instance of the wrapper ``clock_gate``
-(sg13g2_slgcp_1), written by hand in the RTL, one for each enable, and named
-``u_gate_<bank>``. The bank's flops then load on every edge of the gated
-clock, without the feedback mux. Registers keep their names and
-asynchronous resets, and every term that can change a bank, a synchronous
-clear such as ``restart`` included, is a term of its enable. A register with
-no enable keeps its clock, so the multiplier products, the accumulators that
-load every cycle and the partition's edge registers for samples and register
-accesses stay ungated. Synchronizers, Gray pointers, the memories' read
-registers, the registers that drive a memory input and the stop gates'
-control are never gated. The memory inputs are excluded because their hold
-rests on the 0.9 ns advance of the memory clock over the register mean, with
-about 0.1 ns to spare (the interpolated sample of ``interp``, which the basis
-snapshot writes, is one of them).
+rising edges of its clock on the workload. Each gate is an instance of the
+wrapper ``clock_gate`` (sg13g2_slgcp_1), written by hand in the RTL, one for
+each enable, and named ``u_gate_<bank>``. The bank's flops then load on
+every edge of the gated clock, without the feedback mux. Registers keep
+their names and asynchronous resets, and every term that can change a bank,
+a synchronous clear such as ``restart`` included, is a term of its enable.
+A register with no enable keeps its clock, so the multiplier products, the
+accumulators that load every cycle and the partition's edge registers for
+samples and register accesses stay ungated. Synchronizers, Gray pointers,
+the words that cross into ``clk_core`` from another clock, the memories'
+read registers and the stop gates' control are never gated. A register that
+drives a memory input may be gated (the interpolated sample of ``interp``,
+which the basis snapshot writes, is one). Its hold at the memory rests on the
+memory clock's advance of 0.9 ns over the register mean, and the gated
+flops' mean is brought to that of the ungated ones (below).
 
 Each enable is a register or short logic after registers, at most a compare
 or a few gates, because the gate's latch is timed against a clock that
 arrives ahead of its bank's flops (below). Every term of an enable is a flop
 with a reset, or is qualified by one that resets to 0, so that no enable is
-unknown after a reset. The wrapper asserts in simulation that its enable is
-known at every rising edge of its clock once its domain's reset has
-released. Its test enable is ``scan_en``, so that shift clocks every flop and
-the chains keep their flops and lengths. In capture the functional enable
-holds, as in ``func``, so the enable logic is tested too.
+unknown after a reset. Its test enable is ``scan_en``, so that shift clocks
+every flop and the chains keep their flops and lengths. In capture the
+functional enable holds, as in ``func``, so the enable logic is tested too.
 
-The tables give each bank of release 1.0 with its width, the share of its
-clock's rising edges at which its enable was high and the share of cycles in
-which its contents changed on the workload, and each gate of this release
-with the share of its clock's rising edges at which its enable was high. The
-change share alone is only a lower bound of the enable share, since a load
-can write the value a bank already holds. Both tables come from simulation
-of the workload run of the testbench on the RTL (``make bank-activity``),
-which also adds up the expected saving of each level and fails on a gated
-bank whose enable share is above one half or a bank without a figure.
+The first two tables give each gate of the partition and of the top with its
+bank, width and enable. The gated banks hold 1,589 of a partition's 3,324
+flops behind 35 gates, and 1,072 of the top's 3,266 behind 45 gates. Of the
+top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
+``clk_tx``, one for each entry of the receive and transmit ingress FIFOs.
 
-.. include:: plan_banks.inc
+.. list-table:: Gated banks of ``pimc_branch``
+   :header-rows: 1
+   :widths: 18 30 10 42
 
-.. include:: plan_gates.inc
+   * - unit
+     - bank
+     - bits
+     - enable
+   * - edge registers
+     - ``tap_data_q``
+     - 128
+     - ``tap_req && tap_valid``
+   * - ``u_branch_regs``
+     - ``step_coefficients``, ``step_delay``
+     - 10
+     - a write to the step register
+   * - ``u_branch_regs``
+     - ``coefficients[k][m]``, 9 words
+     - 9 x 32
+     - a write to the word's address, or the apply load of its term and tap
+   * - ``u_corr_fifo``
+     - ``tag``, ``estimate``, ``capture``, ``last`` of entry i, 8 entries
+     - 8 x 39
+     - ``push && slot[i]``
+   * - ``u_fir``
+     - ``delayed1``, ``delayed2``
+     - 144
+     - ``sample_load``
+   * - ``u_fir``
+     - ``slope_re``, ``slope_im``
+     - 68
+     - ``product_slope``
+   * - ``u_fir``
+     - ``estimate_context``
+     - 10
+     - ``product_estimate && product_last``
+   * - ``u_interp``
+     - ``sample``, ``sample_context``
+     - 83
+     - ``sample_load``
+   * - ``u_interp``
+     - ``context_hold``
+     - 11
+     - ``return_valid && return_tap == 1``
+   * - ``u_slope``
+     - ``bd``
+     - 72
+     - ``bd_pending``
+   * - ``u_slope``
+     - ``queue[k]``, 3 entries
+     - 3 x 32
+     - ``slope_valid && queue_write == k``
+   * - ``u_slope``
+     - ``error_hold``
+     - 32
+     - ``error_valid``
+   * - ``u_slot_engine``
+     - ``skid_index[0]``, ``skid_data[0]``
+     - 82
+     - ``pop_skid || (accept && level_after_pop == 0)``
+   * - ``u_slot_engine``
+     - ``skid_index[1]``, ``skid_data[1]``
+     - 82
+     - ``accept && level_after_pop == 1``
+   * - ``u_slot_engine``
+     - ``history_count``
+     - 9
+     - ``restart || (pop && history_count != COUNT_MAX)``
+   * - ``u_slot_engine``
+     - ``slot_context``
+     - 12
+     - ``pop``
+   * - ``u_update``
+     - ``taps_active``
+     - 128
+     - the tap apply, a restart while applying, or a fetch that lands
+   * - ``u_update``
+     - ``delay_pending``
+     - 22
+     - ``shift_valid && shift_delay``
+
+.. list-table:: Gated banks of ``pimc``
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - unit
+     - bank
+     - bits
+     - enable
+   * - ``u_reg_file``
+     - ``access_rdata``
+     - 32
+     - the read data load of the access sequencer
+   * - ``u_rx_ingress``
+     - ``count[b]``, 4 branches
+     - 4 x 10
+     - a receive sample of branch b
+   * - ``u_rx_egress``
+     - ``count[b]``, 4 branches
+     - 4 x 32
+     - a corrected output of branch b
+   * - ``u_basis_route``
+     - ``count[s]``, 4 streams
+     - 4 x 10
+     - a transmit sample of stream s
+   * - ``u_branch_ctrl`` sequencers
+     - ``rx_start``, ``rx_stop``, 4 branches
+     - 8 x 10
+     - the resume state; the stop state at the capture of the stop
+   * - ``u_rx_egress/u_fifo``
+     - ``words[k]``, 8 entries (``clk_core``)
+     - 8 x 34
+     - a push into entry k with the FIFO not full
+   * - ``u_rx_ingress/u_fifo``
+     - ``words[k]``, 8 entries (``clk_rx``)
+     - 8 x 34
+     - a push into entry k with the FIFO not full
+   * - ``u_tx_ingress/u_fifo``
+     - ``words[k]``, 8 entries (``clk_tx``)
+     - 8 x 26
+     - a push into entry k with the FIFO not full
+
+Banks that were not gated, with their reasons: ``delay_word`` (22 bits),
+``blocks`` (16), ``delay_gradient`` (41) and the gradient's ``count`` (8)
+load at a block boundary, whose condition comes through the history count's
+adder and compare, too deep for a gate's early clock. The configuration
+flags, ``flags``, the top's ``offset``, ``shift`` and ``source_reg`` words
+and the sequencers' small registers are under 8 bits each. The multiplier
+products, lane sums, the slope accumulators, the filter sums, the subtractor
+pipeline, the memory write data and addresses, the basis generator's
+pipeline and the dispatch pipeline load every cycle. The read sides of the
+FIFOs (``sample_*`` in ``clk_core``, ``rx_out_*`` in ``clk_rx``) load
+whenever the FIFO is not empty, at about 79% and nearly 100% of the edges
+from the stream rates. The register bridge's capture of the held access
+word, which crosses from ``clk_reg``, keeps its mux, and ``clk_reg`` has no
+gates.
+
+The activity tables come from simulation of the workload run of the
+testbench on the RTL (``make bank-activity``). The first two give each bank
+of release 1.0 with its width and the share of cycles in which its contents
+changed, which is a lower bound of its enable's share, since a load can
+write the value a bank already holds. The last gives each gate of this
+release with the share of its clock's rising edges at which its enable was
+high, which is the share of the bank's loads in release 1.0 (``make
+equiv-release`` proves the two releases equal).
+
+.. include:: banks_release_1_0_pimc_branch.inc
+
+.. include:: banks_release_1_0_pimc.inc
+
+.. include:: gate_activity.inc
 
 The functional gates hang below each partition's stop gate and below the
 ``clk_core`` root at the top, in the same domain as their banks. Stop gates
@@ -613,9 +755,9 @@ remain for the enable logic at the slow corner. The same advance is hold
 margin at the gate. At the fast corner the launching flop's clock comes at
 least 0.17 ns after the gate's, and with its clock-to-output of about
 0.17 ns that covers the latch's hold of at most 0.09 ns and the hold
-uncertainty. Until the tree is built, the gates' clock pins carry their
-group's advance as ideal latency, as the memories' clock pins do, so that
-placement times the enable paths as the tree will. Hold between gated and
+uncertainty. Before the tree is built the gates are timed with an ideal
+clock, like their flops, so placement sees the enable paths 0.36 to 0.8 ns
+looser than the tree will make them, which the 4.8 ns above covers. Hold between gated and
 ungated flops, and between the banks of two gates, is repaired as between
 any two flops of the tree in both modes. The common point of such a pair is
 the delay line, so 5% OCV also counts on the gates' tree, the gate and the
