@@ -289,6 +289,7 @@ signoff:
 
 # netlists of the last stage, the hierarchy checks and the equivalence with the RTL
 include scripts/checks.mk
+include scripts/liberty_compare.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/activity.mk

@@ -421,11 +421,28 @@ sign-off read. The views were therefore not run through those checks again.
 
 Every timing figure of the block reads the standard cells' Liberty that the
 flow's platform carries (revision 0.1.3), which sign-off reads too. The
-PDK's own copy of the same corners is revision 0.1.4 and differs in pin
-capacitances and conditions. Read with it, the top's ``func`` setup slack at
-the slow corner came out 0.29 ns lower in the views check's timer (+0.19
-against +0.49 ns), still positive. The chip's timer should read the same
-revision as the block, or take that difference into its margins.
+PDK's own copy of the same corners (``libs.ref/sg13g2_stdcell/lib``) is
+revision 0.1.4 and differs in pin capacitances and conditions. The table
+below times the finished layouts of both levels with each revision in
+OpenSTA: each level's final netlist with the flow's extracted SPEF scaled
+for the corner, under the project's constraints, setup at the slow corner
+and hold at the fast corner, in both modes. The partition is read as its
+netlist. The top is read twice: with the partitions as the views that its
+flow and sign-off read, which were characterized with revision 0.1.3, so
+only the top's own cells change revision; and flat, with the partition's
+netlist and SPEF in every copy, so every cell changes. Each figure is the
+worst slack in ns, with the total negative slack where there is one.
+
+.. include:: integration_liberty.inc
+
+In that run, revision 0.1.4 takes 0.28 ns from the partition's ``func``
+setup at the slow corner, to -0.056 ns (worst at registers of ``u_fir``),
+and 0.31 ns from the top's read with the partitions' views, and it takes
+0.06 to 0.07 ns from hold at the fast corner, which stays positive. These
+figures are information for the chip team, not a sign-off: the block is
+signed off with revision 0.1.3, and they change none of its limits. The
+chip's timer should read the same revision as the block, or take these
+differences into its margins.
 
 The partition's views (LEF, GDS and Liberty at slow, typical and fast) are
 read by the top's flow and by its sign-off. The top's sign-off timing
@@ -519,6 +536,11 @@ Every run but the last read the finished layouts of both levels at the
    * - IR drop, power
      - the release run's sign-off of each level (``signoff run
        --release``), run record *Release 1.0*
+   * - cell Liberty revisions 0.1.3 and 0.1.4
+     - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
+       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 18 minutes
+       on 4 threads) on the finished layouts with the gated register banks,
+       not on those of release 1.0
    * - fill trial
      - the fill trial at the previous outline (run record *Sign-off*,
        section Layout)
