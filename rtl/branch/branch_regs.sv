@@ -81,9 +81,10 @@ module branch_regs #(
   end
 
   // step sizes
+  // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
   clock_gate u_gate_step (
     .clk         (clk),
-    .enable      (write_strobe && cfg_addr == ADDRESS_STEP),
+    .enable      ((write_strobe && cfg_addr == ADDRESS_STEP) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_step)
   );
@@ -116,9 +117,10 @@ module branch_regs #(
         assign load_word = error_word;
       end
 
+      // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
       clock_gate u_gate_coefficient (
         .clk         (clk),
-        .enable      (write_hit || load_hit),
+        .enable      (write_hit || load_hit || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (clk_coefficient)
       );

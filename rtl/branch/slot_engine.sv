@@ -125,9 +125,10 @@ module slot_engine
   assign slot_start = pop;
   assign slot_boundary = pop && head_boundary;
 
+  // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
   clock_gate u_gate_history_count (
     .clk         (clk),
-    .enable      (restart || (pop && history_count != 9'(COUNT_MAX))),
+    .enable      (restart || (pop && history_count != 9'(COUNT_MAX)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_history_count)
   );

@@ -184,9 +184,10 @@ module update #(
     end
   end
 
+  // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
   clock_gate u_gate_taps_active (
     .clk         (clk),
-    .enable      ((applying_taps && (taps_apply || restart)) || (landing && !fetch_to_pending)),
+    .enable      ((applying_taps && (taps_apply || restart)) || (landing && !fetch_to_pending) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_taps_active)
   );

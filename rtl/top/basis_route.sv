@@ -22,9 +22,10 @@ module basis_route (
   for (genvar s = 0; s < 4; s++) begin : g_count
     logic clk_count;
 
+    // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
     clock_gate u_gate_count (
       .clk         (clk),
-      .enable      (in_valid && in_stream == 2'(s)),
+      .enable      ((in_valid && in_stream == 2'(s)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_count)
     );

@@ -204,9 +204,10 @@ module branch_seq (
   end
 
   // receive window bounds, taken from the stream count
+  // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
   clock_gate u_gate_rx_start (
     .clk         (clk),
-    .enable      (state == RESUME),
+    .enable      (state == RESUME || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_rx_start)
   );
@@ -219,9 +220,10 @@ module branch_seq (
     end
   end
 
+  // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
   clock_gate u_gate_rx_stop (
     .clk         (clk),
-    .enable      (state == STOP && capture_stop),
+    .enable      ((state == STOP && capture_stop) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_rx_stop)
   );

@@ -62,9 +62,10 @@ module rx_egress (
   for (genvar b = 0; b < 4; b++) begin : g_count
     logic clk_count;
 
+    // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
     clock_gate u_gate_count (
       .clk         (clk_core),
-      .enable      (corrected[b]),
+      .enable      (corrected[b] || !rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (clk_count)
     );
