@@ -414,3 +414,19 @@ Found by the testbench
        window is served after the restart, which has dropped its update.
      - ``test=stop_fetch`` (stops at eight offsets around the fetch in
        each branch, four blocks; fails at the first stop without the fix)
+   * - T2
+     - high
+     - Sign-off's netlist simulation of the clock-gated partition, from
+       random start values, failed every run with seeds 1 and 3. A flop
+       model sees an asynchronous reset only at its falling edge. Where
+       the synchronized reset came up already low, the gated banks with a
+       reset (the corrected-sample counters, the coefficients, the active
+       taps) saw neither that edge nor a clock, since their gates were
+       closed, and kept their start values through the reset. The RTL run
+       with Verilator's random start values failed in the same way.
+     - Each gate of a bank with an asynchronous reset also opens while
+       that reset is asserted, so the bank takes the clear at a clock edge
+       in simulation as well. In the layout the reset clears the bank
+       either way.
+     - sign-off ``gatesim`` (synthesized and final netlists, three random
+       starts and all ones), every testbench run with random start values
