@@ -392,8 +392,8 @@ from the kit's Liberty (sg13g2_slgcp_1 at 1.08 V and 125 C, and at 1.32 V and
        Plan text changed.
      - ``make equiv-release``, the testbench's runs bit for bit
 
-Found by the testbench
-----------------------
+Found by the testbench and sign-off
+----------------------------------
 
 .. list-table::
    :header-rows: 1
