@@ -88,3 +88,93 @@ equiv-bad: $(EQUIV_BUILD)/pimc_branch/inputs/reference.v netlist-pimc_branch
 	  --output $(EQUIV_BAD)/inputs/netlist.v
 	@$(call equiv_job,pimc_branch,$(EQUIV_BAD))
 	@$(call equiv_run,$(EQUIV_BAD)); test $$status -eq 1
+
+# ---------------------------------------------------------------------------------------------------
+# the current RTL of each level against release 1.0's RTL, so that changes that keep the function,
+# such as clock gates on register banks, are proved to keep it
+# The golden is release 1.0's RTL, taken from git, as gatesyn ref writes it. The candidate is the current
+# RTL as synthesized by tools/synth.tcl, since eqcheck reads a netlist of cells on that side alone (a
+# reference's word cells are refused) and recognizes a library clock gate there as the enable of its
+# flip-flops. The scan outputs stay on both sides: the RTL ties them low, synthesis by tie cells.
+RELEASE_1_0_COMMIT = 215110c870c273350f3fc7319566bbdfbe0f3d7b
+EQUIV_RELEASE_WALL_S ?= 1800
+EQUIV_RELEASE_THREADS ?= 4
+EQUIV_RELEASE = $(EQUIV_BUILD)/release
+EQUIV_RELEASE_SYNTH_THREADS ?= $(SYNTH_THREADS)
+
+# release 1.0's RTL files of a level, listed as tools/synth.mk lists the current ones
+equiv_release_files = $(shell git ls-tree --name-only $(RELEASE_1_0_COMMIT) rtl/common/ rtl/branch/ rtl/top/ 2>/dev/null)
+EQUIV_RELEASE_RTL_pimc_branch = $(call synth_sources,$(sort $(filter rtl/common/%.sv rtl/branch/%.sv,$(equiv_release_files))))
+EQUIV_RELEASE_RTL_pimc = $(call synth_sources,$(sort $(filter rtl/common/%.sv rtl/branch/%.sv rtl/top/%.sv,$(equiv_release_files))))
+
+# Registers are free, not paired one to one: the partition's golden holds x (the read of gradient past the
+# end of its array), which needs golden_x: dont_care, and synthesis removes registers that nothing reads,
+# which the golden keeps (in the top's basis_gen, among others). eqcheck still pairs the registers by name
+# where it can. Mode strict claims equal outputs from the first frame, with no ticks left unseen.
+# race: hold takes an edge at the end of a clear as settled: a bank whose gate is open in reset (|| !rst_n in its
+# enable) would else load at the edge where its reset ends, which the recovery and removal checks rule out.
+# scan_en, the clock gates' test enable, is held at 0; test_mode as in the jobs above.
+define equiv_release_job
+{ echo "input_paths:"; \
+  echo "  - ['inputs/golden.v', 'inputs/golden.v.boxes']"; \
+  echo "  - ['inputs/netlist.v', 'inputs/golden.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(call equiv_list,$(EQUIV_LIBS_$(1)))]"; \
+  echo "mode: strict"; \
+  echo "registers: free"; \
+  echo "golden_x: dont_care"; \
+  echo "race: hold"; \
+  echo "coarse_cells: true"; \
+  echo "clock_gates: as_enables"; \
+  echo "clock: [$(call equiv_list,$(EQUIV_CLOCKS_$(1)))]"; \
+  echo "constants: {$(EQUIV_CONSTANTS_$(1))}"; \
+  $(if $(EQUIV_RULES_$(1)),echo "$(EQUIV_RULES_$(1))";) \
+  echo "hints: ['$(3)']"; \
+  echo "budget_wall_s: $(EQUIV_RELEASE_WALL_S)"; \
+  echo "threads: $(EQUIV_RELEASE_THREADS)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+endef
+
+# release 1.0's RTL into folder 2, and its reference into 2/inputs; a checkout without the commit fails
+define equiv_release_golden
+git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null || \
+  { echo "equiv-release: release 1.0 ($(RELEASE_1_0_COMMIT)) is not in this checkout;" \
+      "fetch it (git fetch --unshallow, or git fetch origin $(RELEASE_1_0_COMMIT)) and run again"; exit 1; }; \
+rm -rf $(2)/golden $(2)/inputs && mkdir -p $(2)/golden $(2)/inputs && \
+git archive $(RELEASE_1_0_COMMIT) rtl | tar -x -C $(2)/golden && \
+cd $(2)/golden && $(EQUIV_REFERENCE_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) \
+  $(addprefix --blackbox ,$(EQUIV_BLACKBOX_$(1))) --ignore-assertions --findings $(2)/inputs/findings.txt \
+  -o $(2)/inputs/golden.v $(EQUIV_RELEASE_RTL_$(1)) > $(2)/inputs/golden.log 2>&1 || \
+  { cat $(2)/inputs/golden.log; exit 1; }
+endef
+
+.PHONY: equiv-release equiv-release-bad
+define equiv_release_rules
+.PHONY: equiv-release-$(1)
+equiv-release: equiv-release-$(1)
+equiv-release-$(1): $(SYNTH_BUILD)/$(1)/synth.v
+	@$$(call equiv_release_golden,$(1),$(EQUIV_RELEASE)/$(1))
+	cp $$< $(EQUIV_RELEASE)/$(1)/inputs/netlist.v
+	@$$(call equiv_release_job,$(1),$(EQUIV_RELEASE)/$(1),$(EQUIV_STAGES)/$(1)/stages)
+	@$$(call equiv_run,$(EQUIV_RELEASE)/$(1)); exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_release_rules,$(level))))
+
+# a copy of the current RTL with one bank's enable changed in the partition's register unit must be found
+# different (exit 1): the first clock gate's enable inverted, or, in a unit without gates, a register enable
+# widened (tests/cases/equiv_release_bad/change_enable.py); the copy is synthesized as the partition is
+EQUIV_RELEASE_BAD = $(EQUIV_RELEASE)/pimc_branch_bad
+EQUIV_RELEASE_BAD_UNIT ?= rtl/branch/branch_regs.sv
+equiv-release-bad: $(SYNTH_RTL_pimc_branch) tools/synth.tcl constraints/pimc_branch.func.sdc
+	@$(call equiv_release_golden,pimc_branch,$(EQUIV_RELEASE_BAD))
+	rm -rf $(EQUIV_RELEASE_BAD)/rtl $(EQUIV_RELEASE_BAD)/synth && mkdir -p $(EQUIV_RELEASE_BAD)/synth
+	cp -r rtl $(EQUIV_RELEASE_BAD)/
+	$(PYTHON) tests/cases/equiv_release_bad/change_enable.py --unit $(EQUIV_RELEASE_BAD)/$(EQUIV_RELEASE_BAD_UNIT)
+	cd $(EQUIV_RELEASE_BAD) && PDK_ROOT=$(PDK_ROOT) SYNTH_THREADS=$(EQUIV_RELEASE_SYNTH_THREADS) $(SYNTH_TOOL) \
+	  $(CURDIR)/tools/synth.tcl pimc_branch $(EQUIV_RELEASE_BAD)/synth $(CURDIR)/constraints/pimc_branch.func.sdc \
+	  $(SYNTH_RTL_pimc_branch) > $(EQUIV_RELEASE_BAD)/synth/synth.log 2>&1 || { tail -20 $(EQUIV_RELEASE_BAD)/synth/synth.log; exit 1; }
+	cp $(EQUIV_RELEASE_BAD)/synth/synth.v $(EQUIV_RELEASE_BAD)/inputs/netlist.v
+	@$(call equiv_release_job,pimc_branch,$(EQUIV_RELEASE_BAD),$(EQUIV_RELEASE_BAD)/synth/stages)
+	@$(call equiv_run,$(EQUIV_RELEASE_BAD)); test $$status -eq 1
