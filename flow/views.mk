@@ -41,10 +41,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # the partition's abstract, Liberty, GDS and netlist are those that the top's flow reads
 $(HANDOFF)/stamps/pimc_branch.views.sig: $(VIEWS_FOR_pimc) FORCE
-	$(call sign,$(VIEWS_FOR_pimc) $(VIEWS)/pimc_branch.v)
+	$(call sign,$(VIEWS_FOR_pimc) $(VIEWS)/pimc_branch.v $(RESULTS_pimc_branch)/6_final.odb flow/scripts/handoff_netlist.tcl)
 $(HANDOFF_CELL_pimc_branch) $(HANDOFF_LAYOUT_pimc_branch) &: $(HANDOFF)/stamps/pimc_branch.views.sig
 	@mkdir -p $(HANDOFF)/pimc_branch
-	cp $(addprefix $(VIEWS)/pimc_branch,.lef _slow.lib _typ.lib _fast.lib .gds .v) $(HANDOFF)/pimc_branch/
+	cp $(addprefix $(VIEWS)/pimc_branch,.lef _slow.lib _typ.lib _fast.lib .gds) $(HANDOFF)/pimc_branch/
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	  VIEWS_NETLIST=$(HANDOFF)/pimc_branch/pimc_branch.v > /dev/null || \
+	  { tail -20 $(WORK_pimc_branch)/logs/views_netlist.log; exit 1; }
 
 # the top's abstract and Liberty, written as the partition's are, one corner a session from constraints
 # without the driving cell
@@ -60,13 +63,19 @@ $(HANDOFF_CELL_pimc) &: $(HANDOFF)/stamps/pimc.views.sig
 
 # the top's GDS, already merged with the partitions and memories, and its netlist with the partition as a
 # module and the memories as empty modules
-$(HANDOFF)/stamps/pimc.layout.sig: $(RESULTS_pimc)/6_final.gds $(VIEWS_FOR_pimc) FORCE
-	$(call sign,$(addprefix $(RESULTS_pimc)/,6_final.gds 6_final.v) $(VIEWS)/pimc_branch.v $(MEMORY_LEFS_ALL) \
-	  scripts/write_handoff_netlist.py)
+# Both netlists keep the antenna diodes, whose pins load the nets that the SPEF describes.
+$(HANDOFF)/stamps/pimc.layout.sig: $(RESULTS_pimc)/6_final.gds $(VIEWS_FOR_pimc) $(HANDOFF_LAYOUT_pimc_branch) FORCE
+	$(call sign,$(addprefix $(RESULTS_pimc)/,6_final.gds 6_final.odb) $(HANDOFF)/pimc_branch/pimc_branch.v \
+	  $(MEMORY_LEFS_ALL) scripts/write_handoff_netlist.py flow/scripts/handoff_netlist.tcl)
 $(HANDOFF_LAYOUT_pimc) &: $(HANDOFF)/stamps/pimc.layout.sig
 	cp $(RESULTS_pimc)/6_final.gds $(HANDOFF)/pimc/pimc.gds
-	$(PYTHON) scripts/write_handoff_netlist.py --top $(RESULTS_pimc)/6_final.v --partition $(VIEWS)/pimc_branch.v \
+	$(ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	  VIEWS_NETLIST=$(HANDOFF)/pimc/pimc.flat.v > /dev/null || \
+	  { tail -20 $(WORK_pimc)/logs/views_netlist.log; exit 1; }
+	$(PYTHON) scripts/write_handoff_netlist.py --top $(HANDOFF)/pimc/pimc.flat.v \
+	  --partition $(HANDOFF)/pimc_branch/pimc_branch.v \
 	  $(addprefix --lef ,$(MEMORY_LEFS_ALL)) --output $(HANDOFF)/pimc/pimc.v
+	rm -f $(HANDOFF)/pimc/pimc.flat.v
 
 # the check of the views: each level's files, Liberty, GDS and netlist, and for each mode the hand-off SDC
 # read back on the routed layout, the views timed at the slow corner by a plain timer under the project's

@@ -17,6 +17,7 @@ HOLD_FIGURES = ("hold_wns", "hold_tns", "input_hold", "output_hold", "block_in_h
 # an implementation for each), so against the routed layout, as at the slow corner, the ports' own figures are left
 # out and the paths through the partitions' pins kept
 FLOW_HOLD_FIGURES = ("hold_wns", "hold_tns", "block_in_hold", "block_out_hold")
+CORE_FIGURES = ("core_setup", "core_hold")
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
               "set_clock_groups", "set_disable_timing")
 MODULE = re.compile(r"^\s*module\s+(\S+?)\s*[(;](.*?)^\s*endmodule", re.M | re.S)
@@ -357,10 +358,12 @@ def main():
                 return False, f"{args.corner}, project against hand-off: {', '.join(misses)}"
             return True, f"{args.corner}, project/hand-off in ns: {', '.join(rows)}"
 
+        # against the routed layout the register-to-register paths count, since a port's budget refers to a
+        # register of each timer's own choice (see FLOW_HOLD_FIGURES)
         def flow(mode=mode):
-            routed = figures(check / f"flow_{mode}.log", "flow", level, mode, args.corner)
-            handoff = figures(check / f"handoff_{mode}.log", "handoff", level, mode, args.corner)
-            rows, misses = compare(routed, handoff, ("setup_wns", "hold_wns"), args.tolerance)
+            routed = figures(check / f"flow_{mode}.log", "flow", level, mode, args.corner, CORE_FIGURES)
+            handoff = figures(check / f"handoff_{mode}.log", "handoff", level, mode, args.corner, CORE_FIGURES)
+            rows, misses = compare(routed, handoff, CORE_FIGURES, args.tolerance)
             if misses:
                 return False, f"{args.corner}, routed layout against hand-off: {', '.join(misses)}"
             return True, f"{args.corner}, routed layout/hand-off in ns: {', '.join(rows)}"
