@@ -46,6 +46,8 @@ step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
 step equivalence make netlists equiv
 step equivalence_bad make equiv-bad
+step equivalence_release make equiv-release
+step equivalence_release_bad make equiv-release-bad
 step views make check-views
 step views_bad make check-views-bad
 step channels make check-channels
