@@ -86,8 +86,14 @@ module corr_fifo #(
     end
   end
 
+  // each entry is a register of its own behind its gate and the arrays only gather them, since writes from
+  // several processes into one array read as a memory
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic clk_entry;
+    logic        clk_entry;
+    logic [4:0]  entry_tag;
+    logic [31:0] entry_estimate;
+    logic        entry_capture;
+    logic        entry_last;
 
     clock_gate u_gate_entry (
       .clk         (clk),
@@ -97,11 +103,16 @@ module corr_fifo #(
     );
 
     always_ff @(posedge clk_entry) begin
-      tag[i] <= push_tag;
-      estimate[i] <= push_estimate;
-      capture[i] <= push_capture;
-      last[i] <= push_last;
+      entry_tag <= push_tag;
+      entry_estimate <= push_estimate;
+      entry_capture <= push_capture;
+      entry_last <= push_last;
     end
+
+    assign tag[i] = entry_tag;
+    assign estimate[i] = entry_estimate;
+    assign capture[i] = entry_capture;
+    assign last[i] = entry_last;
   end
 
 endmodule

@@ -33,6 +33,10 @@ module slot_engine
   logic [1:0]              skid_count;
   logic [9:0]              skid_index [2];
   logic [24*TERMS-1:0]     skid_data [2];
+  logic [9:0]              head_skid_index;
+  logic [24*TERMS-1:0]     head_skid_data;
+  logic [9:0]              tail_skid_index;
+  logic [24*TERMS-1:0]     tail_skid_data;
   logic                    head_valid;
   logic [9:0]              head_index;
   logic [24*TERMS-1:0]     head_data;
@@ -98,8 +102,8 @@ module slot_engine
   );
 
   always_ff @(posedge clk_skid_head) begin
-    skid_index[0] <= (accept && level_after_pop == 2'd0) ? in_index : skid_index[1];
-    skid_data[0] <= (accept && level_after_pop == 2'd0) ? in_data : skid_data[1];
+    head_skid_index <= (accept && level_after_pop == 2'd0) ? in_index : skid_index[1];
+    head_skid_data <= (accept && level_after_pop == 2'd0) ? in_data : skid_data[1];
   end
 
   clock_gate u_gate_skid_tail (
@@ -110,9 +114,15 @@ module slot_engine
   );
 
   always_ff @(posedge clk_skid_tail) begin
-    skid_index[1] <= in_index;
-    skid_data[1] <= in_data;
+    tail_skid_index <= in_index;
+    tail_skid_data <= in_data;
   end
+
+  // the entries are registers of their own, since writes from two processes into one array read as a memory
+  assign skid_index[0] = head_skid_index;
+  assign skid_data[0] = head_skid_data;
+  assign skid_index[1] = tail_skid_index;
+  assign skid_data[1] = tail_skid_data;
 
   // sample context at the slot start
   assign head_push = ({1'b0, history_count} >= {2'b00, delay} + 10'd5);

@@ -16,9 +16,7 @@ module async_fifo #(
 
   localparam int DEPTH = 8;
 
-  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] words [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       write_bin;
   logic [3:0]       write_bin_next;
   logic [3:0]       write_gray;
@@ -42,9 +40,11 @@ module async_fifo #(
     end
   end
 
-  // one gate per entry, on the write clock
+  // one gate per entry, on the write clock; each entry is a register of its own, since writes from several
+  // processes into one array read as a memory
   for (genvar k = 0; k < DEPTH; k++) begin : g_word
-    logic clk_word;
+    logic             clk_word;
+    logic [WIDTH-1:0] word;
 
     clock_gate u_gate_word (
       .clk         (write_clk),
@@ -54,8 +54,10 @@ module async_fifo #(
     );
 
     always_ff @(posedge clk_word) begin
-      words[k] <= push_data;
+      word <= push_data;
     end
+
+    assign words[k] = word;
   end
 
   synchronizer #(.WIDTH(4)) u_read_pointer_sync (

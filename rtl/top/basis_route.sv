@@ -13,14 +13,13 @@ module basis_route (
   output logic [pimc_pkg::BASIS_WIDTH-1:0] basis_data
 );
 
-  /* verilator lint_off MULTIDRIVEN */
   logic [9:0] count [4];
-  /* verilator lint_on MULTIDRIVEN */
   logic [3:0] source_sample;
 
   // transmit index per stream, ahead of the source select
   for (genvar s = 0; s < 4; s++) begin : g_count
-    logic clk_count;
+    logic        clk_count;
+    logic [9:0] value;
 
     // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
     clock_gate u_gate_count (
@@ -32,11 +31,13 @@ module basis_route (
 
     always_ff @(posedge clk_count or negedge rst_n) begin
       if (!rst_n) begin
-        count[s] <= '0;
+        value <= '0;
       end else begin
-        count[s] <= count[s] + 10'd1;
+        value <= value + 10'd1;
       end
     end
+
+    assign count[s] = value;
 
     assign stream_count[10*s+:10] = count[s];
   end

@@ -22,9 +22,7 @@ module rx_egress (
   logic [1:0]  select_branch;
   logic [31:0] select_data;
   logic [3:0]  corrected;
-  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] count [4];
-  /* verilator lint_on MULTIDRIVEN */
   logic        fifo_empty;
   logic [33:0] fifo_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -60,7 +58,8 @@ module rx_egress (
 
   // corrected samples per branch
   for (genvar b = 0; b < 4; b++) begin : g_count
-    logic clk_count;
+    logic        clk_count;
+    logic [31:0] value;
 
     // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
     clock_gate u_gate_count (
@@ -72,11 +71,13 @@ module rx_egress (
 
     always_ff @(posedge clk_count or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        count[b] <= '0;
+        value <= '0;
       end else begin
-        count[b] <= count[b] + 32'd1;
+        value <= value + 32'd1;
       end
     end
+
+    assign count[b] = value;
 
     assign corrected_count[32*b+:32] = count[b];
   end

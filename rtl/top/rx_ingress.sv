@@ -23,9 +23,7 @@ module rx_ingress (
   logic [15:0] dropped_gray;
   logic        fifo_empty;
   logic [33:0] fifo_word;
-  /* verilator lint_off MULTIDRIVEN */
   logic [9:0]  count [4];
-  /* verilator lint_on MULTIDRIVEN */
 
   // input registers
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
@@ -84,7 +82,8 @@ module rx_ingress (
 
   // receive count n of each branch, from the start of the stream
   for (genvar b = 0; b < 4; b++) begin : g_count
-    logic clk_count;
+    logic        clk_count;
+    logic [9:0] value;
 
     // open in reset too, so that a simulation that sees the reset only at its edge still clears the bank
     clock_gate u_gate_count (
@@ -96,11 +95,13 @@ module rx_ingress (
 
     always_ff @(posedge clk_count or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        count[b] <= '0;
+        value <= '0;
       end else begin
-        count[b] <= count[b] + 10'd1;
+        value <= value + 10'd1;
       end
     end
+
+    assign count[b] = value;
   end
 
   assign sample_count = count[sample_branch];
