@@ -526,25 +526,30 @@ banks, for at most 30.0 mW a partition and 150.0 mW for the block on the
 same workload and corner. A partition must therefore save 10.2 mW of its
 30.3 mW in flops and tree, and the top 4.0 mW of its 34.0 mW.
 
-A bank is a set of flops that share one load enable in the RTL of
-release 1.0, where the enable is the whole condition under which the bank
-loads, synchronous clears included. A bank gets a gate when it pays for it:
-at least 8 bits, and an enable that is high at no more than half of the
-rising edges of its clock on the workload. Each gate is an instance of the
-wrapper ``clock_gate`` (sg13g2_slgcp_1), written by hand in the RTL, one for
-each enable, and named ``u_gate_<bank>``. The bank's flops then load on
-every edge of the gated clock, without the feedback mux. Registers keep
-their names and asynchronous resets, and every term that can change a bank,
-a synchronous clear such as ``restart`` included, is a term of its enable.
-A register with no enable keeps its clock, so the multiplier products, the
-accumulators that load every cycle and the partition's edge registers for
-samples and register accesses stay ungated. Synchronizers, Gray pointers,
-the words that cross into ``clk_core`` from another clock, the memories'
-read registers and the stop gates' control are never gated. A register that
-drives a memory input may be gated (the interpolated sample of ``interp``,
-which the basis snapshot writes, is one). Its hold at the memory rests on the
-memory clock's advance of 0.9 ns over the register mean, and the gated
-flops' mean is brought to that of the ungated ones (below).
+A bank is a set of flops that share one load enable in the RTL of release
+1.0, where the enable is the whole condition under which the bank loads,
+synchronous clears included. A bank gets a gate when it pays for it: at
+least 8 bits, and an enable that is high at no more than half of the rising
+edges of its clock on the workload. Each gate is an instance of the wrapper
+``clock_gate`` (sg13g2_slgcp_1), written by hand in the RTL, one for each
+enable, and named ``u_gate_<bank>``. The bank's flops then load on every
+edge of the gated clock, without the feedback mux. Registers keep their
+names and asynchronous resets, but for the entries of arrays that were
+written in one loop: each entry is now a register of its own in its gate's
+generate block, and the array gathers them, because writes into one array
+from several processes read as a memory. Every term that can change a bank,
+a synchronous clear such as ``restart`` included, is a term of its enable,
+and a bank with an asynchronous reset also opens its gate while the reset is
+asserted, so that a simulation that sees the reset only at its edge clears
+it too. A register with no enable keeps its clock, so the multiplier
+products, the accumulators that load every cycle and the partition's edge
+registers for samples and register accesses stay ungated. Synchronizers,
+Gray pointers, the words that cross into ``clk_core`` from another clock,
+the memories' read registers and the stop gates' control are never gated. A
+register that drives a memory input may be gated (the interpolated sample of
+``interp``, which the basis snapshot writes, is one). Its hold at the memory
+rests on the memory clock's advance of 0.9 ns over the register mean, and
+the gated flops' mean is brought to that of the ungated ones (below).
 
 Each enable is a register or short logic after registers, at most a compare
 or a few gates, because the gate's latch is timed against a clock that
@@ -581,7 +586,8 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 9 x 32
      - a write to the word's address, or the apply load of its term and tap
    * - ``u_corr_fifo``
-     - ``tag``, ``estimate``, ``capture``, ``last`` of entry i, 8 entries
+     - ``entry_tag``, ``entry_estimate``, ``entry_capture``, ``entry_last``
+       of entry i, 8 entries
      - 8 x 39
      - ``push && slot[i]``
    * - ``u_fir``
@@ -617,11 +623,11 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 32
      - ``error_valid``
    * - ``u_slot_engine``
-     - ``skid_index[0]``, ``skid_data[0]``
+     - ``head_skid_index``, ``head_skid_data``
      - 82
      - ``pop_skid || (accept && level_after_pop == 0)``
    * - ``u_slot_engine``
-     - ``skid_index[1]``, ``skid_data[1]``
+     - ``tail_skid_index``, ``tail_skid_data``
      - 82
      - ``accept && level_after_pop == 1``
    * - ``u_slot_engine``
@@ -654,15 +660,15 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 32
      - the read data load of the access sequencer
    * - ``u_rx_ingress``
-     - ``count[b]``, 4 branches
+     - ``value`` of ``g_count[b]``, 4 branches
      - 4 x 10
      - a receive sample of branch b
    * - ``u_rx_egress``
-     - ``count[b]``, 4 branches
+     - ``value`` of ``g_count[b]``, 4 branches
      - 4 x 32
      - a corrected output of branch b
    * - ``u_basis_route``
-     - ``count[s]``, 4 streams
+     - ``value`` of ``g_count[s]``, 4 streams
      - 4 x 10
      - a transmit sample of stream s
    * - ``u_branch_ctrl`` sequencers
@@ -670,15 +676,15 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 8 x 10
      - the resume state; the stop state at the capture of the stop
    * - ``u_rx_egress/u_fifo``
-     - ``words[k]``, 8 entries (``clk_core``)
+     - ``word`` of ``g_word[k]``, 8 entries (``clk_core``)
      - 8 x 34
      - a push into entry k with the FIFO not full
    * - ``u_rx_ingress/u_fifo``
-     - ``words[k]``, 8 entries (``clk_rx``)
+     - ``word`` of ``g_word[k]``, 8 entries (``clk_rx``)
      - 8 x 34
      - a push into entry k with the FIFO not full
    * - ``u_tx_ingress/u_fifo``
-     - ``words[k]``, 8 entries (``clk_tx``)
+     - ``word`` of ``g_word[k]``, 8 entries (``clk_tx``)
      - 8 x 26
      - a push into entry k with the FIFO not full
 
