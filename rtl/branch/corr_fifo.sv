@@ -28,6 +28,7 @@ module corr_fifo #(
 
   logic [ENTRIES-1:0]  match;
   logic [ENTRIES-1:0]  older;
+  logic                clk_entries;
   logic [ENTRIES-1:0]  free;
   logic [ENTRIES-1:0]  slot;
 
@@ -86,33 +87,24 @@ module corr_fifo #(
     end
   end
 
-  // each entry is a register of its own behind its gate and the arrays only gather them, since writes from
-  // several processes into one array read as a memory
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic        clk_entry;
-    logic [4:0]  entry_tag;
-    logic [31:0] entry_estimate;
-    logic        entry_capture;
-    logic        entry_last;
+  // one gate for the entries, which stay arrays written by one process, since writes from several processes
+  // into one array read as a memory; the entry is chosen inside
+  clock_gate u_gate_entries (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (clk_entries)
+  );
 
-    clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (push && slot[i]),
-      .test_enable (scan_en),
-      .gated_clk   (clk_entry)
-    );
-
-    always_ff @(posedge clk_entry) begin
-      entry_tag <= push_tag;
-      entry_estimate <= push_estimate;
-      entry_capture <= push_capture;
-      entry_last <= push_last;
+  always_ff @(posedge clk_entries) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (slot[i]) begin
+        tag[i] <= push_tag;
+        estimate[i] <= push_estimate;
+        capture[i] <= push_capture;
+        last[i] <= push_last;
+      end
     end
-
-    assign tag[i] = entry_tag;
-    assign estimate[i] = entry_estimate;
-    assign capture[i] = entry_capture;
-    assign last[i] = entry_last;
   end
 
 endmodule

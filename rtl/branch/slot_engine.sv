@@ -33,10 +33,6 @@ module slot_engine
   logic [1:0]              skid_count;
   logic [9:0]              skid_index [2];
   logic [24*TERMS-1:0]     skid_data [2];
-  logic [9:0]              head_skid_index;
-  logic [24*TERMS-1:0]     head_skid_data;
-  logic [9:0]              tail_skid_index;
-  logic [24*TERMS-1:0]     tail_skid_data;
   logic                    head_valid;
   logic [9:0]              head_index;
   logic [24*TERMS-1:0]     head_data;
@@ -45,8 +41,7 @@ module slot_engine
   logic                    push_skid;
   logic [1:0]              level_after_pop;
   logic                    accept;
-  logic                    clk_skid_head;
-  logic                    clk_skid_tail;
+  logic                    clk_skid;
 
   logic                    slot_active;
   logic [2:0]              phase;
@@ -93,36 +88,29 @@ module slot_engine
     end
   end
 
-  // a sample accepted into an emptied buffer wins over the shift
-  clock_gate u_gate_skid_head (
+  // one gate for both entries, which stay one array written by one process, since writes from two processes
+  // into one array read as a memory; a sample accepted into an emptied buffer wins over the shift
+  clock_gate u_gate_skid (
     .clk         (clk),
-    .enable      (pop_skid || (accept && level_after_pop == 2'd0)),
+    .enable      (pop_skid || accept),
     .test_enable (scan_en),
-    .gated_clk   (clk_skid_head)
+    .gated_clk   (clk_skid)
   );
 
-  always_ff @(posedge clk_skid_head) begin
-    head_skid_index <= (accept && level_after_pop == 2'd0) ? in_index : skid_index[1];
-    head_skid_data <= (accept && level_after_pop == 2'd0) ? in_data : skid_data[1];
+  always_ff @(posedge clk_skid) begin
+    if (pop_skid) begin
+      skid_index[0] <= skid_index[1];
+      skid_data[0] <= skid_data[1];
+    end
+    if (accept && level_after_pop == 2'd0) begin
+      skid_index[0] <= in_index;
+      skid_data[0] <= in_data;
+    end
+    if (accept && level_after_pop == 2'd1) begin
+      skid_index[1] <= in_index;
+      skid_data[1] <= in_data;
+    end
   end
-
-  clock_gate u_gate_skid_tail (
-    .clk         (clk),
-    .enable      (accept && level_after_pop == 2'd1),
-    .test_enable (scan_en),
-    .gated_clk   (clk_skid_tail)
-  );
-
-  always_ff @(posedge clk_skid_tail) begin
-    tail_skid_index <= in_index;
-    tail_skid_data <= in_data;
-  end
-
-  // the entries are registers of their own, since writes from two processes into one array read as a memory
-  assign skid_index[0] = head_skid_index;
-  assign skid_data[0] = head_skid_data;
-  assign skid_index[1] = tail_skid_index;
-  assign skid_data[1] = tail_skid_data;
 
   // sample context at the slot start
   assign head_push = ({1'b0, history_count} >= {2'b00, delay} + 10'd5);
