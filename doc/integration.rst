@@ -125,10 +125,19 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.209 ns of it at the slow corner. To balance a neighbour against the
+most 3.422 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
+
+Register banks that load under an enable sit behind clock gates
+(sg13g2_slgcp_1), 27 in each partition and 45 at the top, 29 of these in
+``clk_core`` and 8 each in ``clk_tx`` and ``clk_rx``. The gated flops are
+counted in the insertion above: the trees bring them to the mean of the
+ungated flops of their clock, and the gates' own clock pins run ahead of
+it by the gate's delay and the tree below the gate. A gate is open while ``scan_en`` is high and while the
+reset of its bank is asserted. The chip needs no constraint of its own for
+them.
 
 Every port budget (section Port budgets) is an external delay counted from
 the clock as it reaches the block's registers: the constraints refer each
@@ -341,10 +350,11 @@ settings.
 
 Shift runs at 25 MHz: every clock port gets 40 ns from the tester, with 1.2
 ns of setup uncertainty. ``test_mode`` and ``scan_en`` must be high
-throughout shift. ``test_mode`` holds the stop gates open and takes every
-reset straight from the ``rst_n`` pin, which must be released at least 20 ns
-before the first shift edge. Only shift is constrained. Capture was neither
-timed nor simulated.
+throughout shift. ``scan_en`` holds every functional clock gate open, so
+each chain shifts through gated and ungated flops alike, and ``test_mode``
+holds the stop gates open and takes every reset straight from the ``rst_n``
+pin, which must be released at least 20 ns before the first shift edge. Only
+shift is constrained. Capture was neither timed nor simulated.
 
 Power
 -----

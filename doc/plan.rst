@@ -534,12 +534,14 @@ edges of its clock on the workload. Each gate is an instance of the wrapper
 ``clock_gate`` (sg13g2_slgcp_1), written by hand in the RTL, one for each
 enable, and named ``u_gate_<bank>``. The bank's flops then load on every
 edge of the gated clock, without the feedback mux. Registers keep their
-names and asynchronous resets, but for the entries of arrays that were
-written in one loop: each entry is now a register of its own in its gate's
-generate block, and the array gathers them, because writes into one array
-from several processes read as a memory. Every term that can change a bank,
-a synchronous clear such as ``restart`` included, is a term of its enable,
-and a bank with an asynchronous reset also opens its gate while the reset is
+names and asynchronous resets. An array stays written by one process,
+because writes into one array from several processes read as a memory: the
+correction FIFO's entries and the skid buffer's share one gate whose enable
+is the union of their loads, and keep the choice of the entry inside, while
+the top's counters and FIFO words, written one entry a gate, are registers
+of their own that the array gathers. Every term that can change a bank, a
+synchronous clear such as ``restart`` included, is a term of its enable, and
+a bank with an asynchronous reset also opens its gate while the reset is
 asserted, so that a simulation that sees the reset only at its edge clears
 it too. A register with no enable keeps its clock, so the multiplier
 products, the accumulators that load every cycle and the partition's edge
@@ -561,7 +563,7 @@ functional enable holds, as in ``func``, so the enable logic is tested too.
 
 The first two tables give each gate of the partition and of the top with its
 bank, width and enable. The gated banks hold 1,589 of a partition's 3,324
-flops behind 35 gates, and 1,072 of the top's 3,266 behind 45 gates. Of the
+flops behind 27 gates, and 1,072 of the top's 3,266 behind 45 gates. Of the
 top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
 ``clk_tx``, one for each entry of the receive and transmit ingress FIFOs.
 
@@ -586,10 +588,9 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 9 x 32
      - a write to the word's address, or the apply load of its term and tap
    * - ``u_corr_fifo``
-     - ``entry_tag``, ``entry_estimate``, ``entry_capture``, ``entry_last``
-       of entry i, 8 entries
+     - ``tag``, ``estimate``, ``capture``, ``last``, 8 entries
      - 8 x 39
-     - ``push && slot[i]``
+     - ``push`` (each entry loads on ``slot[i]``)
    * - ``u_fir``
      - ``delayed1``, ``delayed2``
      - 144
@@ -623,13 +624,9 @@ top's gates, 29 stand in ``clk_core``, and 8 each in ``clk_rx`` and
      - 32
      - ``error_valid``
    * - ``u_slot_engine``
-     - ``head_skid_index``, ``head_skid_data``
-     - 82
-     - ``pop_skid || (accept && level_after_pop == 0)``
-   * - ``u_slot_engine``
-     - ``tail_skid_index``, ``tail_skid_data``
-     - 82
-     - ``accept && level_after_pop == 1``
+     - ``skid_index``, ``skid_data``, 2 entries
+     - 2 x 82
+     - ``pop_skid || accept`` (each entry loads as before)
    * - ``u_slot_engine``
      - ``history_count``
      - 9
