@@ -83,8 +83,8 @@ reason = "reset release flags, which keep each port closed until every domain be
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tx_ingress.u_fifo.words", "u_rx_ingress.u_fifo.words", "u_rx_egress.u_fifo.words"]
-reason = "FIFO words, read only behind the synchronized write pointer that shows them written"
+from = ["u_tx_ingress.u_fifo.g_word[*].word", "u_rx_ingress.u_fifo.g_word[*].word", "u_rx_egress.u_fifo.g_word[*].word"]
+reason = "FIFO words, one register an entry behind its write-side gate, read only behind the synchronized write pointer that shows them written"
 
 [[crossing]]
 scheme = "qualified"
