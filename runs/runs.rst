@@ -339,3 +339,43 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.411
      - *Closure at the derived outline*, *Release 1.0*
+   * - clock gates on the register banks, a gate for each FIFO entry; whole sign-off failed ``gatesim`` from random starts
+     - ``pimc_branch``
+     - GDS; sign-off of timing and power, 28.3 mW
+     - +0.297 (sign-off)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     -
+     - *Power recovery by clock gating*
+   * - gates of banks with a reset open in reset, entries as registers of their own
+     - ``pimc_branch``
+     - sign-off (failed ``rtl``; equivalence with release 1.0 undecided)
+     - +0.282 (sign-off)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 0.582
+     - *Power recovery by clock gating*
+   * - FIFO and skid entries behind one gate each, final layout
+     - ``pimc_branch``
+     - GDS, sign-off passed, 28.1 mW
+     - +0.284 (sign-off)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 0.589
+     - *Power recovery by clock gating*
+   * - FIFO and skid entries behind one gate each, final layout
+     - ``pimc``
+     - GDS, sign-off failed ``crossings`` on renamed FIFO words, 140.1 mW
+     - +0.878 (sign-off)
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 0.391
+     - *Power recovery by clock gating*

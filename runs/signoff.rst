@@ -1,6 +1,9 @@
 Sign-off
 ========
 
+This record is that of release 1.0. The sign-off of release 1.1, with its
+clock-gated banks, is in *Power recovery by clock gating* and *Release 1.1*.
+
 Both levels are signed off at the outline that the utilization targets
 give (*Closure at the derived outline*) by the release run of ``make
 signoff`` from a clean checkout (*Release 1.0*): ``signoff run --release``
