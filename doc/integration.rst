@@ -382,20 +382,22 @@ supply, so the chip's own drop up to them is not part of these figures.
      - 2%
      - the ends of the TopMetal2 straps, 1 um inside the west and east die
        edges
-     - 0.35%
+     - 0.26%
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
-     - 0.11%
+     - 0.09%
 
 The top's analysis takes an ideal source at both ends of every strap, 72
 points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
 power-sources``). The drop figures come from the release run's sign-off of
-each level (``ir``, run record *Release 1.0*).
+each level (``ir``, run record *Release 1.1*).
 
 At the typical corner on the testbench's workload the same runs gave
-40.2 mW a partition and 194.8 mW for the block. The block's figure is an
+28.1 mW a partition and 140.1 mW for the block, with the register banks
+clock-gated (run record *Power recovery by clock gating*). The block's
+figure is an
 estimate, since it counts each partition at the power of its own run.
 
 Fill and density
@@ -445,10 +447,11 @@ worst slack in ns, with the total negative slack where there is one.
 
 .. include:: integration_liberty.inc
 
-In that run, revision 0.1.4 takes 0.28 ns from the partition's ``func``
-setup at the slow corner, to -0.056 ns (worst at registers of ``u_fir``),
-and 0.31 ns from the top's read with the partitions' views, and it takes
-0.06 to 0.07 ns from hold at the fast corner, which stays positive. These
+In that run, on the final layouts of release 1.1, revision 0.1.4 takes
+0.27 ns from the partition's ``func`` setup at the slow corner, to
+-0.063 ns, and 0.28 ns from the top's read with the partitions' views. It
+takes 0.07 ns from hold at the fast corner, which at the partition falls to
+-0.031 ns. These
 figures are information for the chip team, not a sign-off: the block is
 signed off with revision 0.1.3, and they change none of its limits. The
 chip's timer should read the same revision as the block, or take these
@@ -504,8 +507,8 @@ Hand-off views
        ``pimc_branch_fast.lib``
      - ``pimc_slow.lib``, ``pimc_typ.lib``, ``pimc_fast.lib``
    * - netlist
-     - ``pimc_branch.v``
-     - ``pimc.v``
+     - ``pimc_branch.v``, with the antenna diodes
+     - ``pimc.v``, with the antenna diodes
    * - SPEF, slow, typical and fast
      - ``pimc_branch_slow.spef``, ``pimc_branch_typ.spef``,
        ``pimc_branch_fast.spef``
@@ -545,11 +548,11 @@ Every run but the last read the finished layouts of both levels at the
        integration-tables``
    * - IR drop, power
      - the release run's sign-off of each level (``signoff run
-       --release``), run record *Release 1.0*
+       --release``), run record *Release 1.1*
    * - cell Liberty revisions 0.1.3 and 0.1.4
      - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
-       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 18 minutes
-       on 4 threads) on the finished layouts with the gated register banks,
+       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 15 minutes
+       on 4 threads) on the finished layouts of release 1.1,
        not on those of release 1.0
    * - fill trial
      - the fill trial at the previous outline (run record *Sign-off*,

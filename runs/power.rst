@@ -159,9 +159,9 @@ Not met and not run
   run. Enable shares of the data path would read about 8% higher in
   sign-off's window.
 * With the PDK's cell Liberty revision 0.1.4 the partition's setup at the
-  slow corner reads -0.056 ns (``make liberty-compare``, on the gated
-  layouts before the last RTL change); flow and sign-off read revision
-  0.1.3. This is information for the chip team, not a sign-off.
+  slow corner reads -0.063 ns and its hold at the fast corner -0.031 ns
+  (``make liberty-compare`` on the final layouts); flow and sign-off read
+  revision 0.1.3. This is information for the chip team, not a sign-off.
 * The slope accumulators (222 flops a partition) and the delay word,
   block count and delay gradient (79 flops) stay ungated: the first hold
   through their adder rather than a mux, the others load at a block
