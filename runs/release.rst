@@ -1,5 +1,62 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds clock gates on the register banks (*Power recovery by
+clock gating*). Its figures come from ``make signoff`` run on a clean clone
+of commit ``cbddc8c``, in a folder of its own with an empty ``build/``, on
+15 cores. The commits after it change the integration notes and the README
+and add this record, nothing that the run reads. The run synthesized both
+levels, took them to GDS and hand-off views, ran the own checks on the
+finished layouts, the equivalence with release 1.0's RTL among them, and
+then ``signoff run --release`` on the partition and on the top, in 57
+minutes (09:02 to 09:59), beside the integration notes' density check on
+the working build. Both levels' final DEF came out identical to those of
+the working build, and the run left the checkout unchanged, the layout
+pictures included.
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+``tb/pending`` was empty. Both ``record`` checks passed against the figures
+that ``--record`` had written from the working build
+(``runs/signoff.csv``), and both power goals held:
+
+.. code-block:: text
+
+   figures: ... power_mw=28.148 ... setup_slack_ns=0.2838 hold_slack_ns=0.041658 ...   (pimc_branch)
+   figures: ... power_mw=140.11 ... setup_slack_ns=0.87781 hold_slack_ns=0.11418 ...   (pimc)
+
+The own checks of the run:
+
+.. code-block:: text
+
+   check_stage: pimc_branch route: PASS (0 failures)
+   check_stage: pimc route: PASS (0 failures)
+   check_floorplan: pimc_branch: PASS (0 failures)
+   check_floorplan: pimc: PASS (0 failures)
+   scan shift: PASS: pimc_branch, 4 chains, 3324 flops, no partition reset
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset
+   flat timing: PASS
+   clocks: PASS
+   resets: PASS
+   channels: PASS
+   Verdict: EQUIVALENT (exit 0)   (each level's final netlist against its RTL)
+   Verdict: EQUIVALENT (exit 0)   (each level's RTL against release 1.0's, mode strict)
+   latency: PASS, worst 29 clk_core over 1004 samples, bound 48
+   check_views: pimc_branch: PASS (0 failures, 0 not run)
+   check_views: pimc: PASS (0 failures, 0 not run)
+
+``check_floorplan`` judges the utilization only against its upper bound;
+the top logic's 60.8%, under the band of this release, is listed in the
+README.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``215110c``, which adds this record to ``bf866d9``.
 Its figures come from ``make signoff`` run on a clean clone of commit
@@ -20,7 +77,7 @@ The top's figures were then recorded by ``signoff run signoff/pimc.toml
 alone, passed in 9 minutes.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -28,7 +85,7 @@ Verdicts
    SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks
-----------
+~~~~~~~~~~
 
 The summary lines of the own checks of ``make signoff`` on the finished
 layouts:
@@ -58,7 +115,7 @@ on the working build of the same layouts for the tables of the integration
 notes. CI (``make ci``) passed on commit ``bf866d9`` in 21 minutes.
 
 Figures against the record
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================  ==================  ============  ============  ========
 level                   figure              record        release       change
