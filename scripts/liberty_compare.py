@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Time both levels' finished layouts with two revisions of the standard cells' Liberty and write the comparison as
-an RST include for the integration notes.
+"""Time both levels' finished layouts with two revisions of the standard cells' Liberty, judge every figure and
+write the comparison as an RST include for the integration notes.
 
 Each session is OpenSTA (scripts/liberty_compare.tcl) on a level's final netlist with the flow's extracted SPEF
 scaled for the corner as sign-off reads it, under the project's constraints of one mode, at one corner. Setup is
 taken at the slow corner and hold at the fast one. The partition is read as its netlist; the top once with the
 partitions as the hand-off views that its flow and sign-off read, and once flat with the partition's netlist and
-SPEF in every copy. The figures are information for the chip team: no limit is judged."""
+SPEF in every copy. A row fails on negative slack with either revision, and on a session that gave no figure.
+With --judge-only, the logs of an earlier run are judged and no session is run."""
 
 import argparse
 import concurrent.futures
 import hashlib
+import math
 import os
 import re
 import subprocess
@@ -20,8 +22,12 @@ from pathlib import Path
 CORNER_SUFFIX = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 CELL_SUFFIX = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 CHECKS = (("setup", "slow"), ("hold", "fast"))
-LINE = re.compile(r"^liberty: (\S+) (\S+) (\S+) (\S+) setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+) "
-                  r"cells=(\S+) partitions=(\d+)$", re.M)
+NUMBER = r"([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)"
+LINE = re.compile(rf"liberty: (\S+) (\S+) (\S+) (\S+) setup_wns={NUMBER} setup_tns={NUMBER} hold_wns={NUMBER} "
+                  rf"hold_tns={NUMBER} cells=(\S+) partitions=(\d+)")
+
+# OpenSTA gives 1e30 as the slack of a design with no constrained path
+NO_PATH = 1e29
 
 
 def revision(path):
@@ -29,7 +35,7 @@ def revision(path):
     head = Path(path).read_text(errors="replace")[:4000]
     found = re.search(r'revision\s*:\s*"\$Revision:\s*([^ $"]+)', head)
     if not found:
-        sys.exit(f"liberty compare: no revision in the header of {path}")
+        sys.exit(f"liberty compare: FAIL, no revision in the header of {path}")
     return found.group(1)
 
 
@@ -56,50 +62,124 @@ def scale_spef(spef, corner, folder, corner_spef):
     return target
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cells", nargs=2, required=True, metavar=("REFERENCE", "OTHER"),
-                        help="folders of the cells' Liberty: the one that the flow and sign-off read, and the other")
-    parser.add_argument("--memories", nargs="+", required=True, help="Liberty files of the memories, by name stem")
-    parser.add_argument("--sram-lib", required=True, help="folder of the memories' Liberty")
-    parser.add_argument("--partition", default="pimc_branch")
-    parser.add_argument("--top", default="pimc")
-    parser.add_argument("--results", nargs=2, required=True, metavar=("PARTITION", "TOP"),
-                        help="results folders of the two levels, with 6_final.v and 6_final.spef")
-    parser.add_argument("--partition-views", required=True, help="folder of the partition's Liberty views")
-    parser.add_argument("--constraints", required=True, help="folder of the project's constraints")
-    parser.add_argument("--corner-spef", required=True, help="the project's SPEF scaler")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
-    parser.add_argument("--sta", default="sta")
-    parser.add_argument("--out", required=True, help="folder of the sessions' logs and reports")
-    parser.add_argument("--include", required=True, help="the RST include to write")
-    args = parser.parse_args()
+def read_session(log, reading, mode, corner, expected, status):
+    """The figures of one session's log, or the reason that it gave none."""
+    if status is not None and status != 0:
+        return None, f"session exited with {status}, log {log.name}"
+    try:
+        text = log.read_text()
+    except OSError as error:
+        return None, f"no readable log {log.name} ({error.strerror})"
+    except UnicodeDecodeError:
+        return None, f"log {log.name} is not text"
 
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
+    errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if errors:
+        return None, f"session stopped in {log.name}: {errors[0]}"
+    lines = [line for line in text.splitlines() if line.startswith("liberty:")]
+    if not lines:
+        return None, f"no liberty line in {log.name}, the session did not finish"
+    if len(lines) > 1:
+        return None, f"{len(lines)} liberty lines in {log.name}"
+
+    found = LINE.fullmatch(lines[0].rstrip())
+    if not found:
+        return None, f"cannot parse the liberty line of {log.name}: {lines[0].strip()}"
+    label = found.group(1, 2, 3, 4)
+    if label != (reading, mode, corner, expected):
+        return None, f"{log.name} holds the line of {' '.join(label)}"
+    if found.group(9) != expected:
+        return None, f"{log.name} read cells of revision {found.group(9)}, not {expected}"
+    partitions = int(found.group(10))
+    if reading.endswith("_flat") != (partitions > 0):
+        return None, f"{log.name} read {partitions} partition netlists"
+
+    values = dict(zip(("setup_wns", "setup_tns", "hold_wns", "hold_tns"), map(float, found.group(5, 6, 7, 8))))
+    for name, value in values.items():
+        if not math.isfinite(value) or abs(value) >= NO_PATH:
+            return None, f"{log.name} gives {name}={value}, no path was timed"
+    return values, None
+
+
+def judge(folder, readings, modes, revisions, statuses):
+    """Every row of the table with both revisions' figures and its failures."""
+    rows, figures = [], {}
+    for reading in readings:
+        for mode in modes:
+            for check, corner in CHECKS:
+                slacks, failures = {}, []
+                for rev in revisions:
+                    stem = f"{reading}_{mode}_{corner}_{rev}"
+                    values, problem = read_session(folder / f"{stem}.log", reading, mode, corner, rev,
+                                                   statuses.get(stem) if statuses is not None else None)
+                    if problem:
+                        failures.append(problem)
+                        continue
+                    figures[reading, mode, corner, rev] = values
+                    slacks[rev] = values[f"{check}_wns"]
+                    if slacks[rev] < 0:
+                        failures.append(f"negative {check} slack {slacks[rev]:+.4f} with revision {rev}")
+                rows.append({"reading": reading, "mode": mode, "check": check, "corner": corner, "slacks": slacks,
+                             "failures": failures})
+    return rows, figures
+
+
+def verdict_lines(rows, revisions):
+    lines = []
+    for row in rows:
+        figures = "  ".join(f"{rev} " + (f"{row['slacks'][rev]:+8.4f}" if rev in row["slacks"] else f"{'-':>8}")
+                            for rev in revisions)
+        text = f"{'FAIL' if row['failures'] else 'PASS'} {row['reading']:<16} {row['mode']:<6} {row['check']:<5} " \
+               f"{row['corner']:<5} {figures}"
+        if row["failures"]:
+            text += ": " + "; ".join(row["failures"])
+        lines.append(text)
+    failed = sum(1 for row in rows if row["failures"])
+    lines.append(f"liberty compare: FAIL ({failed} rows)" if failed else "liberty compare: PASS")
+    return lines, failed
+
+
+def write_include(path, rows, figures, titles, revisions):
+    def slack(values, check):
+        text = f"{values[f'{check}_wns']:+.3f}"
+        if values[f"{check}_tns"] < 0:
+            text += f" (TNS {values[f'{check}_tns']:.3f})"
+        return text
+
+    header = ("level and reading", "mode", "check, corner", f"revision {revisions[0]} (ns)",
+              f"revision {revisions[1]} (ns)", "change (ns)", "verdict")
+    table = []
+    for row in rows:
+        old, new = (figures[row["reading"], row["mode"], row["corner"], rev] for rev in revisions)
+        check = row["check"]
+        change = new[f"{check}_wns"] - old[f"{check}_wns"]
+        table.append((titles[row["reading"]], f"``{row['mode']}``", f"{check}, {row['corner']}", slack(old, check),
+                      slack(new, check), f"{change:+.3f}", "fail" if row["failures"] else "pass"))
+    lines = [f".. generated by scripts/liberty_compare.py (make liberty-compare) from OpenSTA sessions of "
+             f"scripts/liberty_compare.tcl; do not edit", "", ".. list-table::", "   :header-rows: 1", ""]
+    for row in (header, *table):
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def run_sessions(args, out, revisions):
+    """Run every session into out and return each one's exit status, or exit when the inputs are not there."""
     script = Path(__file__).resolve().with_suffix(".tcl")
     partition_results, top_results = Path(args.results[0]), Path(args.results[1])
-    for path in (partition_results / "6_final.v", partition_results / "6_final.spef", top_results / "6_final.v",
-                 top_results / "6_final.spef", Path(args.partition_views) / f"{args.partition}_slow.lib",
-                 Path(args.partition_views) / f"{args.partition}_fast.lib"):
-        if not path.is_file():
-            sys.exit(f"liberty compare: no {path}; the finished layouts and the partition's views are needed")
-
     layouts = [partition_results / "6_final.v", partition_results / "6_final.spef", top_results / "6_final.v",
                top_results / "6_final.spef"]
     layouts += [Path(args.partition_views) / f"{args.partition}_{corner}.lib" for corner in CORNER_SUFFIX]
+    for path in layouts:
+        if not path.is_file():
+            sys.exit(f"liberty compare: FAIL, no {path}; the finished layouts and the partition's views are needed")
     before = digest(layouts)
 
-    # the revisions, from the files' headers, one for each folder at both corners
-    revisions = []
-    for folder in args.cells:
+    # each folder must hold its expected revision at both corners
+    for folder, expected in zip(args.cells, revisions):
         found = {revision(Path(folder) / f"sg13g2_stdcell_{CELL_SUFFIX[corner]}.lib") for corner in CELL_SUFFIX}
-        if len(found) != 1:
-            sys.exit(f"liberty compare: {folder} holds revisions {sorted(found)} at the two corners")
-        revisions.append(found.pop())
-    if revisions[0] == revisions[1]:
-        sys.exit(f"liberty compare: both folders hold revision {revisions[0]}")
+        if found != {expected}:
+            sys.exit(f"liberty compare: FAIL, {folder} holds revisions {sorted(found)}, not {expected}")
     print(f"liberty compare: revision {revisions[0]} in {args.cells[0]}, revision {revisions[1]} in {args.cells[1]}")
 
     spef = {}
@@ -122,12 +202,12 @@ def main():
     for reading, level, netlists, partition, views in readings:
         for mode in args.modes:
             for corner in CORNER_SUFFIX:
-                for index, folder in enumerate(args.cells):
+                for folder, rev in zip(args.cells, revisions):
                     libs = libraries(folder, corner)
                     if views:
                         libs.append(str(Path(args.partition_views) / f"{args.partition}_{corner}.lib"))
-                    stem = f"{reading}_{mode}_{corner}_{revisions[index]}"
-                    env = dict(os.environ, LC_LABEL=f"{reading} {mode} {corner} {revisions[index]}", LC_TOP=level,
+                    stem = f"{reading}_{mode}_{corner}_{rev}"
+                    env = dict(os.environ, LC_LABEL=f"{reading} {mode} {corner} {rev}", LC_TOP=level,
                                LC_LIBS=" ".join(libs), LC_NETLISTS=" ".join(str(path) for path in netlists),
                                LC_SPEF=str(spef[level, corner]),
                                LC_CONSTRAINTS=str(Path(args.constraints) / f"{level}.{mode}.sdc"),
@@ -139,69 +219,87 @@ def main():
     def run(session):
         stem, env = session
         log = out / f"{stem}.log"
-        with open(log, "w") as output:
-            status = subprocess.run([args.sta, "-no_init", "-threads", "1", "-exit", str(script)], env=env,
-                                    stdout=output, stderr=subprocess.STDOUT).returncode
-        text = log.read_text(errors="replace")
-        found = LINE.search(text)
-        if status or not found:
-            tail = "\n".join(text.splitlines()[-10:])
-            raise RuntimeError(f"session {stem} failed (exit {status}), log {log}:\n{tail}")
-        print(f"liberty compare: {found.group(0)[len('liberty: '):]}", flush=True)
-        return found
+        try:
+            with open(log, "w") as output:
+                status = subprocess.run([args.sta, "-no_init", "-threads", "1", "-exit", str(script)], env=env,
+                                        stdout=output, stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            status = f"no session ({error.strerror})"
+        print(f"liberty compare: session {stem} exited with {status}", flush=True)
+        return stem, status
 
     # the longest sessions first
     sessions.sort(key=lambda session: "_flat_" not in session[0])
-    figures = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        for found in pool.map(run, sessions):
-            reading, mode, corner, rev = found.group(1, 2, 3, 4)
-            if found.group(9) != rev:
-                sys.exit(f"liberty compare: {reading} {mode} {corner} read cells of revision {found.group(9)}, "
-                         f"not {rev}")
-            figures[reading, mode, corner, rev] = {
-                "setup_wns": float(found.group(5)), "setup_tns": float(found.group(6)),
-                "hold_wns": float(found.group(7)), "hold_tns": float(found.group(8))}
+        statuses = dict(pool.map(run, sessions))
 
     changed = [path for path, value in digest(layouts).items() if before[path] != value]
     if changed:
-        sys.exit(f"liberty compare: {', '.join(changed)} changed while the sessions ran; run again")
+        sys.exit(f"liberty compare: FAIL, {', '.join(changed)} changed while the sessions ran; run again")
+    return statuses
 
-    titles = {
-        args.partition: f"``{args.partition}``",
-        f"{args.top}_views": f"``{args.top}``, partitions as their views",
-        f"{args.top}_flat": f"``{args.top}`` flat, both netlists",
-    }
 
-    def slack(values, check):
-        text = f"{values[f'{check}_wns']:+.3f}"
-        if values[f"{check}_tns"] < 0:
-            text += f" (TNS {values[f'{check}_tns']:.3f})"
-        return text
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revisions", nargs=2, required=True, metavar=("REFERENCE", "OTHER"),
+                        help="the revisions that the two folders of --cells must hold")
+    parser.add_argument("--judge-only", metavar="DIR", help="judge the session logs in DIR and run no session")
+    parser.add_argument("--cells", nargs=2, metavar=("REFERENCE", "OTHER"),
+                        help="folders of the cells' Liberty: the one that the flow and sign-off read, and the other")
+    parser.add_argument("--memories", nargs="+", help="Liberty files of the memories, by name stem")
+    parser.add_argument("--sram-lib", help="folder of the memories' Liberty")
+    parser.add_argument("--partition", default="pimc_branch")
+    parser.add_argument("--top", default="pimc")
+    parser.add_argument("--results", nargs=2, metavar=("PARTITION", "TOP"),
+                        help="results folders of the two levels, with 6_final.v and 6_final.spef")
+    parser.add_argument("--partition-views", help="folder of the partition's Liberty views")
+    parser.add_argument("--constraints", help="folder of the project's constraints")
+    parser.add_argument("--corner-spef", help="the project's SPEF scaler")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--out", help="folder of the sessions' logs and reports")
+    parser.add_argument("--include", help="the RST include to write")
+    args = parser.parse_args()
 
-    rows, summary = [], []
-    for reading, *_ in readings:
-        for mode in args.modes:
-            for check, corner in CHECKS:
-                old, new = (figures[reading, mode, corner, rev] for rev in revisions)
-                change = new[f"{check}_wns"] - old[f"{check}_wns"]
-                rows.append((titles[reading], f"``{mode}``", f"{check}, {corner}", slack(old, check),
-                             slack(new, check), f"{change:+.3f}"))
-                summary.append(f"{reading:<16} {mode:<6} {check} {corner:<5} {old[f'{check}_wns']:+8.4f} "
-                               f"{new[f'{check}_wns']:+8.4f} {change:+8.4f}")
+    revisions = args.revisions
+    if revisions[0] == revisions[1]:
+        parser.error("the two revisions must differ")
+    if args.judge_only:
+        folder, statuses = Path(args.judge_only), None
+        if not folder.is_dir():
+            sys.exit(f"liberty compare: FAIL, no folder {folder}")
+    else:
+        needed = ("cells", "memories", "sram_lib", "results", "partition_views", "constraints", "corner_spef", "out",
+                  "include")
+        missing = [f"--{name.replace('_', '-')}" for name in needed if getattr(args, name) is None]
+        if missing:
+            parser.error(f"{', '.join(missing)} needed unless --judge-only is given")
+        folder = Path(args.out)
+        folder.mkdir(parents=True, exist_ok=True)
+        statuses = run_sessions(args, folder, revisions)
 
-    header = ("level and reading", "mode", "check, corner", f"revision {revisions[0]} (ns)",
-              f"revision {revisions[1]} (ns)", "change (ns)")
-    lines = [f".. generated by scripts/liberty_compare.py (make liberty-compare) from OpenSTA sessions of "
-             f"scripts/liberty_compare.tcl; do not edit", "", ".. list-table::", "   :header-rows: 1", ""]
-    for row in (header, *rows):
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    Path(args.include).write_text("\n".join(lines) + "\n")
-    text = [f"{'reading':<16} {'mode':<6} check corner {revisions[0]:>8} {revisions[1]:>8} {'change':>8}", *summary]
-    (out / "liberty_compare.txt").write_text("\n".join(text) + "\n")
-    print("\n".join(text))
-    print(f"liberty compare: wrote {args.include}; logs and reports in {out}")
+    readings = (args.partition, f"{args.top}_views", f"{args.top}_flat")
+    rows, figures = judge(folder, readings, args.modes, revisions, statuses)
+    lines, failed = verdict_lines(rows, revisions)
+
+    if args.include:
+        expected = len(readings) * len(args.modes) * len(CORNER_SUFFIX) * len(revisions)
+        if len(figures) == expected:
+            titles = {
+                readings[0]: f"``{args.partition}``",
+                readings[1]: f"``{args.top}``, partitions as their views",
+                readings[2]: f"``{args.top}`` flat, both netlists",
+            }
+            write_include(args.include, rows, figures, titles, revisions)
+            lines.insert(-1, f"liberty compare: wrote {args.include}")
+        else:
+            lines.insert(-1, f"liberty compare: {args.include} not written, {expected - len(figures)} of "
+                             f"{expected} sessions gave no figures")
+    if not args.judge_only:
+        (folder / "liberty_compare.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
