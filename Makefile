@@ -11,6 +11,8 @@ OUTLINE_DIR ?= $(CURDIR)/flow/floorplan
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# the cells' Liberty that sign-off reads, for the views and the final reports
+SIGNOFF_CELLS = CELL_LIB_DIR=$(PLATFORM_DIR)/lib
 
 -include tools/synth.mk
 include tools/layout.mk
@@ -162,7 +164,7 @@ final-report: final-report-$(1)
 final-report-$(1): $$(RESULTS_$(1))/6_final.odb
 	for mode in func shift; do for corner in slow fast; do \
 	  $$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_final_$$$${mode}_$$$${corner} \
-	    REPORT_MODE=$$$$mode CORNERS=$$$$corner > /dev/null || exit 1; done; done
+	    REPORT_MODE=$$$$mode CORNERS=$$$$corner $(SIGNOFF_CELLS) > /dev/null || exit 1; done; done
 	@grep -h "^final:" $$(WORK_$(1))/logs/6_final_*_*.log
 
 $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/6_final.odb
@@ -210,9 +212,12 @@ $(FLOW_BUILD)/pimc_branch/stamps/views.sig: $(FLOW_BUILD)/pimc_branch/results/6_
 	  flow/scripts/corner_spef.tcl)
 $(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
 	grep -v set_driving_cell $(RESULTS_pimc_branch)/6_final.sdc > $(RESULTS_pimc_branch)/6_final.views.sdc
-	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS)
-	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ VIEWS_DIR=$(VIEWS)
-	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS)
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS) \
+	  $(SIGNOFF_CELLS)
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ VIEWS_DIR=$(VIEWS) \
+	  $(SIGNOFF_CELLS)
+	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS) \
+	  $(SIGNOFF_CELLS)
 	cp $(RESULTS_pimc_branch)/6_final.v $(VIEWS)/pimc_branch.v
 	cp $(RESULTS_pimc_branch)/6_final.spef $(VIEWS)/pimc_branch.spef
 	cp $(RESULTS_pimc_branch)/6_final.gds $(VIEWS)/pimc_branch.gds

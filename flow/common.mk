@@ -24,6 +24,15 @@ export ADDITIONAL_SLOW_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(me
 export ADDITIONAL_FAST_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS += $(foreach memory,$(MEMORIES),$(SRAM_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
 
+# cells' Liberty: the layout is repaired against the PDK's revision, whose pin capacitance ranges reach 15% over
+# the nominal pin load at the slow corner on average and 15% under it at the fast one, where the platform's copy
+# reaches 4%; its tables are the same, so a layout that meets it meets the copy that sign-off reads, and the views
+# and final reports are written from that copy (SIGNOFF_CELLS)
+CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # clock plan: the memories' clocks and those of the registers behind their read data run this far ahead of
 # the other registers, in ns; placement sees them as ideal latency, the tree builds them
 export CLOCK_MEMORY_ADVANCE = 0.9

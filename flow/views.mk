@@ -33,7 +33,7 @@ $$(HANDOFF_SDC_$(1)) &: $(HANDOFF)/stamps/$(1).sdc.sig
 	@mkdir -p $(HANDOFF)/evaluated
 	for mode in $(HANDOFF_MODES); do \
 	  $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$$$mode \
-	    CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODE=$$$$mode VIEWS_DIR=$(HANDOFF)/$(1) \
+	    CORNERS="$(HANDOFF_CORNERS)" $(SIGNOFF_CELLS) VIEWS_MODE=$$$$mode VIEWS_DIR=$(HANDOFF)/$(1) \
 	    VIEWS_EVALUATED=$(HANDOFF)/evaluated/$(1).$$$$mode.sdc > /dev/null || \
 	    { tail -20 $(WORK_$(1))/logs/views_sdc_$$$$mode.log; exit 1; }; done
 endef
@@ -58,7 +58,7 @@ $(HANDOFF_CELL_pimc) &: $(HANDOFF)/stamps/pimc.views.sig
 	grep -v set_driving_cell $(RESULTS_pimc)/6_final.sdc > $(RESULTS_pimc)/6_final.views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/pimc > /dev/null || \
+	    CORNERS=$$corner $(SIGNOFF_CELLS) VIEWS_DIR=$(HANDOFF)/pimc > /dev/null || \
 	    { tail -20 $(WORK_pimc)/logs/views_$$corner.log; exit 1; }; done
 
 # the top's GDS, already merged with the partitions and memories, and its netlist with the partition as a
@@ -100,11 +100,11 @@ views_logs = LOG_DIR=$(1) REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 # The blank line before endef keeps each expansion of a loop on lines of its own.
 define views_sessions
 mkdir -p $(4)
-$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow \
+$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow $(SIGNOFF_CELLS) \
   VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" NUM_CORES=$(CHECK_THREADS) \
   $(call views_logs,$(4)) > /dev/null || { tail -20 $(4)/flow_$(2).log; exit 1; }
 $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=readback_$(2) \
-  CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_SDC=$(3)/$(1).$(2).sdc \
+  CORNERS="$(HANDOFF_CORNERS)" $(SIGNOFF_CELLS) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_SDC=$(3)/$(1).$(2).sdc \
   VIEWS_WRITTEN=$(4)/readback_$(2).sdc NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
   { tail -20 $(4)/readback_$(2).log; exit 1; }
 $(call views_timer,$(1),slow,$(HANDOFF)/pimc_branch) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
@@ -122,7 +122,7 @@ endef
 define views_hold_sessions
 mkdir -p $(4)
 $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2)_$(VIEWS_HOLD_CORNER) \
-  CORNERS=$(VIEWS_HOLD_CORNER) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" \
+  CORNERS=$(VIEWS_HOLD_CORNER) $(SIGNOFF_CELLS) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" \
   NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
   { tail -20 $(4)/flow_$(2)_$(VIEWS_HOLD_CORNER).log; exit 1; }
 $(call views_timer,$(1),$(VIEWS_HOLD_CORNER),$(5)) VIEWS_MODE=$(2) VIEWS_CONSTRAINTS=$(CURDIR)/constraints/$(1).$(2).sdc \
