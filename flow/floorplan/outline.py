@@ -20,11 +20,11 @@ CHANNEL = 40.0
 PIN_REACH = 300.0
 MIN_LOGIC_BAND = 40.0
 
-# Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis. The first
-# signed-off partition held 602,451 um2 of cells against 499,158 synthesized, and the first top with the setup
-# repair after placement 397,628 um2 of logic against 292,265, so the synthesized area is grown by those ratios.
-# The utilization targets hold for the finished layout.
-LAYOUT_GROWTH = {"pimc_branch": 0.207, "pimc": 0.360}
+# Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis, so the
+# synthesized area is grown by the ratio that the last finished layouts showed. Those of the gated netlists
+# held 588,678 um2 of cells in a partition against 482,444 synthesized, and 382,238 um2 of top logic against
+# 276,447. The utilization targets hold for the finished layout.
+LAYOUT_GROWTH = {"pimc_branch": 0.2202, "pimc": 0.3827}
 PARTITION_MARGIN = (4.8, 3.78)
 
 # grids: rows and sites of the cells, and a step that is on the Metal2 (0.48) and Metal3 (0.42) tracks
