@@ -227,11 +227,14 @@ include flow/views.mk
 # FLOORPLAN_STAGE = 6_final judges the finished layouts, whose utilization counts the trees and repairs too
 CHECK = $(PYTHON) flow/checks/check_floorplan.py $(addprefix --lef ,$(LEFS))
 FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_FINISHED = $(if $(filter 6_final,$(FLOORPLAN_STAGE)),--finished)
 check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/$(FLOORPLAN_STAGE).odb)
 	$(CHECK) --level pimc_branch --outline $(OUTLINE_DIR)/outline.json --config flow/pimc_branch/config.mk \
-	  --def $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc_branch)
+	  --def $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc_branch)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc_branch) \
+	  $(FLOORPLAN_FINISHED)
 	$(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
-	  --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc)
+	  --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --sdc $(RESULTS_pimc)/$(FLOORPLAN_STAGE).sdc --netlist $(NETLIST_pimc) \
+	  $(FLOORPLAN_FINISHED)
 	$(PYTHON) flow/floorplan/power_sources.py --def $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def --toml signoff/pimc.toml --check
 
 # the top's IR-drop feed points in its sign-off configuration, from the straps of its grid
@@ -258,14 +261,20 @@ check-route-bad: $(RESULTS_pimc_branch)/6_final.odb
 	  cat $(WORK_pimc_branch)/logs/check_route_bad.txt; test $$status -eq 1 && for item in setup hold route_drc unrouted; do \
 	  grep -q "^FAIL pimc_branch.route.$$item " $(WORK_pimc_branch)/logs/check_route_bad.txt || exit 1; done
 
-# passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2); the top's layout
-# with one scan input moved to the south edge must fail on that pin alone, and feed points off the straps must fail
+# passes only when the check runs and finds the faults (exit 1), not when it cannot run (exit 2); the top as floorplanned,
+# judged as if finished, must fail its utilization band, the top's layout with one scan input moved to the south
+# edge must fail on that pin alone, and feed points off the straps must fail
 PIN_SOUTH = $(FLOW_BUILD)/pimc/check_bad/pin_south.def
 check-floorplan-bad: $(RESULTS_pimc)/$(FLOORPLAN_STAGE).odb
 	@status=0; $(CHECK) --level pimc_branch --outline tests/cases/floorplan_bad/outline.json \
 	  --config tests/cases/floorplan_bad/config.mk --def tests/cases/floorplan_bad/pimc_branch.def \
 	  --sdc tests/cases/floorplan_bad/pimc_branch.sdc || status=$$?; \
 	  test $$status -eq 1
+	@mkdir -p $(dir $(PIN_SOUTH))
+	@status=0; $(CHECK) --lef $(VIEWS)/pimc_branch.lef --level pimc --outline $(OUTLINE_DIR)/outline.json --config flow/pimc/config.mk \
+	  --def $(RESULTS_pimc)/2_floorplan.def --finished > $(dir $(PIN_SOUTH))/placed_as_finished.txt || status=$$?; \
+	  cat $(dir $(PIN_SOUTH))/placed_as_finished.txt; test $$status -eq 1 && \
+	  grep -q '^FAIL utilization: finished cells fill' $(dir $(PIN_SOUTH))/placed_as_finished.txt
 	@mkdir -p $(dir $(PIN_SOUTH))
 	$(PYTHON) tests/cases/pin_south/move_pin.py --pin 'scan_in[16]' --edge south \
 	  $(RESULTS_pimc)/$(FLOORPLAN_STAGE).def $(PIN_SOUTH)

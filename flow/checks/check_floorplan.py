@@ -17,6 +17,8 @@ MEMORY_ORIENTATIONS = {"N", "FS"}
 ROUTING = {"pimc_branch": ("Metal2", "Metal5", "TopMetal1"), "pimc": ("Metal2", "TopMetal1", "TopMetal2")}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOLERANCE = 0.01
+# a finished layout lies within this many points of the utilization target
+UTILIZATION_BAND = 0.02
 
 
 class Report:
@@ -85,8 +87,9 @@ def check_outline(level, outline, layout, report):
         report.fail("outline", f"die {layout.die} is not the outline's {die}")
 
 
-def check_utilization(level, outline, layout, masters, synthesized, report):
-    """Placed cells, scan twins and repair buffers included, stay within the target."""
+def check_utilization(level, outline, layout, masters, synthesized, finished, report):
+    """Placed cells, scan twins and repair buffers included, stay within the target, and a finished layout within
+    two points of it."""
     target = outline["rules"]["partition_utilization" if level == "pimc_branch" else "top_utilization"]
     free = outline[level]["free_area_um2"]
     if synthesized is not None:
@@ -100,7 +103,11 @@ def check_utilization(level, outline, layout, masters, synthesized, report):
         area += master.area
     placed = area / free
     report.note("utilization", f"placed cells {area:.0f} um2: {placed:.3f} of the free area")
-    if placed > target:
+    if finished:
+        if abs(placed - target) > UTILIZATION_BAND:
+            report.fail("utilization", f"finished cells fill {placed:.3f} of the free area, more than "
+                        f"{UTILIZATION_BAND:.2f} from the target of {target:.2f}: run make outline")
+    elif placed > target:
         report.fail("utilization", f"placed cells fill {placed:.3f} of the free area, more than the target of "
                     f"{target:.2f}: run make outline")
 
@@ -436,6 +443,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--sdc", help="the flow's constraints at this stage")
+    parser.add_argument("--finished", action="store_true", help="the layout is finished: judge the utilization band")
     args = parser.parse_args()
 
     report = Report()
@@ -454,7 +462,7 @@ def main():
 
         check_settings(args.level, config, report)
         check_outline(args.level, outline, layout, report)
-        check_utilization(args.level, outline, layout, masters, synthesized, report)
+        check_utilization(args.level, outline, layout, masters, synthesized, args.finished, report)
         check_macros(args.level, outline, layout, masters, report)
         check_pins(args.level, outline, layout, report)
         check_chains(config, layout, masters, report)
