@@ -50,6 +50,7 @@ step equivalence_release make equiv-release
 step equivalence_release_bad make equiv-release-bad
 step views make check-views
 step views_bad make check-views-bad
+step liberty_compare_bad make liberty-compare-bad
 step channels make check-channels
 step hierarchy_checks_bad make check-hierarchy-bad
 step latency make latency

@@ -1,13 +1,15 @@
-# both levels' finished layouts timed with the cells' Liberty that the flow and sign-off read (the platform's copy,
-# revision 0.1.3) and with the PDK's own copy (revision 0.1.4): final netlists with the flow's SPEF scaled by corner,
-# the project's constraints, one OpenSTA session each. It fails on negative setup slack at slow or negative hold
-# slack at fast, in either mode and with either revision, for the partition, the top read with the partitions' views
-# and the top read flat, and on any session that gives no figure. The table with its verdict goes into doc/ for the
-# integration notes. Run it on finished layouts; it builds none.
+# both levels' finished layouts timed with the cells' Liberty that sign-off and the views read (the platform's copy,
+# revision 0.1.3) and with the PDK's own copy (revision 0.1.4), which the flow repairs against: final netlists with
+# the flow's SPEF scaled by corner, the project's constraints, one OpenSTA session each. It fails on negative setup
+# slack at slow or negative hold slack at fast, in either mode and with either revision, for the partition, the top
+# read with the partitions' views and the top read flat, and on any session that gives no figure. The table with its
+# verdict goes into doc/ for the integration notes. Run it on finished layouts; it builds none.
 LIBERTY_OUT = $(BUILD)/liberty
 LIBERTY_CELLS_REFERENCE = $(PLATFORM_DIR)/lib
 LIBERTY_CELLS_OTHER = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 LIBERTY_REVISIONS = 0.1.3 0.1.4
+# sessions side by side; a flat top holds about 3 GB
+LIBERTY_JOBS ?= 6
 
 .PHONY: liberty-compare liberty-compare-bad
 liberty-compare:
@@ -15,7 +17,7 @@ liberty-compare:
 	  --cells $(LIBERTY_CELLS_REFERENCE) $(LIBERTY_CELLS_OTHER) \
 	  --memories $(MEMORIES_ALL) --sram-lib $(SRAM_DIR)/lib --results $(RESULTS_pimc_branch) $(RESULTS_pimc) \
 	  --partition-views $(VIEWS) --constraints $(CURDIR)/constraints --corner-spef $(CURDIR)/flow/scripts/corner_spef.tcl \
-	  --jobs $(CHECK_THREADS) --sta $(STA) --out $(LIBERTY_OUT) --include doc/integration_liberty.inc
+	  --jobs $(LIBERTY_JOBS) --sta $(STA) --out $(LIBERTY_OUT) --include doc/integration_liberty.inc
 
 # the judge on written logs: it must fail on the right rows, not merely fail to run
 LIBERTY_BAD = tests/cases/liberty_compare_bad
