@@ -979,3 +979,8 @@ These parts of the reset requirements are not covered:
   runs happen to give;
 * only the power-on reset starts from random register contents;
 * no run holds two clocks at once.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. include:: mutants.inc
