@@ -2,7 +2,7 @@ Nzega-PIMC integration
 ======================
 
 Nzega-PIMC (``pimc``) is placed in the radio ASIC as one hard block in IHP
-SG13G2. Its die of 3,087.84 by 2,204.16 um holds the top logic, the two tap
+SG13G2. Its die of 3,054.24 by 2,180.64 um holds the top logic, the two tap
 tables and four copies of the hardened partition ``pimc_branch``. The chip
 takes it as GDS with an abstract LEF, and times it with its Liberty views or
 with its netlist and extracted parasitics. The ports and registers are
@@ -10,8 +10,7 @@ defined in *Nzega-PIMC interface*, and the function, clocking and floorplan
 in *Nzega-PIMC plan*.
 
 The figures below come from the finished layouts of both levels at this
-outline, except those marked as from the previous outline (3,104.64 by
-2,217.60 um). The run that made each figure is named with it, and section
+outline, except those marked as from an earlier outline. The run that made each figure is named with it, and section
 Runs behind the figures lists them all.
 
 Pins
@@ -125,7 +124,7 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.197 ns of it at the slow corner. To balance a neighbour against the
+most 3.239 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
@@ -386,17 +385,17 @@ supply, so the chip's own drop up to them is not part of these figures.
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
-     - 0.09%
+     - 0.12%
 
-The top's analysis takes an ideal source at both ends of every strap, 72
-points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
+The top's analysis takes an ideal source at both ends of every strap, 71
+points for ``VDD`` and 71 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
 power-sources``). The drop figures come from the release run's sign-off of
-each level (``ir``, run record *Release 1.1*).
+each level (``ir``, run record *Release 1.2*).
 
 At the typical corner on the testbench's workload the same runs gave
-28.1 mW a partition and 140.1 mW for the block, with the register banks
-clock-gated (run record *Power recovery by clock gating*). The block's
+28.2 mW a partition and 140.2 mW for the block, with the register banks
+clock-gated (run record *Release 1.2*). The block's
 figure is an
 estimate, since it counts each partition at the power of its own run.
 
@@ -415,7 +414,7 @@ check reports every metal layer and Activ under its global minimum.
 The chip's fill step must bring every layer to the kit's global and window
 limits over the block's outline, keeping the kit's fill spacing from the
 block's wires and pins. Fill kept off the memories does not reach the
-minimums. At the previous outline a trial fill with 0.45 um clearance from
+minimums. At an earlier outline (3,104.64 by 2,217.60 um) a trial fill with 0.45 um clearance from
 every wire and 2 um from the memories left Metal1 to Metal3 at 32 to 34% and
 Metal5 at 30 to 32% (run record *Sign-off*, section Layout). The chip
 therefore needs fill over the 22 memories, where their own rules allow it,
@@ -431,10 +430,13 @@ ran DRC, LVS and the antenna rules with the partitions and memories inside,
 and the partition's Liberty in the views is the one that the top's flow and
 sign-off read. The views were therefore not run through those checks again.
 
-Every timing figure of the block reads the standard cells' Liberty that the
-flow's platform carries (revision 0.1.3), which sign-off reads too. The
-PDK's own copy of the same corners (``libs.ref/sg13g2_stdcell/lib``) is
-revision 0.1.4 and differs in pin capacitances and conditions. The table
+Every sign-off figure of the block reads the standard cells' Liberty that
+the flow's platform carries (revision 0.1.3). The PDK's own copy of the same
+corners (``libs.ref/sg13g2_stdcell/lib``) is revision 0.1.4. Its delay and
+constraint tables are those of revision 0.1.3, but its input pins'
+capacitance ranges are wider, so a timer that reads it loads every net more
+in a setup check and less in a hold check. The layouts are repaired against
+revision 0.1.4, and the views are written with revision 0.1.3. The table
 below times the finished layouts of both levels with each revision in
 OpenSTA: each level's final netlist with the flow's extracted SPEF scaled
 for the corner, under the project's constraints, setup at the slow corner
@@ -447,15 +449,11 @@ worst slack in ns, with the total negative slack where there is one.
 
 .. include:: integration_liberty.inc
 
-In that run, on the final layouts of release 1.1, revision 0.1.4 takes
-0.27 ns from the partition's ``func`` setup at the slow corner, to
--0.063 ns, and 0.28 ns from the top's read with the partitions' views. It
-takes 0.07 ns from hold at the fast corner, which at the partition falls to
--0.031 ns. These
-figures are information for the chip team, not a sign-off: the block is
-signed off with revision 0.1.3, and they change none of its limits. The
-chip's timer should read the same revision as the block, or take these
-differences into its margins.
+The block meets both revisions in every reading. Revision 0.1.4 takes
+0.24 ns from the partition's ``func`` setup at the slow corner, to
++0.133 ns, and 0.02 ns from hold at the fast corner, to +0.071 ns (run
+record *Timing with the PDK's cell Liberty*). The chip's timer may read
+either revision.
 
 The partition's views (LEF, GDS and Liberty at slow, typical and fast) are
 read by the top's flow and by its sign-off. The top's sign-off timing
@@ -521,7 +519,7 @@ Runs behind the figures
 -----------------------
 
 Every run but the last read the finished layouts of both levels at the
-3,087.84 by 2,204.16 um outline.
+3,054.24 by 2,180.64 um outline of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +546,11 @@ Every run but the last read the finished layouts of both levels at the
        tabled by ``make integration-tables``
    * - IR drop, power
      - the release run's sign-off of each level (``signoff run
-       --release``), run record *Release 1.1*
+       --release``), run record *Release 1.2*
    * - cell Liberty revisions 0.1.3 and 0.1.4
      - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
-       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 15 minutes
-       on 4 threads) on the finished layouts of release 1.1,
-       not on those of release 1.0
+       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 34 minutes
+       on 2 sessions side by side) on the finished layouts of release 1.2
    * - fill trial
-     - the fill trial at the previous outline (run record *Sign-off*,
+     - the fill trial at an earlier outline (run record *Sign-off*,
        section Layout)

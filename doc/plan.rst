@@ -816,13 +816,13 @@ Latency budgets
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle of 3,087.84 by 2,204.16 um (6.81 mm2). The four
-partitions, 1,448.16 by 1,008.00 um each, sit at the corners of the core
+The die is a 1.4:1 rectangle of 3,054.24 by 2,180.64 um (6.66 mm2). The four
+partitions, 1,434.72 by 997.92 um each, sit at the corners of the core
 (10.08 um in from the west and east edges, 11.34 um from the south and north
 edges), placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
-171.36 um (vertical) and 165.06 um (horizontal) across. Transmit pins and
+164.64 um (vertical) and 162.54 um (horizontal) across. Transmit pins and
 ``tx_ingress`` are at the west end of the cross, receive pins,
 ``rx_ingress`` and ``rx_egress`` at the east end, and the register port,
 sleep pins, clocks, reset and the test pins (``test_mode``, ``scan_en``,
@@ -851,35 +851,35 @@ The outline is derived by ``flow/floorplan/outline.py`` as follows.
 #. The blocked area of each macro is the macro, a 5 um halo on three sides
    and the 40 um channel on its pin side, clipped to the core.
 #. The synthesized cell area is grown to the finished layout's by the ratio
-   that finished layouts showed: 602,451 against 499,158 um2 in a
-   partition (20.7%, the first signed-off layout), and 397,628 against
-   292,265 um2 in the top logic (36.0%, the first layout with the setup
-   repair after placement, *Closure at the derived outline*). Scan flops (64 against
-   49 um2 each) and repair make most of it, the clock trees and hold
-   buffers the rest.
-#. A partition of 499,158 um2 synthesized grows to 602,484 um2 and needs
-   971,748 um2 of free core at 62%. With five memories (332,888 um2) and
-   their halos and channels, the solver's partition is 1,445.22 by
-   1,005.48 um. The top's 292,265 um2 grow to 397,481 um2, which need
-   621,064 um2 free at 64%. The horizontal arm must hold a tap table
+   that the last finished layouts showed. Those of release 1.1, the first
+   with clock gates, held 588,678 um2 of cells in a partition against
+   482,444 um2 synthesized (22.0%) and 382,238 against 276,447 um2 in the
+   top logic (38.3%). Scan flops (64 against 49 um2 each) and repair make
+   most of it, the clock trees and hold buffers the rest.
+#. A partition of 482,444 um2 synthesized grows to 588,678 um2 and needs
+   949,480 um2 of free core at 62%. With five memories (332,888 um2) and
+   their halos and channels, the solver's partition is 1,433.97 by
+   997.92 um. The top's 276,447 um2 grow to 382,244 um2, which need
+   597,256 um2 free at 64%. The horizontal arm must hold a tap table
    (64.36 um), its 40 um channel, two halos and a 40 um band of logic, so
-   at least 154.36 um. At equal arms of 167.58 um the cross meets 64%, and
-   the die is 3,078.18 by 2,198.70 um at 1.4:1.
+   at least 154.36 um. At equal arms of 164.23 um the cross meets 64%.
 #. Each partition side is rounded up to 3.36 um (a step on both the
    0.48 um and the 0.42 um track grids, so mirrored copies land on the
-   top's tracks), which gives 1,448.16 by 1,008.00 um and 977,072 um2 free
-   (61.7%). The die height, 2 x 1,008.00 + 167.58 + 2 x 10.08, is rounded up
-   to 2,204.16 um and the width to 1.4 times that, 3,087.84 um. The rows of
-   the top's core then leave arms of 171.36 and 165.06 um and 628,821 um2 of
-   free cross (63.2%).
+   top's tracks), which gives 1,434.72 by 997.92 um and 952,886 um2 free
+   (61.8%). The die height, 2 x 997.92 + 164.23 + 2 x 10.08, is rounded up
+   to 2,180.64 um and the width to 1.4 times that, 3,054.24 um. The rows of
+   the top's core then leave arms of 164.64 and 162.54 um and 599,233 um2 of
+   free cross (63.8%).
 
-No floor is set under either arm. The finished layouts at this outline
-hold 603,319 um2 of cells in a partition (61.7%) and 402,194 um2 in the top
-logic (64.0%), and detailed routing left no violation (``make
-check-floorplan FLOORPLAN_STAGE=6_final`` and ``make check-routes``).
+No floor is set under either arm. The finished layouts of release 1.2 at
+this outline hold 600,307 um2 of cells in a partition (63.0%) and
+385,624 um2 in the top logic (64.4%), both within two points of their
+targets, and detailed routing left no violation (``make check-floorplan
+FLOORPLAN_STAGE=6_final`` and ``make check-routes``). The partition's
+share rose over the derivation's 62% because its repair works against the
+PDK's wider pin capacitance ranges (*Timing with the PDK's cell Liberty*).
 Global routing of the top ended with no gcell edge short of physical
-tracks, its tightest spots at the corners where the arms meet (*Closure at
-the derived outline*). This outline is frozen with the RTL.
+tracks (*Closure at the derived outline*, section Release 1.2). This outline is frozen with the RTL.
 
 Power
 -----

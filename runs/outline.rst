@@ -125,3 +125,94 @@ the top's 23, both final netlists were proven equal to the RTL, and the
 transmit-to-subtractor latency stayed at 29 ``clk_core`` cycles. The
 stricter copy of the kit's antenna deck, which does not count a driver joined only through a higher metal, found
 no marker in the final top's GDS (20 minutes).
+
+Release 1.2: the outline of the gated netlists
+----------------------------------------------
+
+Clock gating took the feedback muxes off 2,661 flops, so release 1.1's
+synthesized cells came to 482,444 um2 in a partition (against 499,158) and
+276,447 um2 in the top logic (against 292,265), while the outline stayed
+that of release 1.0. Its finished layouts held 588,678 um2 of cells in a
+partition (60.2% of the free area) and 382,238 um2 in the top logic
+(60.8%, under its band of 62% to 66%).
+
+The outline was derived again by the same method. The solver's growth is
+now the ratio of release 1.1's finished layouts to their synthesized
+netlists, 22.0% in a partition and 38.3% in the top logic, against 20.7%
+and 36.0% before. At 62% and 64% and 1.4:1 the solver gives equal arms of
+164.23 um and a partition of 1,433.97 by 997.92 um. Rounding the partition
+to the 3.36 um step gives 1,434.72 by 997.92 um with 952,886 um2 free, and
+the die 3,054.24 by 2,180.64 um (6,660,198 um2, 2.1% under release 1.1's
+6,806,093 um2), whose rows leave arms of 164.64 and 162.54 um and
+599,233 um2 of free cross. ``make outline`` wrote the outline, and the
+macros, pins, rows, power grids, scan chains and the top's feed points
+(``make power-sources``) follow from it by the scripts. The memories keep
+their sides. The project's ``signoff/pimc.toml`` now bounds
+``die_area_um2`` at 6,670,000 um2; the locked bound of 6,840,000 um2 is
+unchanged.
+
+Release 1.1's record gave 3,027.36 by 2,160.48 um (6.54 mm2) for this
+derivation. That figure comes from growths of 18% and 33%, which no
+finished layout showed. With the measured growths a 6.54 mm2 die would have
+finished near 64.1% in a partition and 66.5% in the top logic, outside the
+top's band, so this release takes the measured derivation and bounds the
+die at 6.67 mm2 rather than the 6.56 mm2 that was planned from that figure.
+
+The same build repaired the layout against the PDK's cell Liberty
+(*Timing with the PDK's cell Liberty*), which cost the partition 2% of
+cells. Both levels were built from synthesis by ``make gds views`` on 6
+threads, and no setting was changed after the first run:
+
+.. code-block:: text
+
+   placed: setup wns 0.144 ns, tns 0.00 ns at slow, hold -0.098 ns at fast          (pimc_branch)
+   place repair: setup wns -0.119 ns as placed                                      (pimc)
+   placed: setup wns 0.951 ns, tns 0.00 ns at slow, hold -0.122 ns at fast          (pimc)
+   [INFO GRT-9038] Overflow: 64 tracks on 54 gcell edges, 0 edges short of tracks.   (pimc_branch)
+   [INFO GRT-9038] Overflow: 2114 tracks on 1655 gcell edges, 0 edges short of tracks. (pimc)
+   [INFO GRT-9011] Tightest area (2188.8, 1094.4) (2217.6, 1123.2) um: 107% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+The placement slack is read with revision 0.1.4. Global routing left no
+gcell edge short of physical tracks at either level, the top's tightest
+spot now beside the east tap table rather than at the corners of the cross,
+and detailed routing and the repair after it left no violation (``make
+check-routes``).
+
+Figures of release 1.1 come from its release run; those of release 1.2 from
+the whole sign-off runs with ``--record`` on the working build and from
+``make check-floorplan FLOORPLAN_STAGE=6_final``, ``make check-hierarchy``,
+``make check-channels`` and ``make scan-shift`` on the same layouts.
+
+=======================================  ===================  ===================
+figure                                   release 1.1          release 1.2
+=======================================  ===================  ===================
+die (um)                                 3,087.84 x 2,204.16  3,054.24 x 2,180.64
+die area (um2)                           6,806,093            6,660,198
+partition (um)                           1,448.16 x 1,008.00  1,434.72 x 997.92
+arms, vertical and horizontal (um)       171.36, 165.06       164.64, 162.54
+cells, partition, finished (um2)         588,678              600,307
+cells, top logic, finished (um2)         382,238              385,624
+utilization, partition, finished         60.2%                63.0%
+utilization, top logic, finished         60.8%                64.4%
+setup, partition, slow (ns)              +0.284               +0.436
+hold, partition, fast (ns)               +0.042               +0.093
+setup, top, slow (ns)                    +0.878               +0.810
+hold, top, fast (ns)                     +0.114               +0.105
+flat setup, func, slow (ns)              +0.205               +0.373
+flat hold, fast (ns)                     +0.094               +0.093
+clk_core insertion, slow (ns)            2.71 to 3.20         2.64 to 3.24
+clk_core skew, top / partition (ns)      0.43 / 0.37          0.44 / 0.55
+clk_core skew, top to partition (ns)     0.49                 0.60
+clk_tx, clk_rx insertion, slow (ns)      1.61, 1.42           1.55, 1.73
+least recovery / removal (ns)            1.559 / 0.282        1.364 / 0.271
+widest plain channel (um)                11.76                11.34
+static IR drop, top / partition          0.26% / 0.09%        0.26% / 0.12%
+power, partition / block (mW)            28.1 / 140.1         28.2 / 140.2
+router violations, DRC, LVS, antennas    clean                clean
+=======================================  ===================  ===================
+
+The partition's ``clk_core`` skew rose from 0.37 to 0.55 ns and that between
+the top and a partition from 0.49 to 0.60 ns, against limits of 0.6 and
+0.8 ns. The earliest partition flops are the memories' interface
+registers, which the clock plan runs ahead on purpose; the spread of the
+rest was not analysed in this release.

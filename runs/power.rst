@@ -115,8 +115,11 @@ but the utilization of the top logic, 60.8% against 62% to 66% in the same
 outline (the partition's is 60.2%, inside 60% to 64%). The gates took most
 of the feedback muxes off 2,661 flops, the top's synthesized cells fell from
 17,495 to 15,452, and no logic is added to fill the outline.
-The outline solver on the gated netlists would give a die of 3,027.36 x
-2,160.48 um (6.54 mm2) at the targets, which this release does not take.
+This record first gave 3,027.36 x 2,160.48 um (6.54 mm2) as the outline
+that the solver would derive from the gated netlists; that figure used
+growths that no finished layout showed, and the derivation of release 1.2
+gives 3,054.24 x 2,180.64 um (*Closure at the derived outline*, section
+Release 1.2). This release does not change the outline.
 
 What failed on the way
 ----------------------

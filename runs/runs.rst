@@ -379,3 +379,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.391
      - *Power recovery by clock gating*
+   * - outline of the gated netlists, repair against the PDK's cell Liberty
+     - ``pimc_branch``
+     - GDS, sign-off passed, 28.2 mW
+     - +0.436 (sign-off)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 0.600
+     - *Closure at the derived outline*, section Release 1.2; *Timing with the PDK's cell Liberty*
+   * - outline of the gated netlists, repair against the PDK's cell Liberty
+     - ``pimc``
+     - GDS, sign-off passed, 140.2 mW
+     - +0.810 (sign-off)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 0.386
+     - *Closure at the derived outline*, section Release 1.2; *Timing with the PDK's cell Liberty*
