@@ -541,7 +541,7 @@ Every run but the last read the finished layouts of both levels at the
    * - scan chain lengths
      - ``make scan-shift``
    * - density
-     - the kit's density check (``run_drc.py --density_only``, 43 minutes
+     - the kit's density check (``run_drc.py --density_only``, 48 minutes
        on 2 threads beside other runs) on the top's ``6_final.gds``, run and
        tabled by ``make integration-tables``
    * - IR drop, power
