@@ -430,3 +430,52 @@ Found by the testbench and sign-off
        either way.
      - sign-off ``gatesim`` (synthesized and final netlists, three random
        starts and all ones), every testbench run with random start values
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - low
+     - The README named release 1.1 as the commit that adds its record,
+       without its hash, so the commit that the release run built and the
+       commit that records it could not both be found from the README.
+     - The README's table of releases gives, for every release, the commit
+       that the release run built and the commit that records it.
+     - the README's table of releases
+   * - R2
+     - medium
+     - The top logic finished at 60.8% utilization against its band of 62%
+       to 66%, in release 1.0's outline, after the clock gates took most of
+       the feedback muxes off the flops.
+     - The outline is derived again from the gated netlists with the growth
+       that their finished layouts showed, and a finished layout's
+       utilization is judged on both sides of its band.
+     - ``make check-floorplan FLOORPLAN_STAGE=6_final`` (63.0% and 64.4%),
+       ``make check-floorplan-bad`` (the floorplanned top judged as
+       finished)
+   * - R3
+     - high
+     - With the PDK's cell Liberty (revision 0.1.4) the partition read
+       -0.063 ns setup at slow and -0.031 ns hold at fast, so a chip timed
+       with the PDK's revision would see the block fail.
+     - The layouts are repaired against revision 0.1.4, whose wider pin
+       capacitance ranges caused the loss; the views and sign-off stay on
+       revision 0.1.3 (run record *Timing with the PDK's cell Liberty*).
+     - ``make liberty-compare`` in ``make signoff``, with its bad case in
+       CI
+   * - R4
+     - medium
+     - Seven mutants survived release 1.1 and were not analysed.
+     - Each is classified as equivalent or as a test gap with the stimulus
+       and check that would catch it; the tests wait for the testbench to
+       be unlocked.
+     - *Nzega-PIMC plan*, section Surviving mutants
