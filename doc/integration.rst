@@ -387,8 +387,8 @@ supply, so the chip's own drop up to them is not part of these figures.
      - its TopMetal1 supply pins
      - 0.12%
 
-The top's analysis takes an ideal source at both ends of every strap, 71
-points for ``VDD`` and 71 for ``VSS`` (the top's sign-off configuration,
+The top's analysis takes an ideal source at both ends of every strap, 70
+points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
 power-sources``). The drop figures come from the release run's sign-off of
 each level (``ir``, run record *Release 1.2*).

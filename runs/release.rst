@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 takes the outline derived from the gated netlists and repairs
+the layouts against the PDK's cell Liberty (*Closure at the derived
+outline*, section Release 1.2, and *Timing with the PDK's cell Liberty*);
+the RTL is that of release 1.1. Its figures come from ``make signoff`` run
+on a clean clone of commit ``99d06cc``, in a folder of its own with an empty
+``build/``, on 15 cores. The commits after it change the README and the
+integration notes and add this record, nothing that the run reads. The run
+synthesized both levels, took them to GDS and hand-off views, ran the own
+checks on the finished layouts, the equivalence with release 1.0's RTL and
+the Liberty revision check among them, and then ``signoff run --release``
+on the partition and on the top, in 74 minutes (15:33 to 16:47), beside a
+CI run of the same commit and the integration notes' density check on the
+working build. Both levels' final DEF came out identical to those of the
+working build, and the run left the checkout unchanged, the layout pictures
+and the Liberty table included.
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+
+``tb/pending`` was empty. Both ``record`` checks passed against the figures
+that ``--record`` had written from the working build
+(``runs/signoff.csv``), and the goals held: power at most 30.0 and
+150.0 mW, and the top's die at most 6,670,000 um2 besides the locked
+6,840,000 um2:
+
+.. code-block:: text
+
+   figures: ... die_area_um2=1.4317e+06 ... power_mw=28.208 ... setup_slack_ns=0.43579 hold_slack_ns=0.092824 ...   (pimc_branch)
+   figures: ... die_area_um2=6.6602e+06 ... power_mw=140.22 ... setup_slack_ns=0.81027 hold_slack_ns=0.10477 ...   (pimc)
+
+The own checks of the run:
+
+.. code-block:: text
+
+   check_stage: pimc_branch route: PASS (0 failures)
+   check_stage: pimc route: PASS (0 failures)
+   check_floorplan: pimc_branch: PASS (0 failures)
+   check_floorplan: pimc: PASS (0 failures)
+   scan shift: PASS: pimc_branch, 4 chains, 3324 flops, no partition reset
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset
+   flat timing: PASS
+   clocks: PASS
+   resets: PASS
+   channels: PASS
+   Verdict: EQUIVALENT (exit 0)   (each level's final netlist against its RTL)
+   Verdict: EQUIVALENT (exit 0)   (each level's RTL against release 1.0's, mode strict)
+   latency: PASS, worst 29 clk_core over 1004 samples, bound 48
+   check_views: pimc_branch: PASS (0 failures, 0 not run)
+   check_views: pimc: PASS (0 failures, 0 not run)
+   liberty compare: PASS
+
+``check_floorplan`` now judges a finished layout's utilization on both
+sides of its band: 63.0% in the partition and 64.4% in the top logic. CI
+(``make ci``, 28 steps) passed on a clean clone of the same commit in 55
+minutes beside the run.
+
 Release 1.1
 -----------
 

@@ -11,86 +11,102 @@ its own. The design is implemented in IHP SG13G2 at 155 MHz with 22 SRAMs.
 <img src="runs/pimc_routed.png" width="480" alt="pimc routed: four partitions at the corners, top logic and tap tables in the central cross">
 <img src="runs/pimc_branch_routed.png" width="320" alt="pimc_branch routed: memories along the north and west edges">
 
-**Release 1.1.** The register banks that load under an enable sit behind
-clock gates: 27 gates over 1,589 of a partition's 3,324 flops and 45 over
-1,072 of the top's 3,266 (specification, section Clock gating). A partition
-draws 28.1 mW against 40.2 mW in release 1.0, and the block 140.1 mW
-against 194.8 mW, on the same workload and corner. The gated RTL is proven
-equal to release 1.0's at both levels (`make equiv-release`). Both levels
-are signed off: `signoff run --release` passes (`SIGNOFF PASS`) at the
+**Release 1.2.** The outline is derived again from the gated netlists of
+release 1.1: a die of 3,054.24 x 2,180.64 um (6.66 mm2, 2.1% smaller),
+partitions of 1,434.72 x 997.92 um, and the top logic and the partitions
+back within their utilization bands (`runs/outline.rst`, section Release
+1.2). The layouts are repaired against the PDK's cell Liberty (revision
+0.1.4), whose pin capacitance ranges are wider than those of the platform's
+copy (revision 0.1.3) that sign-off reads, so both levels now meet timing
+with either revision, flat and with the partitions' views (`runs/liberty.rst`,
+`make liberty-compare`). The RTL is that of release 1.1. Both levels are
+signed off: `signoff run --release` passes (`SIGNOFF PASS`) at the
 partition and then at the top, with no open item and no testbench item
 listed in `tb/pending`, on the layouts that `make signoff` builds from a
-clean checkout at full size in the outline of release 1.0 (3,087.84 x
-2,204.16 um), 22 memories. The figures below come from that release run,
-whose commit and times are in `runs/release.rst`, and from the project's own
-checks on the same layouts. `runs/power.rst` records the gating and its
-power by unit and group.
+clean checkout at full size, 22 memories. The figures below come from that
+release run, whose commit and times are in `runs/release.rst`, and from the
+project's own checks on the same layouts.
 
-| release | commit | what changed |
-| --- | --- | --- |
-| 1.0 | `215110c` | first sign-off of both levels at the derived outline, hand-off views and integration notes |
-| 1.1 | the commit that adds its record to `runs/release.rst`, run on `cbddc8c` | clock gates on the register banks (power), hold of the fast views checked, hand-off netlists with the antenna diodes, reproducible layout pictures, Liberty 0.1.4 timing for the chip team |
+Release 1.1 put clock gates on the register banks: 27 gates over 1,589 of
+a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
+(specification, section Clock gating, and `runs/power.rst`).
 
-Release 1.0 builds from its commit with the same `make signoff`.
+| release | built from | recorded in | what changed |
+| --- | --- | --- | --- |
+| 1.0 | `bf866d9` | `215110c` | first sign-off of both levels at the derived outline, hand-off views and integration notes |
+| 1.1 | `cbddc8c` | `57e3188` | clock gates on the register banks (power), hold of the fast views checked, hand-off netlists with the antenna diodes, reproducible layout pictures |
+| 1.2 | `99d06cc` | the commit after it that adds its record to `runs/release.rst` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
 
-| target | limit | release 1.1 | release 1.0 | run |
+Releases 1.0 and 1.1 build from their commits with the same `make signoff`.
+
+| target | limit | release 1.2 | release 1.1 | run |
 | --- | --- | --- | --- | --- |
-| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.1 mW, 140.1 mW | 40.2 mW, 194.8 mW | whole sign-off (`power`, `goals`) |
+| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.2 mW, 140.2 mW | 28.1 mW, 140.1 mW | whole sign-off (`power`, `goals`) |
 | throughput per branch | at least 30.72 MSPS | 31.0 MSPS | 31.0 MSPS | testbench `test=capacity` (`bench_branch_msps`) |
-| receive in to out | at most 20 clk_rx | at most 13, checked on every sample | checked on every sample | every testbench run |
+| receive in to out | at most 20 clk_rx | at most 13, checked on every sample | same | every testbench run |
 | restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | 265 | testbench `test=stop_pin`, `test=stop_gradient` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | 29 | 29 | `make latency` |
 | port opening after a reset | as the interface manual gives | in its window at every release | same | testbench `test=reset` |
-| setup and hold, every mode and corner | not negative | partition +0.284 / +0.042 ns, top +0.878 / +0.114 ns (setup slow, hold fast) | +0.303 / +0.078, +0.590 / +0.092 | whole sign-off (`slack`) |
-| clock gates' enables, every mode and corner | not negative | setup +1.642 ns, hold +0.351 ns, least of 153 gates | no gates | `make check-hierarchy` (flat) |
-| flat timing across the hierarchy | not negative | setup +0.205 ns (func, slow), hold +0.094 ns (fast) | +0.231 / +0.071 | `make check-hierarchy` |
-| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.71 to 3.20 ns; top 0.43, partition 0.37, top to partition 0.49 ns | 2.75 to 3.21; 0.38, 0.37, 0.46 | `make check-clocks` |
-| clk_tx, clk_rx insertion | 2.7 ns | 1.61 ns, 1.42 ns | 1.14, 1.12 | `make check-clocks` |
-| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.559 ns and 0.282 ns | 1.219, 0.294 | `make check-resets` |
-| static IR drop | 2% top, 1% partition | 0.26%, 0.09% | 0.35%, 0.11% | whole sign-off (`ir`) |
-| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 60.2%, **60.8% (not met)** | 61.7%, 64.0% | `make check-floorplan FLOORPLAN_STAGE=6_final` |
-| plain channels outside the cross | at most 40 um | 11.76 um | 11.76 um | `make check-channels` |
+| setup and hold, every mode and corner | not negative | partition +0.436 / +0.093 ns, top +0.810 / +0.105 ns (setup slow, hold fast) | +0.284 / +0.042, +0.878 / +0.114 | whole sign-off (`slack`) |
+| setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.133 / +0.071 ns, top with the views +0.507 / +0.089 ns, flat +0.133 / +0.071 ns (setup slow, hold fast) | partition -0.063 / -0.031 ns | `make liberty-compare` |
+| clock gates' enables, every mode and corner | not negative | setup +1.911 ns, hold +0.371 ns, least of 153 gates | +1.642, +0.351 | `make check-hierarchy` (flat) |
+| flat timing across the hierarchy | not negative | setup +0.373 ns (func, slow), hold +0.093 ns (fast) | +0.205 / +0.094 | `make check-hierarchy` |
+| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.64 to 3.24 ns; top 0.44, partition 0.55, top to partition 0.60 ns | 2.71 to 3.20; 0.43, 0.37, 0.49 | `make check-clocks` |
+| clk_tx, clk_rx insertion | 2.7 ns | 1.55 ns, 1.73 ns | 1.61, 1.42 | `make check-clocks` |
+| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.364 ns and 0.271 ns | 1.559, 0.282 | `make check-resets` |
+| static IR drop | 2% top, 1% partition | 0.26%, 0.12% | 0.26%, 0.09% | whole sign-off (`ir`) |
+| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 63.0%, 64.4% | 60.2%, **60.8% (not met)** | `make check-floorplan FLOORPLAN_STAGE=6_final` |
+| plain channels outside the cross | at most 40 um | 11.34 um | 11.76 um | `make check-channels` |
 | scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted | same | `make scan-shift` |
-| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 | 3,087.84 x 2,204.16 um, 6,806,093 um2 | same | whole sign-off (`goals`) |
-| cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,452 synthesized cells | 38,304, 17,495 | whole sign-off (`size`) |
+| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,670,000 um2 (goal of 1.2) | 3,054.24 x 2,180.64 um, 6,660,198 um2 | 3,087.84 x 2,204.16 um, 6,806,093 um2 | whole sign-off (`goals`) |
+| cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,452 synthesized cells | same | whole sign-off (`size`) |
 | DRC, LVS, antennas | clean | clean at both levels | clean | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100%, 100% | whole sign-off (`coverage`) |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | 28/30, 20/20; 30/30, 17/20 | whole sign-off (`mutants`) |
-| equal to release 1.0's RTL | proven | both levels, by equivalence from the first cycle | | `make equiv-release` |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; survivors analysed (specification, section Surviving mutants) | 29/30, 19/20; 28/30, 17/20 | whole sign-off (`mutants`) |
+| equal to release 1.0's RTL | proven | both levels, by equivalence from the first cycle | same | `make equiv-release` |
 
 The make targets of the own checks read the finished layouts with
 `FLOW_LAST_STAGE=6_final` in the environment.
 
 ### Closed and open
 
-Closed at this release: every target above but one, the power goals of
-both levels, the equivalence of the gated RTL with release 1.0's, hold of
-the fast hand-off views, and pictures that stay the same for the same
-layout.
+Closed at this release: every target above, the utilization bands of both
+levels at the derived outline, the die-area goal, setup and hold with the
+PDK's cell Liberty 0.1.4 at both levels (flat and with the partitions'
+views), the Liberty comparison as a check with a verdict in `make signoff`,
+and the analysis of the seven mutants that survived release 1.1.
 
 Open, and listed with their reasons:
 
-* Utilization of the top logic is 60.8% against 62% to 66%. The gates
-  took most of the feedback muxes off 2,661 flops, and the top lost more
-  cells than its clock gates and trees added, while the outline stays that of
-  release 1.0. The outline solver on the gated netlists would give
-  3,027.36 x 2,160.48 um (6.54 mm2) at 62% and 64%; no logic is added to
-  fill the outline. The partition's 60.2% lies within its band.
+* The die is 6.66 mm2 and its goal 6.67 mm2, not the 6.56 mm2 that was
+  planned. That plan took 6.54 mm2 from release 1.1's record, which grew
+  the synthesized area by 18% and 33% where the finished layouts showed
+  22.0% and 38.3%; at 6.54 mm2 the top logic would have finished near
+  66.5%, outside its band (`runs/outline.rst`, section Release 1.2).
+* The surviving mutants are analysed but no test is added while the
+  testbench is locked. Four are equivalent (partition 95 only inside the
+  top) and three are test gaps: the stop gate of branch 2 stuck open
+  (top 16), a stop of branch 1 that closes its gate before its tap fetch
+  (top 107), and bit 31 of a corrected-sample counter (top 22, 2^31 samples
+  away). No run of the testbench observes that a branch clock actually
+  stops: the stop runs check the stop and restart sequence, the held values
+  and the resumption, which do not depend on the gate closing
+  (specification, section Surviving mutants).
+* The partition's `clk_core` skew is 0.55 ns against 0.6 ns, and top to
+  partition 0.60 ns against 0.8 ns, up from 0.37 and 0.49 ns; the spread
+  was not analysed.
 * No metal or active fill is drawn, so the kit's density check, which a
   block's sign-off does not run, finds every metal layer and Activ under
   its minimum (`doc/integration.rst`, section Fill and density).
-* Two mutants of the partition survive (`u_gradient.half` and
-  `u_slot_engine.history_count` never reset), and five of the top run: in its whole draw the stop gate enable of branch 2 stuck at 1 and the top bit of a 32-bit corrected-sample counter stuck at 0, and three control mutants of the partitions' update logic as the top draws them (sign-off numbers 97, 107 and 109); none of the five was analysed in this release.
-* With the PDK's newer cell Liberty (revision 0.1.4) the partition's setup
-  at the slow corner reads -0.063 ns and its hold at the fast corner
-  -0.031 ns (`doc/integration.rst`); the flow and
-  sign-off read the platform's revision 0.1.3, which the limits name. This
-  is information for the chip team.
 * The testbench, locked as released, reads `reg_ack` at the same `clk_reg`
   edge that updates it, so the project's simulator and Verilator take
   different numbers of cycles for a register transfer. The workload's run
   is 28.6 us longer in the project's simulator, which the activity tables
   (`make bank-activity`) use, than in the one that sign-off's power uses.
+* As the testbench reads, the second `SOFT_RESET` write to branch 2 in
+  `test=softreset` arrives after the first soft reset has ended, so the
+  case in which a second request is dropped is not exercised (found by
+  reading the bench, not confirmed in simulation).
 * The integration notes and the specification list what the runs leave
   out: capture in scan, timing with the chip's fill and two clocks held
   through one reset.
@@ -145,9 +161,9 @@ it for the power report of release 1.0 (clock gates on the register banks),
 and twice more for failing checks of the gated RTL: sign-off's netlist
 simulation from random start values (the gates of banks with a reset open
 while the reset is asserted) and sign-off's reading of the RTL (arrays stay
-written by one process). The die outline is that of release 1.0. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+written by one process). Release 1.2 keeps the RTL of release 1.1 and
+changes the outline and the layout flow. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 `NTERMS`, the number of basis terms per branch, is 3. At 4 a partition
 synthesized to 43,971 cells against 37,159 at 3, and 3 is the nearer to the
@@ -168,8 +184,8 @@ a sign-off.
     make ci
 
 `.ci/run` installs the Python packages that the model imports and runs it
-(27 steps; on a clean clone of commit `8a961be`, beside a sign-off run on
-the same machine, it passed in 50 minutes). It checks that the generated cases are
+(28 steps; on a clean clone of commit `99d06cc`, beside the release run on
+the same machine, it passed in 55 minutes). It checks that the generated cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, synthesizes both levels and takes them through placement,
 clock trees, routing, the last repair, fill, GDS and the hand-off views at
@@ -179,7 +195,8 @@ marker or a net without wires, checks the floorplan, pin edges, feed points
 and scan targets and utilization on the finished layouts, shifts a pattern
 through every scan chain, proves both final netlists equal to the RTL and both levels' RTL equal to
 release 1.0's,
-checks the hand-off views, measures the transmit-to-subtractor latency and
+checks the hand-off views, judges the Liberty revision comparison on a bad
+set of session logs, measures the transmit-to-subtractor latency and
 the plain channels, runs a four-state reset simulation in which no control
 output may be unknown after reset, and runs `signoff run --early` on both
 placed databases. Each own check is also run once on a bad input, where it
@@ -190,11 +207,11 @@ of open items while the testbench is locked, with their figures.
 runs the own checks on the finished layouts (flat timing in every mode at
 the slow and fast corners, clock insertion and skew, reset release,
 channels, utilization, scan shift, equivalence with the RTL and with
-release 1.0, latency, the views) and
+release 1.0, latency, the views, timing with both cell Liberty revisions) and
 then `signoff run --release` at each level, the partition first. It is not
 part of CI; its last run is recorded in `runs/release.rst`.
 `make integration-tables` writes the generated tables of the integration
-notes from the finished top (about 20 minutes, most of it the kit's density
+notes from the finished top (about 50 minutes, most of it the kit's density
 check).
 
 ## Layout of the repository
