@@ -35,7 +35,7 @@ a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
 | --- | --- | --- | --- |
 | 1.0 | `bf866d9` | `215110c` | first sign-off of both levels at the derived outline, hand-off views and integration notes |
 | 1.1 | `cbddc8c` | `57e3188` | clock gates on the register banks (power), hold of the fast views checked, hand-off netlists with the antenna diodes, reproducible layout pictures |
-| 1.2 | `99d06cc` | the commit after it that adds its record to `runs/release.rst` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
+| 1.2 | `99d06cc` | `e332329` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
 
 Releases 1.0 and 1.1 build from their commits with the same `make signoff`.
 
