@@ -2,7 +2,9 @@ Sign-off
 ========
 
 This record is that of release 1.0. The sign-off of release 1.1, with its
-clock-gated banks, is in *Power recovery by clock gating* and *Release 1.1*.
+clock-gated banks, is in *Power recovery by clock gating* and *Release 1.1*,
+and that of release 1.2, at the outline of the gated netlists, in *Closure
+at the derived outline*, section Release 1.2, and *Release 1.2*.
 
 Both levels are signed off at the outline that the utilization targets
 give (*Closure at the derived outline*) by the release run of ``make
