@@ -127,49 +127,49 @@ max = 150.0
 # release 1.2: the outline derived from the gated netlists, 3,054.24 x 2,180.64 um (6,660,198 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 6670000.0
+max = 6560000.0
 
 # the kit's top layer is TopMetal2, so the chip's grid can join the top's horizontal TopMetal2 straps (6 um wide,
 # 60 um apart, flow/scripts/pdn_top.tcl) only where they meet the die's west and east edges: those ends are the
 # feed points, 1 um inside the edge
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.0, 71.34], ["TopMetal2", 3053.24, 71.34], ["TopMetal2", 1.0, 131.34], ["TopMetal2", 3053.24, 131.34],
-  ["TopMetal2", 1.0, 191.34], ["TopMetal2", 3053.24, 191.34], ["TopMetal2", 1.0, 251.34], ["TopMetal2", 3053.24, 251.34],
-  ["TopMetal2", 1.0, 311.34], ["TopMetal2", 3053.24, 311.34], ["TopMetal2", 1.0, 371.34], ["TopMetal2", 3053.24, 371.34],
-  ["TopMetal2", 1.0, 431.34], ["TopMetal2", 3053.24, 431.34], ["TopMetal2", 1.0, 491.34], ["TopMetal2", 3053.24, 491.34],
-  ["TopMetal2", 1.0, 551.34], ["TopMetal2", 3053.24, 551.34], ["TopMetal2", 1.0, 611.34], ["TopMetal2", 3053.24, 611.34],
-  ["TopMetal2", 1.0, 671.34], ["TopMetal2", 3053.24, 671.34], ["TopMetal2", 1.0, 731.34], ["TopMetal2", 3053.24, 731.34],
-  ["TopMetal2", 1.0, 791.34], ["TopMetal2", 3053.24, 791.34], ["TopMetal2", 1.0, 851.34], ["TopMetal2", 3053.24, 851.34],
-  ["TopMetal2", 1.0, 911.34], ["TopMetal2", 3053.24, 911.34], ["TopMetal2", 1.0, 971.34], ["TopMetal2", 3053.24, 971.34],
-  ["TopMetal2", 1.0, 1031.34], ["TopMetal2", 3053.24, 1031.34], ["TopMetal2", 1.0, 1091.34], ["TopMetal2", 3053.24, 1091.34],
-  ["TopMetal2", 1.0, 1151.34], ["TopMetal2", 3053.24, 1151.34], ["TopMetal2", 1.0, 1211.34], ["TopMetal2", 3053.24, 1211.34],
-  ["TopMetal2", 1.0, 1271.34], ["TopMetal2", 3053.24, 1271.34], ["TopMetal2", 1.0, 1331.34], ["TopMetal2", 3053.24, 1331.34],
-  ["TopMetal2", 1.0, 1391.34], ["TopMetal2", 3053.24, 1391.34], ["TopMetal2", 1.0, 1451.34], ["TopMetal2", 3053.24, 1451.34],
-  ["TopMetal2", 1.0, 1511.34], ["TopMetal2", 3053.24, 1511.34], ["TopMetal2", 1.0, 1571.34], ["TopMetal2", 3053.24, 1571.34],
-  ["TopMetal2", 1.0, 1631.34], ["TopMetal2", 3053.24, 1631.34], ["TopMetal2", 1.0, 1691.34], ["TopMetal2", 3053.24, 1691.34],
-  ["TopMetal2", 1.0, 1751.34], ["TopMetal2", 3053.24, 1751.34], ["TopMetal2", 1.0, 1811.34], ["TopMetal2", 3053.24, 1811.34],
-  ["TopMetal2", 1.0, 1871.34], ["TopMetal2", 3053.24, 1871.34], ["TopMetal2", 1.0, 1931.34], ["TopMetal2", 3053.24, 1931.34],
-  ["TopMetal2", 1.0, 1991.34], ["TopMetal2", 3053.24, 1991.34], ["TopMetal2", 1.0, 2051.34], ["TopMetal2", 3053.24, 2051.34],
-  ["TopMetal2", 1.0, 2111.34], ["TopMetal2", 3053.24, 2111.34],
+  ["TopMetal2", 1.0, 71.34], ["TopMetal2", 3029.72, 71.34], ["TopMetal2", 1.0, 131.34], ["TopMetal2", 3029.72, 131.34],
+  ["TopMetal2", 1.0, 191.34], ["TopMetal2", 3029.72, 191.34], ["TopMetal2", 1.0, 251.34], ["TopMetal2", 3029.72, 251.34],
+  ["TopMetal2", 1.0, 311.34], ["TopMetal2", 3029.72, 311.34], ["TopMetal2", 1.0, 371.34], ["TopMetal2", 3029.72, 371.34],
+  ["TopMetal2", 1.0, 431.34], ["TopMetal2", 3029.72, 431.34], ["TopMetal2", 1.0, 491.34], ["TopMetal2", 3029.72, 491.34],
+  ["TopMetal2", 1.0, 551.34], ["TopMetal2", 3029.72, 551.34], ["TopMetal2", 1.0, 611.34], ["TopMetal2", 3029.72, 611.34],
+  ["TopMetal2", 1.0, 671.34], ["TopMetal2", 3029.72, 671.34], ["TopMetal2", 1.0, 731.34], ["TopMetal2", 3029.72, 731.34],
+  ["TopMetal2", 1.0, 791.34], ["TopMetal2", 3029.72, 791.34], ["TopMetal2", 1.0, 851.34], ["TopMetal2", 3029.72, 851.34],
+  ["TopMetal2", 1.0, 911.34], ["TopMetal2", 3029.72, 911.34], ["TopMetal2", 1.0, 971.34], ["TopMetal2", 3029.72, 971.34],
+  ["TopMetal2", 1.0, 1031.34], ["TopMetal2", 3029.72, 1031.34], ["TopMetal2", 1.0, 1091.34], ["TopMetal2", 3029.72, 1091.34],
+  ["TopMetal2", 1.0, 1151.34], ["TopMetal2", 3029.72, 1151.34], ["TopMetal2", 1.0, 1211.34], ["TopMetal2", 3029.72, 1211.34],
+  ["TopMetal2", 1.0, 1271.34], ["TopMetal2", 3029.72, 1271.34], ["TopMetal2", 1.0, 1331.34], ["TopMetal2", 3029.72, 1331.34],
+  ["TopMetal2", 1.0, 1391.34], ["TopMetal2", 3029.72, 1391.34], ["TopMetal2", 1.0, 1451.34], ["TopMetal2", 3029.72, 1451.34],
+  ["TopMetal2", 1.0, 1511.34], ["TopMetal2", 3029.72, 1511.34], ["TopMetal2", 1.0, 1571.34], ["TopMetal2", 3029.72, 1571.34],
+  ["TopMetal2", 1.0, 1631.34], ["TopMetal2", 3029.72, 1631.34], ["TopMetal2", 1.0, 1691.34], ["TopMetal2", 3029.72, 1691.34],
+  ["TopMetal2", 1.0, 1751.34], ["TopMetal2", 3029.72, 1751.34], ["TopMetal2", 1.0, 1811.34], ["TopMetal2", 3029.72, 1811.34],
+  ["TopMetal2", 1.0, 1871.34], ["TopMetal2", 3029.72, 1871.34], ["TopMetal2", 1.0, 1931.34], ["TopMetal2", 3029.72, 1931.34],
+  ["TopMetal2", 1.0, 1991.34], ["TopMetal2", 3029.72, 1991.34], ["TopMetal2", 1.0, 2051.34], ["TopMetal2", 3029.72, 2051.34],
+  ["TopMetal2", 1.0, 2111.34], ["TopMetal2", 3029.72, 2111.34],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.0, 41.34], ["TopMetal2", 3053.24, 41.34], ["TopMetal2", 1.0, 101.34], ["TopMetal2", 3053.24, 101.34],
-  ["TopMetal2", 1.0, 161.34], ["TopMetal2", 3053.24, 161.34], ["TopMetal2", 1.0, 221.34], ["TopMetal2", 3053.24, 221.34],
-  ["TopMetal2", 1.0, 281.34], ["TopMetal2", 3053.24, 281.34], ["TopMetal2", 1.0, 341.34], ["TopMetal2", 3053.24, 341.34],
-  ["TopMetal2", 1.0, 401.34], ["TopMetal2", 3053.24, 401.34], ["TopMetal2", 1.0, 461.34], ["TopMetal2", 3053.24, 461.34],
-  ["TopMetal2", 1.0, 521.34], ["TopMetal2", 3053.24, 521.34], ["TopMetal2", 1.0, 581.34], ["TopMetal2", 3053.24, 581.34],
-  ["TopMetal2", 1.0, 641.34], ["TopMetal2", 3053.24, 641.34], ["TopMetal2", 1.0, 701.34], ["TopMetal2", 3053.24, 701.34],
-  ["TopMetal2", 1.0, 761.34], ["TopMetal2", 3053.24, 761.34], ["TopMetal2", 1.0, 821.34], ["TopMetal2", 3053.24, 821.34],
-  ["TopMetal2", 1.0, 881.34], ["TopMetal2", 3053.24, 881.34], ["TopMetal2", 1.0, 941.34], ["TopMetal2", 3053.24, 941.34],
-  ["TopMetal2", 1.0, 1001.34], ["TopMetal2", 3053.24, 1001.34], ["TopMetal2", 1.0, 1061.34], ["TopMetal2", 3053.24, 1061.34],
-  ["TopMetal2", 1.0, 1121.34], ["TopMetal2", 3053.24, 1121.34], ["TopMetal2", 1.0, 1181.34], ["TopMetal2", 3053.24, 1181.34],
-  ["TopMetal2", 1.0, 1241.34], ["TopMetal2", 3053.24, 1241.34], ["TopMetal2", 1.0, 1301.34], ["TopMetal2", 3053.24, 1301.34],
-  ["TopMetal2", 1.0, 1361.34], ["TopMetal2", 3053.24, 1361.34], ["TopMetal2", 1.0, 1421.34], ["TopMetal2", 3053.24, 1421.34],
-  ["TopMetal2", 1.0, 1481.34], ["TopMetal2", 3053.24, 1481.34], ["TopMetal2", 1.0, 1541.34], ["TopMetal2", 3053.24, 1541.34],
-  ["TopMetal2", 1.0, 1601.34], ["TopMetal2", 3053.24, 1601.34], ["TopMetal2", 1.0, 1661.34], ["TopMetal2", 3053.24, 1661.34],
-  ["TopMetal2", 1.0, 1721.34], ["TopMetal2", 3053.24, 1721.34], ["TopMetal2", 1.0, 1781.34], ["TopMetal2", 3053.24, 1781.34],
-  ["TopMetal2", 1.0, 1841.34], ["TopMetal2", 3053.24, 1841.34], ["TopMetal2", 1.0, 1901.34], ["TopMetal2", 3053.24, 1901.34],
-  ["TopMetal2", 1.0, 1961.34], ["TopMetal2", 3053.24, 1961.34], ["TopMetal2", 1.0, 2021.34], ["TopMetal2", 3053.24, 2021.34],
-  ["TopMetal2", 1.0, 2081.34], ["TopMetal2", 3053.24, 2081.34], ["TopMetal2", 1.0, 2141.34], ["TopMetal2", 3053.24, 2141.34],
+  ["TopMetal2", 1.0, 41.34], ["TopMetal2", 3029.72, 41.34], ["TopMetal2", 1.0, 101.34], ["TopMetal2", 3029.72, 101.34],
+  ["TopMetal2", 1.0, 161.34], ["TopMetal2", 3029.72, 161.34], ["TopMetal2", 1.0, 221.34], ["TopMetal2", 3029.72, 221.34],
+  ["TopMetal2", 1.0, 281.34], ["TopMetal2", 3029.72, 281.34], ["TopMetal2", 1.0, 341.34], ["TopMetal2", 3029.72, 341.34],
+  ["TopMetal2", 1.0, 401.34], ["TopMetal2", 3029.72, 401.34], ["TopMetal2", 1.0, 461.34], ["TopMetal2", 3029.72, 461.34],
+  ["TopMetal2", 1.0, 521.34], ["TopMetal2", 3029.72, 521.34], ["TopMetal2", 1.0, 581.34], ["TopMetal2", 3029.72, 581.34],
+  ["TopMetal2", 1.0, 641.34], ["TopMetal2", 3029.72, 641.34], ["TopMetal2", 1.0, 701.34], ["TopMetal2", 3029.72, 701.34],
+  ["TopMetal2", 1.0, 761.34], ["TopMetal2", 3029.72, 761.34], ["TopMetal2", 1.0, 821.34], ["TopMetal2", 3029.72, 821.34],
+  ["TopMetal2", 1.0, 881.34], ["TopMetal2", 3029.72, 881.34], ["TopMetal2", 1.0, 941.34], ["TopMetal2", 3029.72, 941.34],
+  ["TopMetal2", 1.0, 1001.34], ["TopMetal2", 3029.72, 1001.34], ["TopMetal2", 1.0, 1061.34], ["TopMetal2", 3029.72, 1061.34],
+  ["TopMetal2", 1.0, 1121.34], ["TopMetal2", 3029.72, 1121.34], ["TopMetal2", 1.0, 1181.34], ["TopMetal2", 3029.72, 1181.34],
+  ["TopMetal2", 1.0, 1241.34], ["TopMetal2", 3029.72, 1241.34], ["TopMetal2", 1.0, 1301.34], ["TopMetal2", 3029.72, 1301.34],
+  ["TopMetal2", 1.0, 1361.34], ["TopMetal2", 3029.72, 1361.34], ["TopMetal2", 1.0, 1421.34], ["TopMetal2", 3029.72, 1421.34],
+  ["TopMetal2", 1.0, 1481.34], ["TopMetal2", 3029.72, 1481.34], ["TopMetal2", 1.0, 1541.34], ["TopMetal2", 3029.72, 1541.34],
+  ["TopMetal2", 1.0, 1601.34], ["TopMetal2", 3029.72, 1601.34], ["TopMetal2", 1.0, 1661.34], ["TopMetal2", 3029.72, 1661.34],
+  ["TopMetal2", 1.0, 1721.34], ["TopMetal2", 3029.72, 1721.34], ["TopMetal2", 1.0, 1781.34], ["TopMetal2", 3029.72, 1781.34],
+  ["TopMetal2", 1.0, 1841.34], ["TopMetal2", 3029.72, 1841.34], ["TopMetal2", 1.0, 1901.34], ["TopMetal2", 3029.72, 1901.34],
+  ["TopMetal2", 1.0, 1961.34], ["TopMetal2", 3029.72, 1961.34], ["TopMetal2", 1.0, 2021.34], ["TopMetal2", 3029.72, 2021.34],
+  ["TopMetal2", 1.0, 2081.34], ["TopMetal2", 3029.72, 2081.34], ["TopMetal2", 1.0, 2141.34], ["TopMetal2", 3029.72, 2141.34],
 ]

@@ -16,20 +16,22 @@ TOP_UTILIZATION = 0.64
 ASPECT = 1.4
 EDGE = 10.08
 HALO = 5.0
-CHANNEL = 40.0
+ROW = 3.78
+# four rows between the halos: the interface registers fill two, and with three the mouths of the stacked
+# channels ran short of tracks
+CHANNEL = 2 * HALO + 4 * ROW
 PIN_REACH = 300.0
 MIN_LOGIC_BAND = 40.0
 
 # Scan flops, repair, the clock trees, hold buffers and antenna diodes add area after synthesis, so the
 # synthesized area is grown by the ratio that the last finished layouts showed. Those of the gated netlists
-# held 588,678 um2 of cells in a partition against 482,444 synthesized, and 382,238 um2 of top logic against
+# held 600,307 um2 of cells in a partition against 482,444 synthesized, and 385,624 um2 of top logic against
 # 276,447. The utilization targets hold for the finished layout.
-LAYOUT_GROWTH = {"pimc_branch": 0.2202, "pimc": 0.3827}
+LAYOUT_GROWTH = {"pimc_branch": 0.2443, "pimc": 0.3949}
 PARTITION_MARGIN = (4.8, 3.78)
 
-# grids: rows and sites of the cells, and a step that is on the Metal2 (0.48) and Metal3 (0.42) tracks
+# grids: sites of the cells, and a step that is on the Metal2 (0.48) and Metal3 (0.42) tracks
 SITE = 0.48
-ROW = 3.78
 STEP = 3.36
 
 HISTORY = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -200,6 +202,24 @@ def solve(branch_area, top_area, masters):
     return arm_x, arm_y, width, height
 
 
+def round_die(partition, top_area, masters):
+    """The die on the step grid whose cross comes nearest the top's target, each arm wide enough for a tap table."""
+    part_width, part_height = partition
+    least = 2 * HALO + masters[TAPS].height + CHANNEL + MIN_LOGIC_BAND
+    lowest = ceil_to(2 * part_height + least + 2 * EDGE, STEP)
+    best = None
+    for steps in range(40):
+        height = lowest + steps * STEP
+        width = ceil_to(max(ASPECT * height, 2 * part_width + least + 2 * EDGE), STEP)
+        arm_x, arm_y, free = top_layout(width, height, partition, masters, HALO)[3:]
+        if min(arm_x[1] - arm_x[0], arm_y[1] - arm_y[0]) < least:
+            continue
+        miss = abs(top_area / free - TOP_UTILIZATION)
+        if best is None or miss < best[0]:
+            best = (miss, width, height)
+    return best[1], best[2]
+
+
 def pin_zones_partition(width, height):
     """Inner edges in the R0 frame, whose inner corner is the south-east one."""
     reach = PIN_REACH - 2 * HALO
@@ -250,8 +270,7 @@ def main():
 
     part_width = ceil_to(width, STEP)
     part_height = ceil_to(height, STEP)
-    die_height = ceil_to(2 * part_height + arm_y + 2 * EDGE, STEP)
-    die_width = ceil_to(max(ASPECT * die_height, 2 * part_width + arm_x + 2 * EDGE), STEP)
+    die_width, die_height = round_die((part_width, part_height), inputs["pimc"]["layout_area_um2"], masters)
     core, macros, free = partition_layout(part_width, part_height, masters)
     top_core, places, tables, arm_x, arm_y, top_free = top_layout(
         die_width, die_height, (part_width, part_height), masters, HALO)
