@@ -2,3 +2,5 @@
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 export ECO_SETUP_MARGIN = 0.03
+# rounds of repair and reroute at most
+export ECO_ROUNDS = 3

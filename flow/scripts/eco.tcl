@@ -67,7 +67,15 @@ eco_hold_test_mode 0
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_hold_test_mode 1
 
-if {[eco_violators] > 0 || [worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+# A rerouted net can run longer than its estimate, round a memory where the channel is full, so the round is
+# repeated on the new wires until nothing is left to repair.
+set round 0
+while {[eco_violators] > 0 || [worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+  incr round
+  if {$round > $::env(ECO_ROUNDS)} {
+    puts "eco: violations left after $::env(ECO_ROUNDS) rounds"
+    break
+  }
   set before [eco_net_pins $block]
   global_route -start_incremental
   eco_hold_test_mode 0
@@ -91,7 +99,7 @@ if {[eco_violators] > 0 || [worst_slack -max -corner slow] < 0 || [worst_slack -
       incr touched
     }
   }
-  puts "eco: $touched nets touched"
+  puts "eco: round $round, $touched nets touched"
   global_route -end_incremental
   set markers $::env(REPORTS_DIR)/6_eco_drc.rpt
   file delete $markers
@@ -100,7 +108,7 @@ if {[eco_violators] > 0 || [worst_slack -max -corner slow] < 0 || [worst_slack -
     error "eco: the reroute left violations, in $markers"
   }
   eco_extract 6_eco_after
-  eco_figures after
+  eco_figures "after round $round"
 }
 
 filler_placement $::env(FILL_CELLS)
