@@ -816,13 +816,13 @@ Latency budgets
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle of 3,054.24 by 2,180.64 um (6.66 mm2). The four
-partitions, 1,434.72 by 997.92 um each, sit at the corners of the core
+The die is a 1.4:1 rectangle of 3,030.72 by 2,163.84 um (6.56 mm2). The four
+partitions, 1,424.64 by 991.20 um each, sit at the corners of the core
 (10.08 um in from the west and east edges, 11.34 um from the south and north
 edges), placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
-164.64 um (vertical) and 162.54 um (horizontal) across. Transmit pins and
+161.28 um (vertical) and 157.08 um (horizontal) across. Transmit pins and
 ``tx_ingress`` are at the west end of the cross, receive pins,
 ``rx_ingress`` and ``rx_egress`` at the east end, and the register port,
 sleep pins, clocks, reset and the test pins (``test_mode``, ``scan_en``,
@@ -836,8 +836,13 @@ Inside a partition (R0 frame, inner corner at the south-east) the memories
 form an L along the outer edges: the two history memories in a row along
 the north edge, and the two basis snapshot memories and the error snapshot
 stacked under the west one along the west edge. Every macro keeps R0 or MX,
-with its pin edge toward the logic and a 40 um channel beside it that holds
-its interface registers. ``interp`` and ``fir`` lie under the history row,
+with its pin edge toward the logic and a channel beside it that holds its
+interface registers. The channel is four cell rows between the halos
+(25.12 um). The 48 read registers of a 256x48 memory fill one row and part
+of the next, and the rest of the channel carries the memory's pins out to
+the logic. Stacked memories stand 28.64 um apart, since the macros stay on
+the row grid. With three rows the mouths of these channels ran short of
+routing tracks. ``interp`` and ``fir`` lie under the history row,
 ``gradient`` beside the snapshot column, and ``subtract`` and ``corr_fifo``
 at the inner corner.
 
@@ -849,37 +854,37 @@ and antenna diodes. Plain channels outside the cross are at most 40 um.
 The outline is derived by ``flow/floorplan/outline.py`` as follows.
 
 #. The blocked area of each macro is the macro, a 5 um halo on three sides
-   and the 40 um channel on its pin side, clipped to the core.
+   and the 25.12 um channel on its pin side, clipped to the core.
 #. The synthesized cell area is grown to the finished layout's by the ratio
-   that the last finished layouts showed. Those of release 1.1, the first
-   with clock gates, held 588,678 um2 of cells in a partition against
-   482,444 um2 synthesized (22.0%) and 382,238 against 276,447 um2 in the
-   top logic (38.3%). Scan flops (64 against 49 um2 each) and repair make
-   most of it, the clock trees and hold buffers the rest.
-#. A partition of 482,444 um2 synthesized grows to 588,678 um2 and needs
-   949,480 um2 of free core at 62%. With five memories (332,888 um2) and
-   their halos and channels, the solver's partition is 1,433.97 by
-   997.92 um. The top's 276,447 um2 grow to 382,244 um2, which need
-   597,256 um2 free at 64%. The horizontal arm must hold a tap table
-   (64.36 um), its 40 um channel, two halos and a 40 um band of logic, so
-   at least 154.36 um. At equal arms of 164.23 um the cross meets 64%.
+   that the last finished layouts showed. Those of release 1.2 held
+   600,307 um2 of cells in a partition against 482,444 um2 synthesized
+   (24.4%) and 385,624 against 276,447 um2 in the top logic (39.5%). Scan
+   flops (64 against 49 um2 each) and repair make most of it, the clock
+   trees, tie cells and hold buffers the rest.
+#. A partition of 482,444 um2 synthesized grows to 600,304 um2 and needs
+   968,233 um2 of free core at 62%. With five memories (332,888 um2) and
+   their halos and channels, the solver's partition is 1,423.25 by
+   990.36 um. The top's 276,447 um2 grow to 385,616 um2, which need
+   602,526 um2 free at 64%. The horizontal arm must hold a tap table
+   (64.36 um), its channel, two halos and a 40 um band of logic, so at
+   least 139.48 um. At equal arms of 163.58 um the cross meets 64%.
 #. Each partition side is rounded up to 3.36 um (a step on both the
    0.48 um and the 0.42 um track grids, so mirrored copies land on the
-   top's tracks), which gives 1,434.72 by 997.92 um and 952,886 um2 free
-   (61.8%). The die height, 2 x 997.92 + 164.23 + 2 x 10.08, is rounded up
-   to 2,180.64 um and the width to 1.4 times that, 3,054.24 um. The rows of
-   the top's core then leave arms of 164.64 and 162.54 um and 599,233 um2 of
-   free cross (63.8%).
+   top's tracks), which gives 1,424.64 by 991.20 um and 974,744 um2 free
+   (61.6%).
+#. The die height is taken on the same 3.36 um steps and the width is 1.4
+   times it, rounded up. Of these dies the one whose cross comes nearest
+   64% is taken. A die of 3,030.72 by 2,163.84 um leaves arms of 161.28 and
+   157.08 um and 594,078 um2 of free cross (64.9%), and the next step up,
+   3,034.08 by 2,167.20 um, would leave 62.9%.
 
-No floor is set under either arm. The finished layouts of release 1.2 at
-this outline hold 600,307 um2 of cells in a partition (63.0%) and
-385,624 um2 in the top logic (64.4%), both within two points of their
-targets, and detailed routing left no violation (``make check-floorplan
-FLOORPLAN_STAGE=6_final`` and ``make check-routes``). The partition's
-share rose over the derivation's 62% because its repair works against the
-PDK's wider pin capacitance ranges (*Timing with the PDK's cell Liberty*).
-Global routing of the top ended with no gcell edge short of physical
-tracks (*Closure at the derived outline*, section Release 1.2). This outline is frozen with the RTL.
+No floor is set under either arm. The finished layouts at this outline
+hold 596,526 um2 of cells in a partition (61.2%) and 389,829 um2 in the top
+logic (65.6%), both within two points of their targets, and detailed routing
+left no violation (``make check-floorplan FLOORPLAN_STAGE=6_final`` and
+``make check-routes``). Global routing ended with no gcell edge short of
+physical tracks at either level (*Closure at the derived outline*, section
+Release 1.2.1). This outline is frozen with the RTL.
 
 Power
 -----

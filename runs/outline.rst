@@ -216,3 +216,131 @@ the top and a partition from 0.49 to 0.60 ns, against limits of 0.6 and
 0.8 ns. The earliest partition flops are the memories' interface
 registers, which the clock plan runs ahead on purpose; the spread of the
 rest was not analysed in this release.
+
+Release 1.2.1: the die under 6.56 mm2
+-------------------------------------
+
+Release 1.2 took its outline from the growths that release 1.1 showed and
+finished larger than it assumed: 600,307 um2 of cells in a partition
+(24.4% over synthesis, against 22.0%) and 385,624 um2 in the top logic
+(39.5%, against 38.3%). With those growths the same derivation gives
+3,081.12 by 2,200.80 um (6.78 mm2), against the goal of 6,560,000 um2 that
+the release had set. Three changes were tried, each on both levels from
+the floorplan to the routed layout on 6 threads (about three minutes a
+level).
+
+Area at placement
+~~~~~~~~~~~~~~~~~
+
+Of the 118,000 um2 that a partition grows, scan flops take 49,200 um2,
+repair and port buffers about 45,000, the clock tree 12,900, tie cells
+8,500 and hold buffers 5,600. The timing-driven placement alone adds
+44,400 um2 (8.3%) of buffers and sizes for slew, load and fanout limits and
+for the clock, while the partition meets setup with revision 0.1.4 by
++0.14 ns as placed. Two settings of that repair were tried on the partition
+at release 1.2's outline: a lower price of area against period, and
+spending slack beyond the target on area. They saved 3,451 and 514 um2 of
+finished cells (0.6% and 0.1%) and took the flow's setup with revision
+0.1.4 from +0.132 to +0.113 and +0.015 ns. The goal needed about
+29,000 um2 less a partition, so neither was taken.
+
+Memory channels
+~~~~~~~~~~~~~~~
+
+The derivation blocks a channel on each memory's pin edge, 40 um until this
+release, which came from an earlier rule for stacked memories and was never
+measured here. In a partition the five channels block about 120,000 um2 of
+the 458,000 um2 that the macros take from the core. Between two stacked
+memories the channel holds the upper memory's 48 read registers, one row
+and part of the next, and carries that memory's pins east to the logic,
+so the memories sit on the row grid and a channel is counted in rows
+between the two 5 um halos. At each width the outline was derived again
+with release 1.2's growths:
+
+================================  ==========  ==========  ==========  ==========
+figure                            40 um       4 rows      3 rows      2 rows
+================================  ==========  ==========  ==========  ==========
+channel in the derivation (um)    40.00       25.12       24.00       20.00
+stacked memories apart (um)       43.76       28.64       24.86       21.08
+die, rounded up (mm2)             6.78        6.58        6.54        6.50
+global route overflow             64 / 54     287 / 194   486 / 278   placement
+                                                                      failed
+edges short of tracks             0           0           9           -
+tightest gcells                   104%        112%        116%        -
+setup, 0.1.4, slow (ns)           +0.132      +0.098      +0.003      -
+hold, fast (ns)                   +0.071      +0.053      +0.044      -
+================================  ==========  ==========  ==========  ==========
+
+The die is the derivation with release 1.2's growths, rounded up as
+before. The other rows come from the routed partition at that outline, the
+40 um column from release 1.2's own layout. Overflow is in tracks over
+edges after the repairs that follow global routing, and slack is the
+flow's on the routed partition. With two rows the last read register of a snapshot
+memory overlapped the memory below it, and detailed placement stopped:
+
+.. code-block:: text
+
+   u_snapshot/g_basis\[0\].u_sram/read_data\[47\]$_DFF_P_ (sg13g2_sdfrbpq_1) overlaps u_snapshot/g_basis\[1\].u_sram/u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist)
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+With three rows the partition routed without a violation, but global
+routing left nine gcell edges short of physical tracks, all at the east
+mouths of the channels between the snapshot memories, where every pin of
+the upper memory leaves the stack, and setup with revision 0.1.4 fell to
++0.003 ns:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (561.6, 691.2) (590.4, 720.0) um: 116% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+Four rows route with no edge short of tracks, the tightest spot moving to
+the west edge, so the channel is four rows (25.12 um in the derivation).
+
+Rounding the die
+~~~~~~~~~~~~~~~~
+
+With four-row channels the solver gives equal arms of 163.58 um and a
+partition of 1,423.25 by 990.36 um, rounded to 1,424.64 by 991.20 um
+(61.6% derived). The die was rounded up from the solver's arms, which at
+this partition gives 3,034.08 by 2,167.20 um (6,575,458 um2) with 62.9% of
+the cross. The die steps of 3.36 um in height move the cross by about
+two points each:
+
+============================  ==============  ==============  ==============
+die (um)                      3,027.36 x      3,030.72 x      3,034.08 x
+                              2,160.48        2,163.84        2,167.20
+============================  ==============  ==============  ==============
+die area (um2)                6,540,551       6,557,993       6,575,458
+arms (um)                     157.92, 153.30  161.28, 157.08  164.64, 160.86
+top logic, derived            67.0%           64.9%           62.9%
+============================  ==============  ==============  ==============
+
+The derivation now takes the step whose cross comes nearest 64%, so the top
+lands within about one point of its target instead of up to two under it.
+That is 3,030.72 by 2,163.84 um, 6,557,993 um2, under the goal of
+6,560,000 um2 in ``signoff/pimc.toml``.
+
+The last repair on the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off of the partition at this outline failed
+``electrical`` on one pin:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_snapshot/g_basis[0].u_sram/load_slew16312/A 0.7293 ns (at most 0.6)
+
+The write data of the upper snapshot memory is driven by inverters that
+placement put south of the lower snapshot memory, where the wire length
+that it estimates is short, but the routes from there to the pins in the
+channel above run round the east end of the memory. The last repair on the
+routed layout found four such pins over the limit, buffered them, and
+legalized one new buffer on the far side of the memory, since the channel's
+rows were full. Its reroute left one pin at 0.73 ns. The repair now repeats
+its round on the new wires, at most three times, until nothing is left:
+
+.. code-block:: text
+
+   eco: before: setup 0.098 ns at slow, hold 0.053 ns at fast, 4 slew, load or fanout violators
+   eco: after round 1: setup 0.098 ns at slow, hold 0.053 ns at fast, 1 slew, load or fanout violators
+   eco: after round 2: setup 0.098 ns at slow, hold 0.053 ns at fast, 0 slew, load or fanout violators
