@@ -2,7 +2,7 @@ Nzega-PIMC integration
 ======================
 
 Nzega-PIMC (``pimc``) is placed in the radio ASIC as one hard block in IHP
-SG13G2. Its die of 3,054.24 by 2,180.64 um holds the top logic, the two tap
+SG13G2. Its die of 3,030.72 by 2,163.84 um holds the top logic, the two tap
 tables and four copies of the hardened partition ``pimc_branch``. The chip
 takes it as GDS with an abstract LEF, and times it with its Liberty views or
 with its netlist and extracted parasitics. The ports and registers are
@@ -124,7 +124,7 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.239 ns of it at the slow corner. To balance a neighbour against the
+most 3.266 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
@@ -385,17 +385,17 @@ supply, so the chip's own drop up to them is not part of these figures.
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
-     - 0.12%
+     - 0.11%
 
 The top's analysis takes an ideal source at both ends of every strap, 70
 points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
 power-sources``). The drop figures come from the release run's sign-off of
-each level (``ir``, run record *Release 1.2*).
+each level (``ir``, run record *Release 1.2.1*).
 
 At the typical corner on the testbench's workload the same runs gave
-28.2 mW a partition and 140.2 mW for the block, with the register banks
-clock-gated (run record *Release 1.2*). The block's
+28.3 mW a partition and 141.0 mW for the block, with the register banks
+clock-gated (run record *Release 1.2.1*). The block's
 figure is an
 estimate, since it counts each partition at the power of its own run.
 
@@ -450,8 +450,8 @@ worst slack in ns, with the total negative slack where there is one.
 .. include:: integration_liberty.inc
 
 The block meets both revisions in every reading. Revision 0.1.4 takes
-0.24 ns from the partition's ``func`` setup at the slow corner, to
-+0.133 ns, and 0.02 ns from hold at the fast corner, to +0.071 ns (run
+0.23 ns from the partition's ``func`` setup at the slow corner, to
++0.098 ns, and 0.04 ns from hold at the fast corner, to +0.037 ns (run
 record *Timing with the PDK's cell Liberty*). The chip's timer may read
 either revision.
 
@@ -519,7 +519,7 @@ Runs behind the figures
 -----------------------
 
 Every run but the last read the finished layouts of both levels at the
-3,054.24 by 2,180.64 um outline of release 1.2.
+3,030.72 by 2,163.84 um outline of release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +541,16 @@ Every run but the last read the finished layouts of both levels at the
    * - scan chain lengths
      - ``make scan-shift``
    * - density
-     - the kit's density check (``run_drc.py --density_only``, 48 minutes
+     - the kit's density check (``run_drc.py --density_only``, 50 minutes
        on 2 threads beside other runs) on the top's ``6_final.gds``, run and
        tabled by ``make integration-tables``
    * - IR drop, power
      - the release run's sign-off of each level (``signoff run
-       --release``), run record *Release 1.2*
+       --release``), run record *Release 1.2.1*
    * - cell Liberty revisions 0.1.3 and 0.1.4
      - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
-       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 34 minutes
-       on 2 sessions side by side) on the finished layouts of release 1.2
+       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 24 minutes
+       on 3 sessions side by side) on the finished layouts of release 1.2.1
    * - fill trial
      - the fill trial at an earlier outline (run record *Sign-off*,
        section Layout)
