@@ -479,3 +479,55 @@ Review of release 1.1
        and check that would catch it; the tests wait for the testbench to
        be unlocked.
      - *Nzega-PIMC plan*, section Surviving mutants
+
+Review of the floorplan of release 1.2.1
+----------------------------------------
+
+The changed Floorplan section of the specification was read against the
+requirements by a reader who had no part in it, and its derivation was
+recomputed from the figures that the section gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The finished top holds 389,829 um2 of cells, 41.0% over synthesis
+       against the 39.5% that the derivation took, so it sits at 65.6%.
+       Derived again from these layouts, the nearest die step would be the
+       next one up (3,034.08 by 2,167.20 um, 63.6%), which is over the die
+       goal of 6,560,000 um2. The section gave no band for a finished
+       layout.
+     - The band of two points, which ``make check-floorplan`` judges, is
+       stated. The outline is kept, since both levels lie inside their
+       bands, and the next derivation's die is listed as open in the
+       README.
+     - ``make check-floorplan FLOORPLAN_STAGE=6_final`` (61.2% and 65.6%)
+   * - F2
+     - medium
+     - The free cross could not be recomputed from the section: it named
+       no blocked area but the tap tables' height, so a reviewer's
+       recomputation put the tables against the partitions' pin zones.
+     - The section lists the cross's blocked areas (partitions with their
+       halos, tables of 784.48 by 64.36 um with halo and channel) and the
+       tables' places, 310 um from the vertical arm.
+     - *Nzega-PIMC plan*, section Floorplan
+   * - F3
+     - low
+     - The core was given as 11.34 um from the north edge, which makes the
+       horizontal arm 158.76 um, not 157.08 um.
+     - The core ends at its 566th row, 13.02 um from the north edge.
+     - *Nzega-PIMC plan*, section Floorplan
+   * - F4
+     - low
+     - The grown areas (600,304 and 385,616 um2) are not the products of
+       the ratios that the section gave.
+     - The growths are given as the rounded ratios that the derivation
+       uses, 24.43% and 39.49%.
+     - ``flow/floorplan/outline.json`` (inputs)

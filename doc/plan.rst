@@ -818,8 +818,8 @@ Floorplan
 
 The die is a 1.4:1 rectangle of 3,030.72 by 2,163.84 um (6.56 mm2). The four
 partitions, 1,424.64 by 991.20 um each, sit at the corners of the core
-(10.08 um in from the west and east edges, 11.34 um from the south and north
-edges), placed R0 at the north-west, MY at the north-east, MX at the
+(10.08 um in from the west and east edges, 11.34 um from the south edge and
+13.02 um from the north edge, where the 566 rows of 3.78 um end), placed R0 at the north-west, MY at the north-east, MX at the
 south-west and R180 at the south-east, so the same pin edges face the
 centre. The top logic and tap tables fill a central cross whose arms are
 161.28 um (vertical) and 157.08 um (horizontal) across. Transmit pins and
@@ -849,16 +849,23 @@ at the inner corner.
 Utilization is standard-cell area over core area less macros and their
 channels. The targets, 62% in the partitions and 64% in the top logic, hold
 for the finished layout, with scan flops, clock trees, repair, hold buffers
-and antenna diodes. Plain channels outside the cross are at most 40 um.
+and antenna diodes, and a finished layout must lie within two points of its
+target (``make check-floorplan FLOORPLAN_STAGE=6_final``). Plain channels outside the cross are at most 40 um.
 
 The outline is derived by ``flow/floorplan/outline.py`` as follows.
 
 #. The blocked area of each macro is the macro, a 5 um halo on three sides
-   and the 25.12 um channel on its pin side, clipped to the core.
+   and the 25.12 um channel on its pin side, clipped to the core. In the
+   top, each partition is blocked with a 5 um halo all round, and each tap
+   table (784.48 by 64.36 um) with its halo and channel. The tables stand
+   with their inner ends 310 um (the 300 um pin reach and two halos) from
+   the vertical arm, so the partitions' pin zones stay clear of them. The
+   free cross is the top's core less these areas.
 #. The synthesized cell area is grown to the finished layout's by the ratio
    that the last finished layouts showed. Those of release 1.2 held
    600,307 um2 of cells in a partition against 482,444 um2 synthesized
-   (24.4%) and 385,624 against 276,447 um2 in the top logic (39.5%). Scan
+   and 385,624 against 276,447 um2 in the top logic, taken as growths of
+   24.43% and 39.49%. Scan
    flops (64 against 49 um2 each) and repair make most of it, the clock
    trees, tie cells and hold buffers the rest.
 #. A partition of 482,444 um2 synthesized grows to 600,304 um2 and needs
