@@ -399,3 +399,53 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.386
      - *Closure at the derived outline*, section Release 1.2; *Timing with the PDK's cell Liberty*
+   * - memory channels of two rows, release 1.2's growths
+     - ``pimc_branch``
+     - detailed placement (failed: a read register overlaps the memory below)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Closure at the derived outline*, section Release 1.2.1
+   * - memory channels of three rows, release 1.2's growths
+     - ``pimc_branch``
+     - GDS, 9 gcell edges short of tracks at global route
+     - +0.003 (flow, 0.1.4)
+     - 0
+     - +0.044
+     - 486
+     - 0
+     - 0.600
+     - *Closure at the derived outline*, section Release 1.2.1
+   * - four-row channels, die at the step nearest the top's target, one round of the last repair
+     - ``pimc_branch``
+     - GDS, sign-off failed ``electrical`` (one slew at 0.73 ns against 0.6)
+     - +0.415 (sign-off)
+     - 0
+     - +0.075
+     - 287
+     - 0
+     - 0.597
+     - *Closure at the derived outline*, section Release 1.2.1
+   * - four-row channels, last repair repeated until clean
+     - ``pimc_branch``
+     - GDS, sign-off passed, 28.3 mW
+     - +0.415 (sign-off)
+     - 0
+     - +0.075
+     - 287
+     - 0
+     - 0.597
+     - *Closure at the derived outline*, section Release 1.2.1
+   * - four-row channels, last repair repeated until clean
+     - ``pimc``
+     - GDS, sign-off passed, 141.0 mW, die 6,557,993 um2
+     - +0.890 (sign-off)
+     - 0
+     - +0.115
+     - 5777
+     - 0
+     - 0.398
+     - *Closure at the derived outline*, section Release 1.2.1
