@@ -498,17 +498,16 @@ recomputed from the figures that the section gives.
      - covered by
    * - F1
      - medium
-     - The finished top holds 389,829 um2 of cells, 41.0% over synthesis
-       against the 39.5% that the derivation took, so it sits at 65.6%.
-       Derived again from these layouts, the nearest die step would be the
-       next one up (3,034.08 by 2,167.20 um, 63.6%), which is over the die
-       goal of 6,560,000 um2. The section gave no band for a finished
-       layout.
+     - A finished top of 389,829 um2 of cells, 41.0% over synthesis
+       against the 39.5% that the derivation took, sits at 65.6%. Derived
+       again from such a layout, the nearest die step would be the next one
+       up (3,034.08 by 2,167.20 um, 63.6%), which is over the die goal of
+       6,560,000 um2. The section gave no band for a finished layout.
      - The band of two points, which ``make check-floorplan`` judges, is
-       stated. The outline is kept, since both levels lie inside their
-       bands, and the next derivation's die is listed as open in the
-       README.
-     - ``make check-floorplan FLOORPLAN_STAGE=6_final`` (61.2% and 65.6%)
+       stated. The clean build of the top that is signed off holds
+       386,480 um2 (39.8%, 65.1%), and derived again from it the die is
+       3,027.36 by 2,160.48 um, under the goal.
+     - ``make check-floorplan FLOORPLAN_STAGE=6_final`` (61.2% and 65.1%)
    * - F2
      - medium
      - The free cross could not be recomputed from the section: it named

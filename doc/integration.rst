@@ -381,7 +381,7 @@ supply, so the chip's own drop up to them is not part of these figures.
      - 2%
      - the ends of the TopMetal2 straps, 1 um inside the west and east die
        edges
-     - 0.26%
+     - 0.28%
    * - ``pimc_branch``
      - 1%
      - its TopMetal1 supply pins
@@ -390,12 +390,12 @@ supply, so the chip's own drop up to them is not part of these figures.
 The top's analysis takes an ideal source at both ends of every strap, 70
 points for ``VDD`` and 72 for ``VSS`` (the top's sign-off configuration,
 ``signoff/pimc.toml``, table ``[power]``, written from the grid by ``make
-power-sources``). The drop figures come from the release run's sign-off of
+power-sources``). The drop figures come from the whole sign-off of
 each level (``ir``, run record *Release 1.2.1*).
 
 At the typical corner on the testbench's workload the same runs gave
 28.3 mW a partition and 141.0 mW for the block, with the register banks
-clock-gated (run record *Release 1.2.1*). The block's
+clock-gated. The block's
 figure is an
 estimate, since it counts each partition at the power of its own run.
 
@@ -545,8 +545,8 @@ Every run but the last read the finished layouts of both levels at the
        on 2 threads beside other runs) on the top's ``6_final.gds``, run and
        tabled by ``make integration-tables``
    * - IR drop, power
-     - the release run's sign-off of each level (``signoff run
-       --release``), run record *Release 1.2.1*
+     - the whole sign-off of each level (``signoff run
+       --record``), run record *Release 1.2.1*
    * - cell Liberty revisions 0.1.3 and 0.1.4
      - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
        ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 24 minutes

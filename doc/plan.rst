@@ -886,8 +886,8 @@ The outline is derived by ``flow/floorplan/outline.py`` as follows.
    3,034.08 by 2,167.20 um, would leave 62.9%.
 
 No floor is set under either arm. The finished layouts at this outline
-hold 596,526 um2 of cells in a partition (61.2%) and 389,829 um2 in the top
-logic (65.6%), both within two points of their targets, and detailed routing
+hold 596,544 um2 of cells in a partition (61.2%) and 386,480 um2 in the top
+logic (65.1%), both within two points of their targets, and detailed routing
 left no violation (``make check-floorplan FLOORPLAN_STAGE=6_final`` and
 ``make check-routes``). Global routing ended with no gcell edge short of
 physical tracks at either level (*Closure at the derived outline*, section

@@ -356,11 +356,12 @@ top's overflow over the adjusted capacity rose with its denser cross:
 .. code-block:: text
 
    [INFO GRT-9038] Overflow: 287 tracks on 194 gcell edges, 0 edges short of tracks.    (pimc_branch)
-   [INFO GRT-9038] Overflow: 5777 tracks on 3245 gcell edges, 0 edges short of tracks.  (pimc)
-   [INFO GRT-9011] Tightest area (1411.2, 1123.2) (1440.0, 1152.0) um: 117% of what detailed routing can fill; 0.6% of the die is above 100%.
+   [INFO GRT-9038] Overflow: 5983 tracks on 3315 gcell edges, 0 edges short of tracks.  (pimc)
+   [INFO GRT-9011] Tightest area (1483.2, 979.2) (1512.0, 1008.0) um: 119% of what detailed routing can fill; 0.7% of the die is above 100%.
 
-The top's tightest spot is at the centre of the cross, beside the inner
-corner of the north-west partition, where its pins enter.
+The top's tightest spot is in the vertical arm just south of the centre,
+between the inner corners of the two south partitions, where their pins
+enter.
 Figures of release 1.2 come from its release run, those of release 1.2.1
 from the whole sign-off runs with ``--record`` on the working build and
 from ``make check-floorplan FLOORPLAN_STAGE=6_final``, ``make
@@ -374,28 +375,41 @@ die (um)                                 3,054.24 x 2,180.64  3,030.72 x 2,163.8
 die area (um2), goal at most 6,560,000   6,660,198            6,557,993
 partition (um)                           1,434.72 x 997.92    1,424.64 x 991.20
 arms, vertical and horizontal (um)       164.64, 162.54       161.28, 157.08
-cells, partition, finished (um2)         600,307              596,526
-cells, top logic, finished (um2)         385,624              389,829
+cells, partition, finished (um2)         600,307              596,544
+cells, top logic, finished (um2)         385,624              386,480
 utilization, partition, finished         63.0%                61.2%
-utilization, top logic, finished         64.4%                65.6%
+utilization, top logic, finished         64.4%                65.1%
 setup, partition, slow (ns)              +0.436               +0.415
 hold, partition, fast (ns)               +0.093               +0.075
-setup, top, slow (ns)                    +0.810               +0.890
-hold, top, fast (ns)                     +0.105               +0.115
+setup, top, slow (ns)                    +0.810               +0.645
+hold, top, fast (ns)                     +0.105               +0.103
 setup / hold, partition, 0.1.4 (ns)      +0.133 / +0.071      +0.098 / +0.037
 flat setup, func, slow (ns)              +0.373               +0.331
-flat hold, fast (ns)                     +0.093               +0.107
-clk_core insertion, slow (ns)            2.64 to 3.24         2.69 to 3.27
-clk_core skew, top / partition (ns)      0.44 / 0.55          0.48 / 0.43
-clk_core skew, top to partition (ns)     0.60                 0.58
-clk_tx, clk_rx insertion, slow (ns)      1.55, 1.73           1.63, 1.89
-least recovery / removal (ns)            1.364 / 0.271        1.111 / 0.242
+flat hold, fast (ns)                     +0.093               +0.099
+clk_core insertion, slow (ns)            2.64 to 3.24         2.68 to 3.34
+clk_core skew, top / partition (ns)      0.44 / 0.55          0.58 / 0.43
+clk_core skew, top to partition (ns)     0.60                 0.66
+clk_tx, clk_rx insertion, slow (ns)      1.55, 1.73           1.59, 2.03
+least recovery / removal (ns)            1.364 / 0.271        1.508 / 0.277
 widest plain channel (um)                11.34                13.02
-static IR drop, top / partition          0.26% / 0.12%        0.26% / 0.11%
+static IR drop, top / partition          0.26% / 0.12%        0.28% / 0.11%
 power, partition / block (mW)            28.2 / 140.2         28.3 / 141.0
 router violations, DRC, LVS, antennas    clean                clean
 =======================================  ===================  ===================
 
-The top logic finishes 0.4 points under the top of its band. It grew 41.0%
-over synthesis, against the 39.5% that the derivation took, so a later
-outline derived from these layouts will widen the cross again.
+The top logic finishes 0.9 points under the top of its band. It grew 39.8%
+over synthesis, against the 39.5% that the derivation took, and derived
+again from these layouts the die would be 3,027.36 by 2,160.48 um. The top's
+``clk_core`` skew is 0.58 ns against 0.6 ns, and 0.66 ns between the top and
+a partition against 0.8 ns. The spread was not analysed.
+
+A build of the top over the build folder of an earlier top came out
+different from a clean build of the same inputs, from the floorplan on
+(the floorplan's logs equal, its database and every later one not). The
+first whole sign-off of the top, with ``--record``, ran on that layout and
+passed (setup +0.890 ns, hold +0.115 ns), and ``make signoff`` on a clean
+clone then built the clean layout, whose top the record did not match. That
+run was stopped before its top's sign-off. The top was built again in a
+clean folder, identical to the clean clone's, and signed off again with
+``--record``; the figures above are that layout's. The cause of the
+difference was not found.

@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 takes the outline with four-row memory channels and the die
+step nearest the top's target, and repeats the last repair on the routed
+layout until it is clean (*Closure at the derived outline*, section Release
+1.2.1). The RTL is that of release 1.1.
+
+``make signoff`` was started on a clean clone of commit ``7e92df9`` at
+21:33, beside a CI run of the same commit. It built both levels, wrote the
+views, pictures and final reports, and passed every own check: the stage
+and floorplan checks (61.2% and 65.1%), scan shift through all chains,
+flat timing, clocks, resets, channels, the four equivalence proofs,
+latency (29 ``clk_core``), the views and the Liberty revision check. The
+partition's final DEF was identical to the working build's, but the top's
+was not: the working build's top had been built over an earlier top's
+folder, and the record of its sign-off came from that layout. Since the
+top's ``record`` check could not pass, the run was stopped at 22:42, during
+the partition's sign-off, and no release verdict was reached. The top was
+then built again in a clean folder, identical to the clone's, and its whole
+sign-off was run again with ``--record`` (section Whole sign-off below).
+CI (``make ci``, 28 steps) passed on the same commit in 59 minutes.
+
+The whole sign-off runs with ``--record`` on the working build, the
+partition's layout identical to the clone's and the top built clean, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... die_area_um2=1.4121e+06 ... power_mw=28.323 ... setup_slack_ns=0.41459 hold_slack_ns=0.074663 ...   (pimc_branch)
+   figures: ... die_area_um2=6.558e+06 ... power_mw=141.01 ... setup_slack_ns=0.64513 hold_slack_ns=0.10304 ...   (pimc)
+
+The goals held: power at most 30.0 and 150.0 mW, and the top's die at most
+6,560,000 um2 besides the locked 6,840,000 um2. A release run of 1.2.1 has
+still to be made.
+
 Release 1.2
 -----------
 

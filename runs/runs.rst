@@ -439,13 +439,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.597
      - *Closure at the derived outline*, section Release 1.2.1
-   * - four-row channels, last repair repeated until clean
+   * - four-row channels, last repair repeated until clean, built over an earlier top's folder
      - ``pimc``
-     - GDS, sign-off passed, 141.0 mW, die 6,557,993 um2
+     - GDS, sign-off passed, 141.0 mW, die 6,557,993 um2; a clean build differs
      - +0.890 (sign-off)
      - 0
      - +0.115
      - 5777
      - 0
      - 0.398
+     - *Closure at the derived outline*, section Release 1.2.1
+   * - four-row channels, last repair repeated until clean, clean build
+     - ``pimc``
+     - GDS, sign-off passed, 141.0 mW, die 6,557,993 um2
+     - +0.645 (sign-off)
+     - 0
+     - +0.103
+     - 5983
+     - 0
+     - 0.395
      - *Closure at the derived outline*, section Release 1.2.1

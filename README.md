@@ -11,21 +11,30 @@ its own. The design is implemented in IHP SG13G2 at 155 MHz with 22 SRAMs.
 <img src="runs/pimc_routed.png" width="480" alt="pimc routed: four partitions at the corners, top logic and tap tables in the central cross">
 <img src="runs/pimc_branch_routed.png" width="320" alt="pimc_branch routed: memories along the north and west edges">
 
-**Release 1.2.** The outline is derived again from the gated netlists of
-release 1.1: a die of 3,054.24 x 2,180.64 um (6.66 mm2, 2.1% smaller),
-partitions of 1,434.72 x 997.92 um, and the top logic and the partitions
-back within their utilization bands (`runs/outline.rst`, section Release
-1.2). The layouts are repaired against the PDK's cell Liberty (revision
-0.1.4), whose pin capacitance ranges are wider than those of the platform's
-copy (revision 0.1.3) that sign-off reads, so both levels now meet timing
-with either revision, flat and with the partitions' views (`runs/liberty.rst`,
-`make liberty-compare`). The RTL is that of release 1.1. Both levels are
-signed off: `signoff run --release` passes (`SIGNOFF PASS`) at the
-partition and then at the top, with no open item and no testbench item
-listed in `tb/pending`, on the layouts that `make signoff` builds from a
-clean checkout at full size, 22 memories. The figures below come from that
-release run, whose commit and times are in `runs/release.rst`, and from the
-project's own checks on the same layouts.
+**Release 1.2.1.** The die is 3,030.72 x 2,163.84 um (6.56 mm2, under the
+goal of 6,560,000 um2 and 3.6% under release 1.1), with partitions of
+1,424.64 x 991.20 um. The outline is derived again from release 1.2's
+finished layouts, with memory channels of four cell rows in place of 40 um
+and the die step whose cross comes nearest the top's target, so both levels
+stay within their utilization bands (`runs/outline.rst`, section Release
+1.2.1). The last repair on the routed layout now repeats its round until no
+violation is left. The RTL is that of release 1.1. Both levels pass the
+whole sign-off (`SIGNOFF PASS` of `signoff run`, with `--record`) on clean
+builds at full size, 22 memories, whose final DEFs equal those that `make
+signoff` builds from a clean checkout, with no testbench item listed in
+`tb/pending`. The release run of `make signoff` with `--release` has not yet
+been completed for 1.2.1: its first attempt was stopped, since the top's
+record had been taken from a layout that a clean build does not reproduce
+(`runs/release.rst`). Release 1.2 is the last release signed off by a
+release run. The figures below come from the whole sign-off runs and from
+the project's own checks on the same layouts.
+
+Release 1.2 derived the outline from the gated netlists of release 1.1 and
+repaired the layouts against the PDK's cell Liberty (revision 0.1.4), whose
+pin capacitance ranges are wider than those of the platform's copy
+(revision 0.1.3) that sign-off reads, so both levels meet timing with
+either revision, flat and with the partitions' views (`runs/liberty.rst`,
+`make liberty-compare`).
 
 Release 1.1 put clock gates on the register banks: 27 gates over 1,589 of
 a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
@@ -36,33 +45,34 @@ a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
 | 1.0 | `bf866d9` | `215110c` | first sign-off of both levels at the derived outline, hand-off views and integration notes |
 | 1.1 | `cbddc8c` | `57e3188` | clock gates on the register banks (power), hold of the fast views checked, hand-off netlists with the antenna diodes, reproducible layout pictures |
 | 1.2 | `99d06cc` | `e332329` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
+| 1.2.1 | release run not yet completed | | die under 6.56 mm2: memory channels of four rows, the die step nearest the top's target, the last repair repeated until clean |
 
 Releases 1.0 and 1.1 build from their commits with the same `make signoff`.
 
-| target | limit | release 1.2 | release 1.1 | run |
+| target | limit | release 1.2.1 | release 1.2 | run |
 | --- | --- | --- | --- | --- |
-| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.2 mW, 140.2 mW | 28.1 mW, 140.1 mW | whole sign-off (`power`, `goals`) |
+| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.3 mW, 141.0 mW | 28.2 mW, 140.2 mW | whole sign-off (`power`, `goals`) |
 | throughput per branch | at least 30.72 MSPS | 31.0 MSPS | 31.0 MSPS | testbench `test=capacity` (`bench_branch_msps`) |
 | receive in to out | at most 20 clk_rx | at most 13, checked on every sample | same | every testbench run |
 | restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | 265 | testbench `test=stop_pin`, `test=stop_gradient` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | 29 | 29 | `make latency` |
 | port opening after a reset | as the interface manual gives | in its window at every release | same | testbench `test=reset` |
-| setup and hold, every mode and corner | not negative | partition +0.436 / +0.093 ns, top +0.810 / +0.105 ns (setup slow, hold fast) | +0.284 / +0.042, +0.878 / +0.114 | whole sign-off (`slack`) |
-| setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.133 / +0.071 ns, top with the views +0.507 / +0.089 ns, flat +0.133 / +0.071 ns (setup slow, hold fast) | partition -0.063 / -0.031 ns | `make liberty-compare` |
-| clock gates' enables, every mode and corner | not negative | setup +1.911 ns, hold +0.371 ns, least of 153 gates | +1.642, +0.351 | `make check-hierarchy` (flat) |
-| flat timing across the hierarchy | not negative | setup +0.373 ns (func, slow), hold +0.093 ns (fast) | +0.205 / +0.094 | `make check-hierarchy` |
-| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.64 to 3.24 ns; top 0.44, partition 0.55, top to partition 0.60 ns | 2.71 to 3.20; 0.43, 0.37, 0.49 | `make check-clocks` |
-| clk_tx, clk_rx insertion | 2.7 ns | 1.55 ns, 1.73 ns | 1.61, 1.42 | `make check-clocks` |
-| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.364 ns and 0.271 ns | 1.559, 0.282 | `make check-resets` |
-| static IR drop | 2% top, 1% partition | 0.26%, 0.12% | 0.26%, 0.09% | whole sign-off (`ir`) |
-| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 63.0%, 64.4% | 60.2%, **60.8% (not met)** | `make check-floorplan FLOORPLAN_STAGE=6_final` |
-| plain channels outside the cross | at most 40 um | 11.34 um | 11.76 um | `make check-channels` |
+| setup and hold, every mode and corner | not negative | partition +0.415 / +0.075 ns, top +0.645 / +0.103 ns (setup slow, hold fast) | +0.436 / +0.093, +0.810 / +0.105 | whole sign-off (`slack`) |
+| setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.098 / +0.037 ns, top with the views +0.505 / +0.067 ns, flat +0.098 / +0.067 ns (setup slow, hold fast) | +0.133 / +0.071, +0.507 / +0.089, +0.133 / +0.071 | `make liberty-compare` |
+| clock gates' enables, every mode and corner | not negative | setup +2.032 ns, hold +0.358 ns, least of 153 gates | +1.911, +0.371 | `make check-hierarchy` (flat) |
+| flat timing across the hierarchy | not negative | setup +0.331 ns (func, slow), hold +0.099 ns (fast) | +0.373 / +0.093 | `make check-hierarchy` |
+| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.68 to 3.34 ns; top 0.58, partition 0.43, top to partition 0.66 ns | 2.64 to 3.24; 0.44, 0.55, 0.60 | `make check-clocks` |
+| clk_tx, clk_rx insertion | 2.7 ns | 1.59 ns, 2.03 ns | 1.55, 1.73 | `make check-clocks` |
+| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.508 ns and 0.277 ns | 1.364, 0.271 | `make check-resets` |
+| static IR drop | 2% top, 1% partition | 0.28%, 0.11% | 0.26%, 0.12% | whole sign-off (`ir`) |
+| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 61.2%, 65.1% | 63.0%, 64.4% | `make check-floorplan FLOORPLAN_STAGE=6_final` |
+| plain channels outside the cross | at most 40 um | 13.02 um | 11.34 um | `make check-channels` |
 | scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted | same | `make scan-shift` |
-| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,670,000 um2 (goal of 1.2) | 3,054.24 x 2,180.64 um, 6,660,198 um2 | 3,087.84 x 2,204.16 um, 6,806,093 um2 | whole sign-off (`goals`) |
+| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,560,000 um2 (goal of 1.2) | 3,030.72 x 2,163.84 um, 6,557,993 um2 | 3,054.24 x 2,180.64 um, 6,660,198 um2 (goal not met) | whole sign-off (`goals`) |
 | cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,452 synthesized cells | same | whole sign-off (`size`) |
 | DRC, LVS, antennas | clean | clean at both levels | clean | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100%, 100% | whole sign-off (`coverage`) |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; survivors analysed (specification, section Surviving mutants) | 29/30, 19/20; 28/30, 17/20 | whole sign-off (`mutants`) |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; survivors analysed (specification, section Surviving mutants) | same | whole sign-off (`mutants`) |
 | equal to release 1.0's RTL | proven | both levels, by equivalence from the first cycle | same | `make equiv-release` |
 
 The make targets of the own checks read the finished layouts with
@@ -70,19 +80,13 @@ The make targets of the own checks read the finished layouts with
 
 ### Closed and open
 
-Closed at this release: every target above, the utilization bands of both
-levels at the derived outline, the die-area goal, setup and hold with the
-PDK's cell Liberty 0.1.4 at both levels (flat and with the partitions'
-views), the Liberty comparison as a check with a verdict in `make signoff`,
-and the analysis of the seven mutants that survived release 1.1.
+Closed at this release: the die-area goal of release 1.2 (6,557,993 against
+6,560,000 um2), with both levels in their utilization bands at the derived
+outline, and every target above, by whole sign-off runs. The release run
+of 1.2.1 is open.
 
 Open, and listed with their reasons:
 
-* The die is 6.66 mm2 and its goal 6.67 mm2, not the 6.56 mm2 that was
-  planned. That plan took 6.54 mm2 from release 1.1's record, which grew
-  the synthesized area by 18% and 33% where the finished layouts showed
-  22.0% and 38.3%; at 6.54 mm2 the top logic would have finished near
-  66.5%, outside its band (`runs/outline.rst`, section Release 1.2).
 * The surviving mutants are analysed but no test is added while the
   testbench is locked. Four are equivalent (partition 95 only inside the
   top) and three are test gaps: the stop gate of branch 2 stuck open
@@ -92,9 +96,18 @@ Open, and listed with their reasons:
   stops: the stop runs check the stop and restart sequence, the held values
   and the resumption, which do not depend on the gate closing
   (specification, section Surviving mutants).
-* The partition's `clk_core` skew is 0.55 ns against 0.6 ns, and top to
-  partition 0.60 ns against 0.8 ns, up from 0.37 and 0.49 ns; the spread
-  was not analysed.
+* The top logic finishes at 65.1%, 0.9 points under the top of its band,
+  since the die step nearest its target gives 64.9% derived. The
+  partition's memory channels are four rows, and three rows were seen to
+  run short of tracks, so the partition has little routing room left at
+  the channels' mouths (`runs/outline.rst`, section Release 1.2.1).
+* `clk_core` skew within the top is 0.58 ns against 0.6 ns, and between
+  the top and a partition 0.66 ns against 0.8 ns, up from 0.44 and 0.60 ns.
+  The spread was not analysed.
+* The top built over an earlier build folder came out different from a
+  clean build, from the floorplan on, with the same inputs. The cause was
+  not found. The figures here are those of a clean build of the top, which
+  a clean checkout reproduces (`runs/outline.rst`, section Release 1.2.1).
 * No metal or active fill is drawn, so the kit's density check, which a
   block's sign-off does not run, finds every metal layer and Activ under
   its minimum (`doc/integration.rst`, section Fill and density).
@@ -184,8 +197,9 @@ a sign-off.
     make ci
 
 `.ci/run` installs the Python packages that the model imports and runs it
-(28 steps; on a clean clone of commit `99d06cc`, beside the release run on
-the same machine, it passed in 55 minutes). It checks that the generated cases are
+(28 steps; on a clean clone of commit `7e92df9`, beside a `make signoff`
+run on the same machine, it passed in 59 minutes, longer than the 30 minutes
+that CI aims at). It checks that the generated cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, synthesizes both levels and takes them through placement,
 clock trees, routing, the last repair, fill, GDS and the hand-off views at
