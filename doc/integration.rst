@@ -124,7 +124,7 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.266 ns of it at the slow corner. To balance a neighbour against the
+most 3.342 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
@@ -541,7 +541,7 @@ Every run but the last read the finished layouts of both levels at the
    * - scan chain lengths
      - ``make scan-shift``
    * - density
-     - the kit's density check (``run_drc.py --density_only``, 50 minutes
+     - the kit's density check (``run_drc.py --density_only``, 46 minutes
        on 2 threads beside other runs) on the top's ``6_final.gds``, run and
        tabled by ``make integration-tables``
    * - IR drop, power
