@@ -124,7 +124,8 @@ reason = "closing products of a fourth basis term: slope_closing is the constant
 figure = "power_mw"
 max = 150.0
 
-# release 1.2: the outline derived from the gated netlists, 3,054.24 x 2,180.64 um (6,660,198 um2)
+# release 1.2: the die's goal, met from release 1.2.1 on by the outline with memory channels of four rows,
+# 3,030.72 x 2,163.84 um (6,557,993 um2)
 [[goal]]
 figure = "die_area_um2"
 max = 6560000.0
