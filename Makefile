@@ -50,9 +50,9 @@ outline: $(NETLIST_pimc_branch) $(NETLIST_pimc)
 SIGN_IGNORED = FLOW_LAST_STAGE=% FLOORPLAN_STAGE=%
 define sign
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.sums
-	@{ awk '{print $$1}' $@.sums; echo '$(2) $(subst ','',$(filter-out $(SIGN_IGNORED),$(-*-command-variables-*-)))'; } > $@.new && rm -f $@.sums
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
+	@scratch=$@.$$$$ && sha256sum $(1) > $$scratch.sums && \
+	  { awk '{print $$1}' $$scratch.sums; echo '$(2) $(subst ','',$(filter-out $(SIGN_IGNORED),$(-*-command-variables-*-)))'; } > $$scratch.new && \
+	  rm -f $$scratch.sums && if cmp -s $$scratch.new $@; then rm -f $$scratch.new; else mv -f $$scratch.new $@; echo "$(notdir $@) changed"; fi
 endef
 
 define level_rules
