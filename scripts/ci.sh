@@ -1,64 +1,108 @@
 #!/bin/bash
-# every check of a landing, in order; each step's log is kept under build/ci
+# every check of a landing; each step's log is kept under build/ci and its verdict in build/ci/verdicts
+# Independent steps run side by side in lanes with pinned thread counts: the function checks beside synthesis and
+# layout, then five lanes on the finished layouts. Steps that rewrite the netlists of the last stage share a lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+verdicts=build/ci/verdicts
+: > "$verdicts"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  local status=0
+  "$@" > "build/ci/$name.log" 2>&1 || status=$?
+  local seconds=$((SECONDS - start))
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name ($seconds s)" | tee -a "$verdicts"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+    echo "FAIL $name ($seconds s)" >> "$verdicts"
+    printf 'FAIL %s (%s s), last lines of build/ci/%s.log:\n%s\n' "$name" "$seconds" "$name" \
+      "$(tail -15 "build/ci/$name.log" | sed 's/^/    /')"
   fi
+  return "$status"
 }
 
 # signoff verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
 signoff_step() {
   local name=$1
-  shift
-  step "$name" signoff run "$@" --out "build/ci/$name" -j "${CI_CORES:-8}"
+  local jobs=$2
+  shift 2
+  step "$name" signoff run "$@" --out "build/ci/$name" -j "$jobs"
 }
 
 # the own checks judge the finished layouts
 export FLOW_LAST_STAGE=6_final
 
-step cases python3 model/gen_cases.py --check
-signoff_step branch_function signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
-signoff_step top_function signoff/pimc.toml --only lock,design,bench,coverage,mutants
-step synthesis make synth
-# both levels to GDS, the partition first, whose views the top reads
-step layout make gds views
-step stage_checks make check-stages
-step stage_check_bad make check-stage-bad
-step route_checks make check-routes
-step route_check_bad make check-route-bad
-step floorplan_checks env FLOORPLAN_STAGE=6_final make check-floorplan
-step floorplan_check_bad make check-floorplan-bad
-step scan_shift make scan-shift
-step scan_shift_bad make scan-shift-bad
-step equivalence make netlists equiv
-step equivalence_bad make equiv-bad
-step equivalence_release make equiv-release
-step equivalence_release_bad make equiv-release-bad
-step views make check-views
-step views_bad make check-views-bad
-step liberty_compare_bad make liberty-compare-bad
-step channels make check-channels
-step hierarchy_checks_bad make check-hierarchy-bad
-step latency make latency
-step latency_bad make latency-bad
-step reset_x make reset-x
-step reset_x_bad make reset-x-bad
-signoff_step branch_early signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
-signoff_step top_early signoff/pimc.toml --early build/flow/pimc/results/3_place.def
+# bench, coverage and mutants, five simulations at a time
+function_lane() {
+  step cases python3 model/gen_cases.py --check
+  signoff_step branch_function 5 signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
+  signoff_step top_function 5 signoff/pimc.toml --only lock,design,bench,coverage,mutants
+}
 
-echo "ci: $passed passed, $failed failed"
-test "$failed" -eq 0
+# views of both levels in parallel, two threads a session
+views_lane() {
+  step views make -j 2 check-views
+}
+
+views_bad_lane() {
+  step views_bad make check-views-bad
+}
+
+# each of these writes the netlists of the last stage afresh
+netlist_lane() {
+  step equivalence make netlists equiv
+  step equivalence_bad make equiv-bad
+  step hierarchy_checks_bad make check-hierarchy-bad
+}
+
+release_lane() {
+  step equivalence_release make equiv-release
+  step equivalence_release_bad make equiv-release-bad
+}
+
+checks_lane() {
+  step stage_checks make check-stages
+  step stage_check_bad make check-stage-bad
+  step route_checks make check-routes
+  step route_check_bad make check-route-bad
+  step floorplan_checks env FLOORPLAN_STAGE=6_final make check-floorplan
+  step floorplan_check_bad make check-floorplan-bad
+  step scan_shift make scan-shift
+  step scan_shift_bad make scan-shift-bad
+  step liberty_compare_bad make liberty-compare-bad
+  step channels make check-channels
+  step latency make latency
+  step latency_bad make latency-bad
+  step reset_x make reset-x
+  step reset_x_bad make reset-x-bad
+  signoff_step branch_early 2 signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
+  signoff_step top_early 2 signoff/pimc.toml --early build/flow/pimc/results/3_place.def
+}
+
+# both levels to GDS, the partition first, whose views the top reads; the flow holds its own thread count
+layout_lane() {
+  step synthesis make synth || return 0
+  step layout make gds views || return 0
+  views_lane &
+  views_bad_lane &
+  netlist_lane &
+  release_lane &
+  checks_lane &
+  wait
+}
+
+start=$SECONDS
+function_lane &
+layout_lane &
+wait
+
+# a step that did not run, behind a failed synthesis or layout, fails the run too
+steps=28
+passed=$(grep -c '^PASS' "$verdicts")
+failed=$(grep -c '^FAIL' "$verdicts")
+echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"
+test "$passed" -eq "$steps"
