@@ -60,8 +60,10 @@ WORK_$(1) = $(FLOW_BUILD)/$(1)
 RESULTS_$(1) = $$(WORK_$(1))/results
 STAMPS_$(1) = $$(WORK_$(1))/stamps
 FLOORPLAN_$(1) = $$(WORK_$(1))/floorplan
+# every stage of the top times against the partition's Liberty views, so each stage signs them: views whose timing
+# changes under the same abstract leave 1_synth.odb as it was, and the later stages would keep the old results
 CONFIG_$(1) = $(CURDIR)/flow/common.mk $(CURDIR)/flow/scan.mk $(CURDIR)/flow/$(1)/config.mk $(OUTLINE_DIR)/$(1).mk $(CURDIR)/tools/layout.mk \
-  $(CURDIR)/flow/scripts/layer_rc.tcl
+  $(CURDIR)/flow/scripts/layer_rc.tcl $$(VIEWS_FOR_$(1))
 CTS_CONFIG_$(1) = $$(CONFIG_$(1)) $(CTS_CONFIG)
 ROUTE_CONFIG_$(1) = $$(CTS_CONFIG_$(1)) $(ROUTE_CONFIG)
 FINISH_CONFIG_$(1) = $$(ROUTE_CONFIG_$(1)) $(FINISH_CONFIG)
@@ -136,14 +138,14 @@ check-route-$(1): $$(RESULTS_$(1))/6_final.odb
 
 # clock tree, routing and the finished layout follow the same pattern, each signed by its own settings
 $$(STAMPS_$(1))/cts.sig: $$(RESULTS_$(1))/3_place.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(CTS_CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/3_place.odb $$(RESULTS_$(1))/3_place.sdc $$(CTS_CONFIG_$(1)))
 $$(RESULTS_$(1))/4_cts.odb: $$(STAMPS_$(1))/cts.sig
 	$$(ORFS_$(1)) do-cts
 	$$(DEF_$(1)) STAGE=4_cts
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb
 
 $$(STAMPS_$(1))/route.sig: $$(RESULTS_$(1))/4_cts.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/4_cts.odb $$(ROUTE_CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/4_cts.odb $$(RESULTS_$(1))/4_cts.sdc $$(ROUTE_CONFIG_$(1)))
 $$(RESULTS_$(1))/5_route.odb: $$(STAMPS_$(1))/route.sig
 	$$(ORFS_$(1)) do-route
 	$$(DEF_$(1)) STAGE=5_route
@@ -152,7 +154,7 @@ route-$(1): $$(RESULTS_$(1))/5_route.odb
 # the last repair on the routed layout in place of metal fill, then the final database, DEF, netlist and SPEF,
 # and the GDS merged from the DEF and the cells' and macros' GDS
 $$(STAMPS_$(1))/finish.sig: $$(RESULTS_$(1))/5_route.odb FORCE
-	$$(call sign,$$(RESULTS_$(1))/5_route.odb $$(FINISH_CONFIG_$(1)))
+	$$(call sign,$$(RESULTS_$(1))/5_route.odb $$(RESULTS_$(1))/5_route.sdc $$(FINISH_CONFIG_$(1)))
 $$(RESULTS_$(1))/6_final.odb: $$(STAMPS_$(1))/finish.sig
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	$$(ORFS_$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report
