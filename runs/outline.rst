@@ -411,5 +411,9 @@ passed (setup +0.890 ns, hold +0.115 ns), and ``make signoff`` on a clean
 clone then built the clean layout, whose top the record did not match. That
 run was stopped before its top's sign-off. The top was built again in a
 clean folder, identical to the clean clone's, and signed off again with
-``--record``; the figures above are that layout's. The cause of the
-difference was not found.
+``--record``; the figures above are that layout's. The cause was found
+later. The second round of the partition's last repair changed its timing
+views under the same abstract, and no stage of the top after the netlist's
+import signed the views, so the working build kept its floorplan,
+placement, clock tree and routing from the earlier folder (*Reproducible
+builds*).

@@ -459,3 +459,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.395
      - *Closure at the derived outline*, section Release 1.2.1
+   * - ``c4683c2`` built over the folder of ``5566143``, before the signature fix
+     - ``pimc``
+     - GDS; floorplan to routing kept from the earlier folder, final DEF differs from the clean build
+     - +0.561 (flow)
+     - 0
+     - +0.084
+     - 5777
+     - 0
+     - 0.398
+     - *Reproducible builds*
+   * - signature fix, built over the folder of ``5566143``
+     - ``pimc``
+     - GDS; every stage redone, final DEF equal to the clean build
+     - +0.492 (flow)
+     - 0
+     - +0.062
+     - 5983
+     - 0
+     - 0.395
+     - *Reproducible builds*

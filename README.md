@@ -105,9 +105,12 @@ Open, and listed with their reasons:
   the top and a partition 0.66 ns against 0.8 ns, up from 0.44 and 0.60 ns.
   The spread was not analysed.
 * The top built over an earlier build folder came out different from a
-  clean build, from the floorplan on, with the same inputs. The cause was
-  not found. The figures here are those of a clean build of the top, which
-  a clean checkout reproduces (`runs/outline.rst`, section Release 1.2.1).
+  clean build, from the floorplan on, with the same inputs. The stages of
+  the top after the netlist's import did not sign the partition's timing
+  views, which had changed under the same abstract. Every stage now signs
+  them, and a top built over the earlier folder equals the clean build, DEF
+  for DEF (run record *Reproducible builds*). The figures here are those of
+  a clean build of the top, which a clean checkout reproduces.
 * No metal or active fill is drawn, so the kit's density check, which a
   block's sign-off does not run, finds every metal layer and Activ under
   its minimum (`doc/integration.rst`, section Fill and density).
