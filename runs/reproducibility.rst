@@ -101,7 +101,7 @@ rules and was not seen to change a layout. A folder built before the fix
 redoes its clock tree, routing and finish once, since their signatures
 gained a file.
 
-With the fix (``a9c1bf6``), the top built over a copy of ``5566143``'s folder
+With the fix (``7b34aee``), the top built over a copy of ``5566143``'s folder
 redid every stage of the top from the floorplan on, and its ``2_floorplan``,
 ``3_place``, ``4_cts``, ``5_route`` and ``6_final`` DEFs equal those of the
 clean build. A clean build with the fix gives both levels' final DEFs
@@ -156,14 +156,14 @@ Results
      - 5,777
      - 0.398
      - 3.0 min
-   * - ``a9c1bf6`` over ``5566143``'s folder
+   * - ``7b34aee`` over ``5566143``'s folder
      - all
      - equal to the clean build
      - +0.492 / +0.062
      - 5,983
      - 0.395
      - 7.8 min
-   * - ``a9c1bf6``, clean
+   * - ``7b34aee``, clean
      - all
      - equal to the clean build before the fix
      - +0.492 / +0.062
