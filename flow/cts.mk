@@ -13,6 +13,13 @@ export CLOCK_PARTITION_LATENCY = 2.0
 # buffer spacing on the top's trunk, in um
 export CLOCK_TRUNK_STEP = 250
 
+# gated banks of one group brought to its latest by buffers ahead of the earlier gates
+# Only the top needs it, because its FIFO words span the east arm. The partition's banks lie inside their units
+# and spread 0.24 ns.
+CLOCK_BALANCE_GATES_pimc = 1
+export CLOCK_BALANCE_GATES = $(or $(CLOCK_BALANCE_GATES_$(DESIGN_NAME)),0)
+export CLOCK_BALANCE_CELL = sg13g2_buf_2
+
 # timing repair after the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1

@@ -39,6 +39,9 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
 set line [clock_delay_line $root_net $registers $target $clock]
 set mean [clock_mean_arrival $registers]
 foreach name [clock_gate_group_names $prefix] {
+  if {$::env(CLOCK_BALANCE_GATES)} {
+    clock_balance_gates $name $::env(CLOCK_BALANCE_CELL)
+  }
   clock_tap $name $line $mean [clock_gated_sinks [clock_group_gates $name]]
 }
 
@@ -60,6 +63,9 @@ foreach name {clk_tx clk_rx} {
   }
   set target 0.0
   foreach group [clock_gate_group_names $name] {
+    if {$::env(CLOCK_BALANCE_GATES)} {
+      clock_balance_gates $group $::env(CLOCK_BALANCE_CELL)
+    }
     set target [expr {max($target, [clock_mean_arrival [clock_gated_sinks [clock_group_gates $group]]])}]
   }
   set registers {}

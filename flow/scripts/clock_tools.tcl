@@ -242,14 +242,9 @@ proc clock_undo_split {head next} {
       $iterm connect $head
     }
   }
-  foreach iterm [$head getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst findITerm X] getNet] == $next} {
-      set ::clock_hand_cells [lsearch -all -inline -not $::clock_hand_cells $inst]
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
+  set inst [[fanout_driver $next] getInst]
+  set ::clock_hand_cells [lsearch -all -inline -not $::clock_hand_cells $inst]
+  odb::dbInst_destroy $inst
   set ::clock_hand_nets [lsearch -all -inline -not $::clock_hand_nets $next]
   odb::dbNet_destroy $next
 }
@@ -374,4 +369,43 @@ proc clock_gate_group_names {prefix} {
 proc clock_group_gates {name} {
   set block [ord::get_db_block]
   return [lmap pin [dict get $::clock_groups $name] {$block findInst [string range $pin 0 end-4]}]
+}
+
+# the trees below a group's gates differ with the spread of their flops, and a FIFO word spans the whole FIFO, so
+# each earlier bank is brought to the group's latest by buffers ahead of its gate's clock pin
+proc clock_balance_gates {name cell} {
+  set gates [clock_group_gates $name]
+  set target 0.0
+  foreach gate $gates {
+    set banks($gate) [clock_gated_sinks [list $gate]]
+    set target [expr {max($target, [clock_mean_arrival $banks($gate)])}]
+  }
+  set pins [concat {*}[lmap gate $gates {set banks($gate)}]]
+  lassign [clock_spread $pins] early late
+  set added 0
+  set index 0
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    set mean [clock_mean_arrival $banks($gate)]
+    lassign [clock_centre $gate] x y
+    set step 0
+    while {$mean < $target} {
+      set head [$pin getNet]
+      set next [clock_split $head "${name}_balance_${index}_$step" $cell $x $y [list $pin]]
+      estimate_parasitics -placement
+      set after [clock_mean_arrival $banks($gate)]
+      if {$after - $target > $target - $mean} {
+        clock_undo_split $head $next
+        estimate_parasitics -placement
+        break
+      }
+      set mean $after
+      incr step
+    }
+    incr added $step
+    incr index
+  }
+  lassign [clock_spread $pins] balanced_early balanced_late
+  puts [format "clock: %s banks of %d gates from %.3f to %.3f ns, with %d buffers from %.3f to %.3f" $name \
+    [llength $gates] $early $late $added $balanced_early $balanced_late]
 }
