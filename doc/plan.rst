@@ -730,6 +730,10 @@ depth, and each group's clock pins get a tree of their own, fed from the
 delay line at the root (``clock_gates_<depth>`` in the partition,
 ``clock_core_gates_<depth>`` at the top) at the point where the mean arrival
 of that group's gated flops comes nearest to that of the ungated flops.
+Depth counts flops, not their spread. At the top each word of a FIFO is a
+bank that spans the whole FIFO, and the trees below the gates of one group
+differ by up to 0.4 ns, so there every bank that lands earlier than its
+group's latest gets buffers ahead of its gate before the group is tapped.
 
 The advance of a gate over its flops is the gate's delay and the depth of
 the tree below it. The gate's clock-to-output is 0.36 ns at the slow corner

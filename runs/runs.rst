@@ -479,3 +479,13 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.395
      - *Reproducible builds*
+   * - top's gated banks brought to their group's latest by buffers ahead of the gates
+     - ``pimc``
+     - GDS, sign-off's slack, clocks and electrical passed, ``clk_core`` skew 0.456 ns
+     - +0.608 (sign-off)
+     - 0
+     - +0.100
+     - 5821
+     - 0
+     - 0.396
+     - *Clock trees*, section Release 1.3

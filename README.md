@@ -103,7 +103,9 @@ Open, and listed with their reasons:
   the channels' mouths (`runs/outline.rst`, section Release 1.2.1).
 * `clk_core` skew within the top is 0.58 ns against 0.6 ns, and between
   the top and a partition 0.66 ns against 0.8 ns, up from 0.44 and 0.60 ns.
-  The spread was not analysed.
+  The clock tree of release 1.3 brings the top's gated banks together and
+  gives 0.46 and 0.54 ns, on a top layout that has not yet had a whole
+  sign-off (`runs/cts.rst`, section Release 1.3).
 * The top built over an earlier build folder came out different from a
   clean build, from the floorplan on, with the same inputs. The stages of
   the top after the netlist's import did not sign the partition's timing
