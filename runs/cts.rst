@@ -223,9 +223,9 @@ figures come from ``make check-clocks`` and ``make check-hierarchy`` with
 for hold), ``make final-report`` (the top alone), ``make check-routes`` and
 ``make check-floorplan`` with ``FLOORPLAN_STAGE=6_final``. Sign-off's figures
 are those of the whole run of release 1.2.1 and of ``signoff run
-signoff/pimc.toml --only slack,clocks,electrical`` and ``--only placement``
-on the new top, which passed all four (clock pin slew at most 57.5 ps, port
-registers within 0.120 ns of the mean). ``make equiv-pimc`` proved the top's
+signoff/pimc.toml`` on the new top with ``--only slack,clocks,electrical``,
+then ``placement`` and then ``power``, which passed all five (clock pin slew
+at most 57.5 ps, port registers within 0.120 ns of the mean). ``make equiv-pimc`` proved the top's
 final netlist equal to the RTL, and ``make scan-shift`` shifted every chain
 of both levels.
 
@@ -247,6 +247,7 @@ clock gates' enables, setup / hold (ns)    +2.032 / +0.358   +1.691 / +0.358
 ``clk_tx``, ``clk_rx`` insertion (ns)      1.59, 2.03        1.61, 2.05
 utilization, top logic, finished           65.1%             65.2%
 cell area, top, sign-off (um2)             394,879           395,621
+power, top alone, sign-off (mW)            27.716            27.927
 hand-built clock cells in the top          32                83
 =========================================  ================  ================
 
@@ -259,6 +260,8 @@ The least setup slack of the gates' enables fell by 0.34 ns, and the gate
 that sets it was not looked up. Routing and the last repair left no violation
 at either level, and the resets and channels checks passed.
 
-Not run on this layout: the whole sign-off, the hand-off views and their
-check, the power report (51 more buffers on the clock) and the Liberty
-revision comparison.
+The top's own power before is the whole run's 141.008 mW less four
+partitions of 28.323 mW. Of the 0.211 mW that it gained, the 51 buffers
+take 0.207 mW, so the block would come to about 141.2 mW against the goal
+of 150.0 mW. Not run on this layout: the whole sign-off, the hand-off views
+and their check, and the Liberty revision comparison.
