@@ -374,11 +374,16 @@ proc clock_group_gates {name} {
 # the trees below a group's gates differ with the spread of their flops, and a FIFO word spans the whole FIFO, so
 # each earlier bank is brought to the group's latest by buffers ahead of its gate's clock pin
 proc clock_balance_gates {name cell} {
-  set gates [clock_group_gates $name]
+  set gates {}
   set target 0.0
-  foreach gate $gates {
-    set banks($gate) [clock_gated_sinks [list $gate]]
-    set target [expr {max($target, [clock_mean_arrival $banks($gate)])}]
+  foreach gate [clock_group_gates $name] {
+    set bank [clock_gated_sinks [list $gate]]
+    if {[llength $bank] == 0} {
+      continue
+    }
+    lappend gates $gate
+    set banks($gate) $bank
+    set target [expr {max($target, [clock_mean_arrival $bank])}]
   }
   set pins [concat {*}[lmap gate $gates {set banks($gate)}]]
   lassign [clock_spread $pins] early late
