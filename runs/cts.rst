@@ -217,7 +217,9 @@ scripts sign them, and took 2.0 minutes to its views, and the top took 2.6
 minutes from its clock tree stage to GDS. The first build stopped in the
 top's clock tree stage, because the undo of a buffer that overshot assumed
 that every load on the net was a buffer. The undo now removes the driver of
-the new net, and the build was then run twice with the same results. The
+the new net, and the build was then run twice with the same results. A third
+build, after gates without flops were left out of the balancing, gave
+finished DEFs of both levels equal byte for byte to the second. The
 figures come from ``make check-clocks`` and ``make check-hierarchy`` with
 ``FLOW_LAST_STAGE=6_final`` (flat, slow corner for setup and latency, fast
 for hold), ``make final-report`` (the top alone), ``make check-routes`` and
