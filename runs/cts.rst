@@ -265,5 +265,6 @@ at either level, and the resets and channels checks passed.
 The top's own power before is the whole run's 141.008 mW less four
 partitions of 28.323 mW. Of the 0.211 mW that it gained, the 51 buffers
 take 0.207 mW, so the block would come to about 141.2 mW against the goal
-of 150.0 mW. Not run on this layout: the whole sign-off, the hand-off views
-and their check, and the Liberty revision comparison.
+of 150.0 mW. ``make views`` wrote the hand-off views again, and ``make
+check-views`` passed on them (16 minutes). Not run on this layout: the
+whole sign-off and the Liberty revision comparison.
