@@ -704,17 +704,20 @@ module pimc_tb;
     end
   end
 
+  // The host drives the port and samples reg_ack at the falling edge of clk_reg, half a period from the rising edge
+  // at which the block samples reg_req and updates reg_ack. A read at that rising edge would race the update.
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int cycles;
     @(posedge clk_reg);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     cycles = 0;
     do begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles < 400);
     if (cycles >= 400) begin
@@ -724,10 +727,10 @@ module pimc_tb;
     last_ack_rx_count = rx_count;
     transfer_cycles_total += cycles;
     transfers++;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     cycles = 0;
     do begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
       cycles++;
     end while (reg_ack !== 1'b0 && cycles < 400);
     if (cycles >= 400) begin
@@ -779,20 +782,21 @@ module pimc_tb;
     ack_seen = 1'b0;
     done = 1'b0;
     @(posedge clk_reg);
-    reg_req <= 1'b1;
-    reg_write <= 1'b1;
-    reg_addr <= address;
-    reg_wdata <= data;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
     fork
       begin
         int cycles;
         cycles = 0;
         while (!done && cycles < 800) begin
-          @(posedge clk_reg);
+          @(negedge clk_reg);
           cycles++;
           if (!ack_seen && reg_ack === 1'b1) begin
             ack_seen = 1'b1;
-            reg_req <= 1'b0;
+            reg_req = 1'b0;
           end else if (ack_seen && reg_ack === 1'b0) begin
             done = 1'b1;
           end
@@ -944,11 +948,11 @@ module pimc_tb;
         fail($sformatf("read of ID in the first cycle after the reset gave %08h", reg_rdata));
       end
     end
-    @(posedge clk_reg);
-    reg_req <= 1'b0;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     limit = $realtime + 100 * reg_period;
     while (reg_ack !== 1'b0 && $realtime < limit) begin
-      @(posedge clk_reg);
+      @(negedge clk_reg);
     end
 
     // both streams to their end and the receive samples out
@@ -1203,6 +1207,7 @@ module pimc_tb;
              transfers ? 1.0 * transfer_cycles_total / transfers : 0.0);
     $display("%s: worst receive latency %0d clk_rx cycles, worst restart %0d receive samples, %0d mismatches",
              test_name, worst_latency, worst_resume, mismatches);
+    $display("%s: run ends at %.3f us", test_name, $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
