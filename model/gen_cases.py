@@ -49,6 +49,7 @@ OP_READ_DROPPED = 20
 OP_CLOCK_RESET = 21
 OP_TEST_MODE = 22
 OP_BURST = 23
+OP_CLOSINGS = 24
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -390,6 +391,7 @@ class Run:
         self.offset = 0
         self.notes = []
         self.time = 0
+        self.closings = [0, 0, 0, 0]
         self.command(OP_CLOCKS, rx_phase_ps, tx_ps, rx_ps, reg_ps)
         self.command(OP_RESET, 0, RESET_LOW_PS)
 
@@ -411,6 +413,11 @@ class Run:
 
     def write(self, address, data):
         self.command(OP_WRITE, address, data)
+
+    def closes(self, branch, count=1):
+        """Gate closings that the script's stops give; a cancelled stop or a soft reset of a running branch gives
+        none, and a soft reset of a stopped branch one more."""
+        self.closings[branch] += count
 
     def read(self, address, expect, mask=0xFFFFFFFF):
         self.command(OP_READ, address, expect, mask)
@@ -473,6 +480,7 @@ class Run:
 
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
+        self.command(OP_CLOSINGS, 0, sum(count << (8 * b) for b, count in enumerate(self.closings)))
         self.command(OP_END, 0, END_MARK)
         tx = np.concatenate([s.tx.T.reshape(-1) for _, s in self.segments] + [[DATA_MARK]])
         rx = np.concatenate([pm.pack_iq(s.rx[:, :, 0], s.rx[:, :, 1]).T.reshape(-1) for _, s in self.segments] + [[DATA_MARK]])
@@ -520,6 +528,8 @@ def stop_steps(run, segment, stop):
         run.write(BRANCH_RUN, run.run_bits)
     if stop.soft_reset:
         return
+    if not stop.cancel:
+        run.closes(b)
 
     # accesses through the stop sequence
     for _ in range(stop.access_reads):
@@ -735,6 +745,7 @@ def run_stop_register(taps):
 
         def steps(self, run, segment):
             run.wait_tx(b1, 1720)
+            run.closes(b1)
             run.pins |= 1 << b1
             run.sleep(run.pins)
             run.run_bits &= ~(1 << b1)
@@ -756,6 +767,7 @@ def run_stop_register(taps):
 
         def steps(self, run, segment):
             run.wait_tx(b2, 2460)
+            run.closes(b2)
             run.run_bits |= 1 << b2
             run.write(BRANCH_RUN, run.run_bits)
             run.pins |= 1 << b2
@@ -843,6 +855,7 @@ def run_stop_access(taps):
         run.wait_core(core_cycles)
         pins |= 1 << branch
         run.sleep(pins)
+        run.closes(branch)
         run.command(OP_WAIT_REG, 0, reg_cycles - 1)
         run.read(branch_address(branch, CFG), 0)
         run.read(branch_address(branch, CFG), 0)
@@ -1038,6 +1051,7 @@ def run_soft_reset(taps):
     run.wait_tx(b1, 400)
     run.pins |= 1 << b1
     run.sleep(run.pins)
+    run.closes(b1, 2)
     run.poll(BRANCH_STATE, 0x10 << b1, 0x111 << b1)
     run.write(SOFT_RESET, 1 << b1)
     run.poll(BRANCH_STATE, 0x10 << b1, 0x111 << b1)
@@ -1072,6 +1086,7 @@ def run_soft_reset(taps):
     run.wait_tx(b0, 1250)
     run.run_bits &= ~(1 << b0)
     run.write(BRANCH_RUN, run.run_bits)
+    run.closes(b0)
     run.poll(BRANCH_STATE, 0x10 << b0, 0x111 << b0)
     run.write(ERROR, 1)
     run.wait_tx(b0, 1340)
@@ -1085,6 +1100,7 @@ def run_soft_reset(taps):
     run.wait_tx(b3, 1500)
     run.pins |= 1 << b3
     run.sleep(run.pins)
+    run.closes(b3, 2)
     run.write(SOFT_RESET, 1 << b3)
     run.poll(BRANCH_STATE, 0x10 << b3, 0x111 << b3)
     run.write(ERROR, 1)
@@ -1199,6 +1215,7 @@ def run_register_map(taps):
     run.wait_tx(0, 300)
     run.run_bits = 0xE
     run.write(BRANCH_RUN, 0xE)
+    run.closes(0)
     run.poll(BRANCH_STATE, 0x10, 0x111)
     run.write(branch_address(0, CFG), 0)
     run.read(branch_address(0, CFG), 0)
@@ -1255,6 +1272,7 @@ def run_stop_gradient(taps):
 
     # before the streams start: b0 stops without receive traffic, b1 takes a soft reset
     run.sleep(0x1)
+    run.closes(b0)
     for _ in range(3):
         run.read_either(branch_address(b0, CFG), segment.configs[b0].cfg, 0)
     run.poll(BRANCH_STATE, 0x10, 0x111)
@@ -1318,6 +1336,7 @@ def run_stop_fetch(taps):
             run.wait_tx(b, index)
             pins |= 1 << b
             run.sleep(pins)
+            run.closes(b)
         run.poll(BRANCH_STATE, 0x0F0, 0xFFF, tries=6)
         run.wait_tx(0, pm.BLOCK_LENGTH * (block + 1) + 700)
         pins = 0
@@ -1488,6 +1507,8 @@ def run_corners(taps):
     run.start(first)
     run.wait_tx(0, 1100)
     run.sleep(0x3)
+    run.closes(0)
+    run.closes(1)
     run.read_either(branch_address(0, CFG), 1, 0)
     run.poll(BRANCH_STATE, 0x30, 0x333)
     run.write(loop_offset_address(0), 10)
