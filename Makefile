@@ -312,6 +312,7 @@ include tools/activity.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/latency/latency.mk
+include tests/branch_clocks/branch_clocks.mk
 
 # integration notes: clock insertion at every corner, the kit's density check and the tables of the finished top,
 # written into doc/; run with FLOW_LAST_STAGE=6_final in the environment, after make scan-shift
