@@ -694,6 +694,15 @@ module pimc_tb;
     end
   endtask
 
+  // run bits as the host has written them; a cleared bit counts from the request, a set one from the acknowledge
+  logic [3:0] run_bits = 4'hF;
+  logic [31:0] closings_expected = '0;
+  event closings_due;
+
+  always @(negedge rst_n) begin
+    run_bits = 4'hF;
+  end
+
   // register port
   int last_ack_rx_count = 0;
   longint transfer_cycles_total = 0;
@@ -1008,15 +1017,6 @@ module pimc_tb;
     rx_referenced = 1'b0;
     reg_referenced = 1'b0;
   endtask
-
-  // run bits as the host has written them; a cleared bit counts from the request, a set one from the acknowledge
-  logic [3:0] run_bits = 4'hF;
-  logic [31:0] closings_expected = '0;
-  event closings_due;
-
-  always @(negedge rst_n) begin
-    run_bits = 4'hF;
-  end
 
   // script
   task automatic start_segment(input int base, input int total, input int skew, input int lead);
