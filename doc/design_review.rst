@@ -430,6 +430,22 @@ Found by the testbench and sign-off
        either way.
      - sign-off ``gatesim`` (synthesized and final netlists, three random
        starts and all ones), every testbench run with random start values
+   * - T3
+     - medium
+     - No run observed a branch clock. A stop gate whose enable is stuck at
+       1 (top mutant 16), a gate that closes off a sample boundary or
+       glitches, or a clock that does not run again after a restart passed
+       every run, because a stopped partition has no input to act on and
+       the restart discards what it did.
+     - A top above the testbench watches ``clk_br`` and the handshakes at
+       each partition's ports: edges only with ``clk_core`` and no shorter
+       phases, closings only under a stop request with seven quiet cycles,
+       idle reported and no fetch raised earlier than the last two edges
+       outstanding, the clock running again within 16 cycles of a restart,
+       and as many closings as the script's stops give. Sign-off's runs
+       leave it out, since its benches may not reach inside the design.
+     - ``make branch-clocks`` and ``make branch-clocks-netlists`` (every
+       run; branch 2 closes 0 times against 1, 2 and 4 with mutant 16)
 
 Review of release 1.1
 ---------------------

@@ -929,6 +929,156 @@ period and prints ``FIGURE branch_msps``, the slowest branch's rate of
 corrected outputs that match the model. The workload run keeps the
 signed-off periods for power.
 
+The testbench drives ``reg_req`` and its address and data at the falling
+edge of ``clk_reg`` and samples ``reg_ack`` and ``reg_rdata`` there too,
+half a period from the rising edge at which the block samples the request and
+updates the acknowledge. Both simulators then take the same number of
+``clk_reg`` cycles for a transfer (5.9 on average in ``test=workload``, which
+ends at 341.883 us in both).
+
+Branch clock checks
+~~~~~~~~~~~~~~~~~~~
+
+A stopped branch has no input to act on, so the outputs alone cannot show
+whether its clock stopped. A top of its own above the testbench
+(``pimc_clock_tb``) therefore watches each partition's ports (``u_branch0``
+to ``u_branch3``), which the hierarchical netlists keep: ``clk_br``,
+``idle``, ``tap_req``, ``tap_valid``, ``basis_valid``, ``rx_valid``,
+``cfg_req`` and ``cfg_ack``. It judges them in the middle of each
+``clk_core`` cycle, away from every edge. ``make branch-clocks`` runs every
+run of the testbench under it on the RTL, and ``make
+branch-clocks-netlists`` with either level's synthesized netlist in place of
+its RTL. Sign-off runs the testbench without it, because a sign-off bench
+may not reach inside the design and the mutant runs simulate a flattened
+netlist, in which the partitions' ports no longer exist. The testbench
+itself keeps the run bits that the host has written and, at the end of each
+run, the closings that its script expects. A closing is a rising edge of
+``clk_core`` without a rising edge of ``clk_br``, and the reopening is the
+next rising edge of ``clk_br``. Missing edges from the assertion of
+``rst_n`` until the clock first runs after its release belong to the reset
+and are not closings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - edges
+     - Every rising and falling edge of ``clk_br`` falls at an edge of
+       ``clk_core`` in the same direction, and every high and low phase is
+       at least as long as that of ``clk_core``, across closings and
+       reopenings.
+   * - closed low
+     - At a closing ``clk_br`` is low, and it has no edge until the
+       reopening.
+   * - stop requested
+     - A closing comes only while the branch's ``br_sleep`` pin is high or
+       its run bit is 0, or within 2 ``clk_core`` cycles of the request
+       that ends such a stop. A run bit counts as cleared from the rise of
+       the request that clears it and as set from its acknowledge.
+   * - sample boundary
+     - The last 7 values that the partition's inputs held at its edges
+       before the closing, the one at the missed edge included, carry no
+       ``basis_valid``, ``rx_valid`` or ``cfg_req``. Every receive sample
+       is then out, since its output follows 5 ``clk_br`` cycles after it.
+       ``idle`` was high after the third-last edge, since the registered
+       idle takes the other 2 cycles to show work. Every ``cfg_req`` has
+       had its ``cfg_ack``.
+   * - fetch landed
+     - At a closing ``tap_req`` was not high after each of the last three
+       edges, because only a fetch raised in the 2 cycles that the
+       registered idle takes may stay pending through a stop, and
+       ``tap_valid`` is not waiting at the missed edge.
+   * - running again
+     - Once the stop request has ended, a closed clock runs again within
+       16 ``clk_core`` cycles, and within 64 after a chip reset.
+   * - closings
+     - At the end of each run the closings of each branch equal those of the
+       script's stops, which the case generator counts: one for each stop
+       that is not cancelled, none for a soft reset of a running branch,
+       whose gate stays open, and one more for a soft reset of a stopped
+       branch, which opens the gate and closes it again.
+
+.. list-table:: Gate closings that the scripts give
+   :header-rows: 1
+   :widths: 22 12 12 12 12 30
+
+   * - run
+     - branch 0
+     - branch 1
+     - branch 2
+     - branch 3
+     - stops
+   * - ``test=stop_pin``
+     - 1
+     - 1
+     - 1
+     - 1
+     - ``br_sleep`` of every branch once, and a stop of branch 0 cancelled
+   * - ``test=stop_reg``
+     - 1
+     - 1
+     - 2
+     - 1
+     - ``BRANCH_RUN`` writes, pin and run bit together on branch 1, a
+       ``br_sleep`` stop of branch 2 during its restart
+   * - ``test=stop_access``
+     - 18
+     - 0
+     - 18
+     - 0
+     - ``br_sleep`` of branches 0 and 2 in turn
+   * - ``test=stop_gradient``
+     - 1
+     - 1
+     - 1
+     - 1
+     - branch 0 before the streams start, a cancelled stop of branch 1
+   * - ``test=stop_fetch``
+     - 4
+     - 4
+     - 4
+     - 4
+     - ``br_sleep`` of every branch in 4 blocks
+   * - ``test=softreset``
+     - 1
+     - 2
+     - 0
+     - 2
+     - soft resets of branches 1 and 3 while asleep
+   * - ``test=regmap``
+     - 1
+     - 0
+     - 0
+     - 0
+     - ``BRANCH_RUN`` = 0xE
+   * - ``test=corners``
+     - 1
+     - 1
+     - 0
+     - 0
+     - ``br_sleep`` = 0x3
+   * - other runs
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+
+The checks leave out:
+
+* the time of a closing within the stop sequence, which only the sample
+  boundary bounds, and the cycle in which ``BRANCH_STATE`` shows it;
+* a fetch raised at one of the last two edges, which may stay pending, so a
+  gate that closes one cycle early with such a fetch passes;
+* glitches shorter than the simulation's time step, and the clock tree's
+  delays, since the netlists are simulated without delays;
+* whether the gate stays open through a soft reset of a running branch
+  other than by the closing count;
+* the restart bound of 16 cycles, which the specification does not give
+  (the runs reopen within 2).
+
 Reset runs
 ~~~~~~~~~~
 
@@ -968,8 +1118,8 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
      - soft resets of branch 0 in mid-traffic, of branch 1 asleep, of
        branch 2 twice in a row and of branch 3 during a stop
      - every output sample against the model; a sleeping branch closes its
-       gate again; the second request is dropped; reset values read as soon
-       as ``BRANCH_STATE`` shows the branch running
+       gate again; reset values read as soon as ``BRANCH_STATE`` shows the
+       branch running
    * - ``test=stop_gradient``
      - a soft reset before the streams start
      - the soft reset ends without receive traffic
@@ -994,7 +1144,15 @@ These parts of the reset requirements are not covered:
   but meet the crossings of the sample FIFOs only at the phases that the
   runs happen to give;
 * only the power-on reset starts from random register contents;
-* no run holds two clocks at once.
+* no run holds two clocks at once;
+* the second soft reset request to branch 2 in ``test=softreset`` lands
+  after the first soft reset has ended (its write is performed about
+  550 ns after the first, whose soft reset ends about 470 ns after its
+  request), so it resets the partition a second time, and the outcome of a
+  request during a soft reset (dropped) is not tested. The register port
+  cannot place two writes closer, and a loop offset of branch 2 long enough
+  to stretch the soft reset (13 to 15) made the branch pass samples
+  uncorrected in steady state.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
