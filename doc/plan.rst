@@ -1148,9 +1148,9 @@ These parts of the reset requirements are not covered:
 * only the power-on reset starts from random register contents;
 * no run holds two clocks at once;
 * the second soft reset request to branch 2 in ``test=softreset`` lands
-  after the first soft reset has ended (its write is performed about
-  550 ns after the first, whose soft reset ends about 470 ns after its
-  request), so it resets the partition a second time, and the outcome of a
+  after the first soft reset has ended (its request rises 550 ns after the
+  first one, whose soft reset ends with the partition's ``restart`` 470 ns
+  after its request), so it resets the partition a second time, and the outcome of a
   request during a soft reset (dropped) is not tested. The register port
   cannot place two writes closer, and a loop offset of branch 2 long enough
   to stretch the soft reset (13 to 15) made the branch pass samples
