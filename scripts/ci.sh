@@ -79,6 +79,7 @@ checks_lane() {
   step latency_bad make latency-bad
   step reset_x make reset-x
   step reset_x_bad make reset-x-bad
+  step branch_clocks make branch-clocks
   signoff_step branch_early 2 signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
   signoff_step top_early 2 signoff/pimc.toml --early build/flow/pimc/results/3_place.def
 }
@@ -101,7 +102,7 @@ layout_lane &
 wait
 
 # a step that did not run, behind a failed synthesis or layout, fails the run too
-steps=28
+steps=29
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"
