@@ -1002,15 +1002,19 @@ def run_reset(taps):
 def run_soft_reset(taps):
     # tx edges 0.3 ns after rx edges: receive starts just under half a sample early
     run = Run("softreset", taps, rx_phase_ps=300)
+
+    # b2 runs with L = 24 so that its soft reset waits about 24 samples for receive sample S + L - 1 and outlasts
+    # two register transfers. Above 15 the correction FIFO overflows, so b2 does not correct.
     segment = adapting_segment(
         61,
         2200,
         62,
         delays=[11.20, 30.40, 16.70, 9.90],
         offsets=[0.0, 0.0, 0.0, 0.0],
-        cfgs=[1, 3, 1, 1],
+        cfgs=[1, 3, 0, 1],
         starts=[0.9, 0.5, 0.9, 0.9],
         skew=-2,
+        loop=[10, 10, 24, 10],
     )
     b0, b1, b2, b3 = range(4)
     rng = np.random.default_rng(63)
@@ -1024,12 +1028,12 @@ def run_soft_reset(taps):
         Restart(b1, 940, "pin", config=reset_config),
         Stop(b0, 580, "reg", soft_reset=True),
         Restart(b0, 580, "reg"),
-        Stop(b2, 740, "reg", soft_reset=True),
-        Restart(b2, 740, "reg"),
         Stop(b0, 1250, "reg"),
         Restart(b0, 1340, "reg", config=reconfig),
         Stop(b3, 1500, "pin"),
         Restart(b3, 1800, "pin", config=reset_config),
+        Stop(b2, 2170, "reg", soft_reset=True),
+        Restart(b2, 2170, "reg"),
     ]
     segment.unchecked = [(b0, 1085, 1250 + WINDOWS[("stop", "reg")][1] + segment.loop[b0])]
     simulate_segment(segment, taps)
@@ -1064,19 +1068,11 @@ def run_soft_reset(taps):
     run.write(SOFT_RESET, 1 << b0)
     after_soft_reset(b0)
 
-    # b2: a second request during the soft reset is dropped
-    run.wait_tx(b2, 740)
-    run.write(SOFT_RESET, 1 << b2)
-    run.write(SOFT_RESET, 1 << b2)
-    after_soft_reset(b2)
-    run.write(branch_address(b2, STEP), 0x0101)
-
     # b1 wakes after its soft reset
     run.wait_tx(b1, 940)
     run.pins &= ~(1 << b1)
     run.sleep(run.pins)
     after_soft_reset(b1)
-    run.read(branch_address(b2, STEP), 0x0101)
 
     # b0 reconfigured, then stopped and restarted so that its pairing is defined again
     run.wait_tx(b0, 1090)
@@ -1108,6 +1104,17 @@ def run_soft_reset(taps):
     run.pins &= ~(1 << b3)
     run.sleep(run.pins)
     after_soft_reset(b3)
+
+    # b2: a second request during the soft reset is dropped
+    # The stream ends a few samples after S + L - 1, so a second soft reset would still be waiting for the receive
+    # stream's 64 idle cycles when the STEP write lands, and would refuse the write or clear it.
+    run.wait_tx(b2, 2170)
+    run.write(SOFT_RESET, 1 << b2)
+    run.write(SOFT_RESET, 1 << b2)
+    run.write(branch_address(b2, STEP), 0x0101)
+    run.read(ERROR, 0, 0x1)
+    after_soft_reset(b2)
+    run.read(branch_address(b2, STEP), 0x0101)
 
     run.command(OP_WAIT_DONE)
     run.read(BRANCH_STATE, 0x00F, 0xFFF)
