@@ -1118,10 +1118,13 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
      - reset values read back, every branch running
    * - ``test=softreset``
      - soft resets of branch 0 in mid-traffic, of branch 1 asleep, of
-       branch 2 twice in a row and of branch 3 during a stop
+       branch 3 during a stop, and of branch 2 with a second request while
+       the first is in progress
      - every output sample against the model; a sleeping branch closes its
        gate again; reset values read as soon as ``BRANCH_STATE`` shows the
-       branch running
+       branch running; a ``STEP`` write to branch 2 after the second
+       request completes without ``ERROR`` bit 0 and still reads back at
+       the end of the run, so the second request was dropped
    * - ``test=stop_gradient``
      - a soft reset before the streams start
      - the soft reset ends without receive traffic
@@ -1136,6 +1139,21 @@ within a recovery window, so the upper end of a range that only such a
 release reaches (``reg_ack`` at edge 9, for instance) is checked as a bound
 but never met.
 
+Two register transfers take about 550 ns, while a soft reset of a running
+branch at L = 10 ends about 470 ns after its request, so the second request
+to branch 2 in ``test=softreset`` needs a longer soft reset. Branch 2 runs
+with L = 24, and its stop sequence waits for receive sample S + 23. In the
+simulation of the run on the RTL, the second request reaches the block
+548 ns after the first, and branch 2 runs again 832 ns after the first,
+284 ns after the second. A second soft reset, had the request been kept,
+would follow at once and wait for 64 ``clk_core`` cycles without receive
+samples, because the streams end a few samples after S + 23, so the
+``STEP`` write that follows the requests would meet it. With the RTL changed
+to keep such a request and apply it afterwards, the run fails with
+``ERROR`` bit 0 set after the write and ``STEP`` reading 0. At L = 24 the correction FIFO overflows (*Nzega-PIMC
+interface*, section Top registers), so branch 2 has ``CFG`` = 0 for the
+whole run and its samples are checked as uncorrected.
+
 These parts of the reset requirements are not covered:
 
 * the register port cannot place an access in one chosen ``clk_core``
@@ -1147,14 +1165,9 @@ These parts of the reset requirements are not covered:
   runs happen to give;
 * only the power-on reset starts from random register contents;
 * no run holds two clocks at once;
-* the second soft reset request to branch 2 in ``test=softreset`` lands
-  after the first soft reset has ended (its request rises 550 ns after the
-  first one, whose soft reset ends with the partition's ``restart`` 470 ns
-  after its request), so it resets the partition a second time, and the outcome of a
-  request during a soft reset (dropped) is not tested. The register port
-  cannot place two writes closer, and a loop offset of branch 2 long enough
-  to stretch the soft reset (13 to 15) made the branch pass samples
-  uncorrected in steady state.
+* a request during a soft reset is met only in the stop sequence that
+  starts it, not while the partition is held in reset or restarts, and
+  branch 2 corrects no sample in ``test=softreset``.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
