@@ -446,6 +446,18 @@ Found by the testbench and sign-off
        leave it out, since its benches may not reach inside the design.
      - ``make branch-clocks`` (every run on the RTL; branch 2 closes 0
        times against 1, 2 and 4 with mutant 16)
+   * - T4
+     - low
+     - The interface manual allowed a loop offset up to 15 without
+       overflow of the 8-entry correction FIFO. With ``LOOP_OFFSET_2`` at
+       13 to 15, branch 2 passed samples uncorrected in steady state
+       (L = 13: sample 41, then every ninth), and an estimate was seen to
+       wait about L - 5 samples in the FIFO.
+     - The manual now gives the bound as built: every sample is corrected
+       up to L = 11, and at 12 only with the receive stream not lagging.
+       The RTL is unchanged.
+     - scratch cases of ``test=softreset``'s stimulus with L from 9 to 16
+       at three receive phases (not kept as a run)
 
 Review of release 1.1
 ---------------------

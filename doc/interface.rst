@@ -374,8 +374,11 @@ Top registers
      - RW
      - 10
      - bits 5:0, loop offset L of branch b, in samples; at most 24 (FIFO
-       tags are 5 bits), and above 15 the 8-entry correction FIFO overflows
-       and some samples pass uncorrected
+       tags are 5 bits). An estimate waits about L - 5 samples in the
+       8-entry correction FIFO, so up to L = 11 every sample is corrected.
+       At 12 the FIFO overflows and some samples pass uncorrected when the
+       receive stream lags the transmit stream by half a sample, and above
+       12 at every phase
    * - 0x0030 + 4b
      - ``SOURCE_b``
      - RW
