@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Every run of the testbench under the top that checks the branch clocks at the partitions' ports, on the RTL or
-with one level's synthesized netlist in place of its RTL."""
+with synthesized netlists in place of the RTL of either level or both."""
 
 import argparse
 import concurrent.futures
 import glob
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -20,7 +21,27 @@ def fail(message):
     sys.exit(1)
 
 
-def source_files(design, pdk, netlist, synth):
+def level_netlist(level, synth, out):
+    """The level's netlist with its own modules renamed after the level, so that none meets a module of the same name
+    from the RTL or from the other level's netlist."""
+    text = (Path(synth) / level / "synth.v").read_text()
+    names = set(re.findall(r"^module (\S+?)\(", text, re.M)) - {level}
+    if not re.search(rf"^module {level}\(", text, re.M):
+        fail(f"{synth}/{level}/synth.v holds no module {level}")
+
+    def rename(match):
+        name = match.group(2)
+        return f"{match.group(1)}{name}__{level}{match.group(3)}" if name in names else match.group(0)
+
+    # the synthesized netlist gives each shared module its own ports (a tied input of reset_sync), so it must not
+    # take the place of the RTL module
+    text = re.sub(r"^(module |  )(\S+?)(\(| )", rename, text, flags=re.M)
+    path = out / f"{level}.v"
+    path.write_text(text)
+    return path
+
+
+def source_files(design, pdk, levels, synth, out):
     libs = Path(pdk) / "ihp-sg13g2" / "libs.ref"
     files = [libs / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v", libs / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
              libs / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
@@ -34,15 +55,15 @@ def source_files(design, pdk, netlist, synth):
             fail(f"{pattern} matches no file")
         rtl += [Path(match) for match in matches]
 
-    # a netlist replaces the RTL of its level; the modules that both keep come from the netlist
-    if netlist == "pimc":
-        rtl = [path for path in rtl if path.parent.name == "branch" or path.name in ("pimc_pkg.sv", "sram_sp_256x48.sv",
-                                                                                      "sram_sp_256x32.sv")]
-        rtl.append(Path(synth) / "pimc" / "synth.v")
-    elif netlist == "pimc_branch":
-        rtl = [path for path in rtl if path.parent.name != "branch" and path.name not in ("sram_sp_256x48.sv",
-                                                                                          "sram_sp_256x32.sv")]
-        rtl.append(Path(synth) / "pimc_branch" / "synth.v")
+    # a netlist replaces the RTL of its level, and the common modules stay for the level that remains RTL
+    if "pimc" in levels:
+        rtl = [path for path in rtl if path.parent.name != "top"]
+    if "pimc_branch" in levels:
+        rtl = [path for path in rtl if path.parent.name != "branch"]
+    for level in levels:
+        if not (Path(synth) / level / "synth.v").exists():
+            fail(f"{synth}/{level}/synth.v is missing")
+        rtl.append(level_netlist(level, synth, out))
     files += rtl
     files += [PROJECT / path for path in design["bench"]["files"]]
     files.append(PROJECT / "tb" / "pimc_clock_tb.sv")
@@ -55,7 +76,8 @@ def source_files(design, pdk, netlist, synth):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(PROJECT / "build" / "branch_clocks"))
-    parser.add_argument("--netlist", choices=["pimc", "pimc_branch"], help="the level whose synthesized netlist is run")
+    parser.add_argument("--netlist", nargs="+", choices=["pimc", "pimc_branch"], default=[],
+                        help="the levels whose synthesized netlists are run")
     parser.add_argument("--synth", default=str(PROJECT / "build" / "synth"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="runs by test name")
@@ -69,7 +91,7 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     file_list = out / "files.f"
-    file_list.write_text("".join(f"{path}\n" for path in source_files(design, pdk, arguments.netlist, arguments.synth)))
+    file_list.write_text("".join(f"{path}\n" for path in source_files(design, pdk, arguments.netlist, arguments.synth, out)))
     period = design["clocks"][0]["period_ns"]
 
     # the simulator's own options of the sign-off runs are dropped
