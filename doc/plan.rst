@@ -946,7 +946,9 @@ to ``u_branch3``), which the hierarchical netlists keep: ``clk_br``,
 ``idle``, ``tap_req``, ``tap_valid``, ``basis_valid``, ``rx_valid``,
 ``cfg_req`` and ``cfg_ack``. It judges them in the middle of each
 ``clk_core`` cycle, away from every edge. ``make branch-clocks`` runs every
-run of the testbench under it on the RTL. Sign-off runs the testbench without it, because a sign-off bench
+run of the testbench under it on the RTL, and ``make branch-clocks-netlists``
+runs them all in four states on the synthesized netlists of both levels
+together and of each level beside the other's RTL, in about four minutes with four runs at a time. Sign-off runs the testbench without it, because a sign-off bench
 may not reach inside the design and the mutant runs simulate a flattened
 netlist, in which the partitions' ports no longer exist. The testbench
 itself keeps the run bits that the host has written and, at the end of each
@@ -1074,10 +1076,6 @@ The checks leave out:
   delays, since the netlists are simulated without delays;
 * whether the gate stays open through a soft reset of a running branch
   other than by the closing count;
-* the netlists, which no run of the checks has passed yet: the four-state
-  simulation of the top's synthesized netlist gives unknown outputs, and its
-  two-state trial passes branch 2's samples uncorrected from sample 155 of
-  ``test=stop_pin``, which sign-off's netlist simulation does not;
 * the restart bound of 16 cycles, which the specification does not give
   (the runs reopen within 2).
 
