@@ -1077,7 +1077,10 @@ The checks leave out:
 * whether the gate stays open through a soft reset of a running branch
   other than by the closing count;
 * the restart bound of 16 cycles, which the specification does not give
-  (the runs reopen within 2).
+  (``test=stop_pin`` reopens within 3 ``clk_core`` cycles, on the RTL and
+  on the netlists);
+* the netlists of the finished layouts, since the runs take the
+  synthesized netlists, and starts from random values in two states.
 
 Reset runs
 ~~~~~~~~~~
