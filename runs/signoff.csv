@@ -1,18 +1,18 @@
 name,figure,value
 pimc,bench_branch_msps,31
-pimc,cell_area_um2,394879
+pimc,cell_area_um2,395621
 pimc,core_area_um2,6.44103e+06
 pimc,die_area_um2,6.55799e+06
 pimc,excepted_endpoints,2762
 pimc,exceptions,10
-pimc,hold_slack_ns,0.10304
+pimc,hold_slack_ns,0.100407
 pimc,max_delays_ns,26.451
 pimc,period_ns,6.451
-pimc,power_mw,141.008
-pimc,setup_slack_ns,0.645133
+pimc,power_mw,141.224
+pimc,setup_slack_ns,0.608011
 pimc,synth_cells,15452
 pimc,timed_endpoints,18012
-pimc,wire_length_um,1.71306e+06
+pimc,wire_length_um,1.71301e+06
 pimc_branch,bench_branch_msps,31
 pimc_branch,cell_area_um2,596740
 pimc_branch,core_area_um2,1.3907e+06
@@ -22,7 +22,7 @@ pimc_branch,exceptions,8
 pimc_branch,hold_slack_ns,0.074663
 pimc_branch,max_delays_ns,26.451
 pimc_branch,period_ns,6.451
-pimc_branch,power_mw,28.323
+pimc_branch,power_mw,28.3243
 pimc_branch,setup_slack_ns,0.414591
 pimc_branch,synth_cells,36216
 pimc_branch,timed_endpoints,15309
