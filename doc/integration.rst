@@ -124,7 +124,7 @@ and the typical and fast corners are runs of the same check at those corners
 
 The 5.1 ns cap on ``clk_core`` insertion, which the block shares with its
 neighbours, is checked from the block's ``clk_core`` pin. The block uses at
-most 3.342 ns of it at the slow corner. To balance a neighbour against the
+most 3.226 ns of it at the slow corner. To balance a neighbour against the
 block, the chip lands the neighbour's flops at the block's mean insertion,
 counted from the point where the two trees part. The ``clk_tx`` and
 ``clk_rx`` trees stay far inside their own 2.7 ns cap.
@@ -541,16 +541,17 @@ Every run but the last read the finished layouts of both levels at the
    * - scan chain lengths
      - ``make scan-shift``
    * - density
-     - the kit's density check (``run_drc.py --density_only``, 46 minutes
-       on 2 threads beside other runs) on the top's ``6_final.gds``, run and
-       tabled by ``make integration-tables``
+     - the kit's density check (``run_drc.py --density_only`` on 2
+       threads) on the top's ``6_final.gds``, run and tabled by ``make
+       integration-tables`` (59 minutes with the scan shift before it,
+       beside other runs)
    * - IR drop, power
      - the whole sign-off of each level (``signoff run
-       --record``), run record *Release 1.2.1*
+       --record``), run record *Releases*, section Release 1.3
    * - cell Liberty revisions 0.1.3 and 0.1.4
      - ``make liberty-compare`` (``scripts/liberty_compare.py`` with
-       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 24 minutes
-       on 3 sessions side by side) on the finished layouts of release 1.2.1
+       ``scripts/liberty_compare.tcl`` in OpenSTA, 24 sessions, 15 minutes
+       on 4 sessions side by side) on the finished layouts of release 1.3
    * - fill trial
      - the fill trial at an earlier outline (run record *Sign-off*,
        section Layout)
