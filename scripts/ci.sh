@@ -81,6 +81,7 @@ checks_lane() {
   step reset_x_bad make reset-x-bad
   step branch_clocks make branch-clocks
   step branch_clocks_netlists make branch-clocks-netlists
+  step branch_clocks_bad make branch-clocks-bad
   signoff_step branch_early 2 signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
   signoff_step top_early 2 signoff/pimc.toml --early build/flow/pimc/results/3_place.def
 }
@@ -103,7 +104,7 @@ layout_lane &
 wait
 
 # a step that did not run, behind a failed synthesis or layout, fails the run too
-steps=30
+steps=31
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"

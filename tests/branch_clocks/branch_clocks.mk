@@ -17,3 +17,15 @@ branch-clocks-netlists:
 	  --out $(BRANCH_CLOCKS_OUT)/pimc_branch_netlist --jobs $(BRANCH_CLOCKS_JOBS)
 	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc --synth $(BRANCH_CLOCKS_SYNTH) \
 	  --out $(BRANCH_CLOCKS_OUT)/pimc_netlist --jobs $(BRANCH_CLOCKS_JOBS)
+
+# the check must fail when branch 2's stop gate never closes: no closing where the script's stops give one
+BRANCH_CLOCKS_BAD = $(BRANCH_CLOCKS_OUT)/bad
+.PHONY: branch-clocks-bad
+branch-clocks-bad:
+	@rm -rf $(BRANCH_CLOCKS_BAD) && mkdir -p $(BRANCH_CLOCKS_BAD)
+	$(PYTHON) tests/cases/branch_clocks_bad/stuck_gate.py --synth $(BRANCH_CLOCKS_SYNTH) --output $(BRANCH_CLOCKS_BAD)/synth
+	@status=0; $(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc --synth $(BRANCH_CLOCKS_BAD)/synth \
+	  --out $(BRANCH_CLOCKS_BAD)/run --jobs 1 --only stop_pin > $(BRANCH_CLOCKS_BAD)/run.txt 2>&1 || status=$$?; \
+	  cat $(BRANCH_CLOCKS_BAD)/run.txt; test $$status -ne 0 && \
+	  grep -q "branch 2 clock closed 0 times where the script's stops close it 1 times" $(BRANCH_CLOCKS_BAD)/run.txt && \
+	  echo "branch-clocks-bad: the stop gate held open was found"
