@@ -489,3 +489,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.396
      - *Clock trees*, section Release 1.3
+   * - release 1.3, testbench with the register port skew and the second soft reset, whole sign-off with ``--record``
+     - ``pimc_branch``
+     - GDS, sign-off passed (29 checks), 28.3 mW; layout unchanged from release 1.2.1
+     - +0.415 (sign-off)
+     - 0
+     - +0.075
+     - 287
+     - 0
+     - 0.597
+     - *Releases*, section Release 1.3
+   * - release 1.3, balanced gated banks, whole sign-off with ``--record``
+     - ``pimc``
+     - GDS, sign-off passed (30 checks), 141.2 mW, die 6,557,993 um2
+     - +0.608 (sign-off)
+     - 0
+     - +0.100
+     - 5821
+     - 0
+     - 0.396
+     - *Releases*, section Release 1.3
