@@ -444,8 +444,9 @@ Found by the testbench and sign-off
        outstanding, the clock running again within 16 cycles of a restart,
        and as many closings as the script's stops give. Sign-off's runs
        leave it out, since its benches may not reach inside the design.
-     - ``make branch-clocks`` (every run on the RTL; branch 2 closes 0
-       times against 1, 2 and 4 with mutant 16)
+     - ``make branch-clocks`` and ``make branch-clocks-netlists`` (every
+       run on the RTL and the synthesized netlists; branch 2 closes 0 times
+       against 1, 2 and 4 with mutant 16), ``make branch-clocks-bad``
    * - T4
      - low
      - The interface manual allowed a loop offset up to 15 without
