@@ -394,7 +394,7 @@ power-sources``). The drop figures come from the whole sign-off of
 each level (``ir``, run record *Release 1.2.1*).
 
 At the typical corner on the testbench's workload the same runs gave
-28.3 mW a partition and 141.0 mW for the block, with the register banks
+28.3 mW a partition and 141.2 mW for the block, with the register banks
 clock-gated. The block's
 figure is an
 estimate, since it counts each partition at the power of its own run.
