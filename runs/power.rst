@@ -160,7 +160,9 @@ Not met and not run
   Verilator (the testbench reads ``reg_ack`` at the edge that updates it),
   so the workload's run is 28.6 us longer there than in sign-off's power
   run. Enable shares of the data path would read about 8% higher in
-  sign-off's window.
+  sign-off's window. Release 1.3's testbench drives the register port half
+  a ``clk_reg`` period from the edge, both simulators run the workload to
+  341.88 us, and ``make bank-activity`` wrote the tables again from it.
 * With the PDK's cell Liberty revision 0.1.4 the partition's setup at the
   slow corner reads -0.063 ns and its hold at the fast corner -0.031 ns
   (``make liberty-compare`` on the final layouts); flow and sign-off read
