@@ -297,7 +297,8 @@ SIGNOFF_ARGS ?= --release
 signoff:
 	$(MAKE) synth gds views pictures final-report
 	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) check-routes check-floorplan scan-shift check-hierarchy \
-	  netlists equiv equiv-release latency branch-clocks branch-clocks-netlists check-views liberty-compare
+	  netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout check-views \
+	  liberty-compare
 	status=0; \
 	  $(SIGNOFF) run signoff/pimc_branch.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc_branch || status=1; \
 	  $(SIGNOFF) run signoff/pimc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc || status=1; \

@@ -948,8 +948,12 @@ to ``u_branch3``), which the hierarchical netlists keep: ``clk_br``,
 ``clk_core`` cycle, away from every edge. ``make branch-clocks`` runs every
 run of the testbench under it on the RTL, and ``make branch-clocks-netlists``
 runs them all in four states on the synthesized netlists of both levels
-together and of each level beside the other's RTL, in about four minutes with four runs at a time. Sign-off runs the testbench without it, because a sign-off bench
-may not reach inside the design and the mutant runs simulate a flattened
+together and of each level beside the other's RTL, in about four minutes
+with four runs at a time. ``make branch-clocks-layout`` runs them on both
+levels' netlists of the finished layouts, scan chains, tie cells and
+antenna diodes included (2 minutes with four at a time). Sign-off runs the
+testbench without it, because a sign-off bench may not reach inside the
+design and the mutant runs simulate a flattened
 netlist, in which the partitions' ports no longer exist. The testbench
 itself keeps the run bits that the host has written and, at the end of each
 run, the closings that its script expects. A closing is a rising edge of
@@ -1079,8 +1083,7 @@ The checks leave out:
 * the restart bound of 16 cycles, which the specification does not give
   (``test=stop_pin`` reopens within 3 ``clk_core`` cycles, on the RTL and
   on the netlists);
-* the netlists of the finished layouts, since the runs take the
-  synthesized netlists, and starts from random values in two states.
+* starts from random values in two states.
 
 Reset runs
 ~~~~~~~~~~

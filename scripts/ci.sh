@@ -57,6 +57,7 @@ netlist_lane() {
   step equivalence make netlists equiv
   step equivalence_bad make equiv-bad
   step hierarchy_checks_bad make check-hierarchy-bad
+  step branch_clocks_layout make netlists branch-clocks-layout
 }
 
 release_lane() {
@@ -104,7 +105,7 @@ layout_lane &
 wait
 
 # a step that did not run, behind a failed synthesis or layout, fails the run too
-steps=31
+steps=32
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"

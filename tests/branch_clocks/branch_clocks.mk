@@ -29,3 +29,13 @@ branch-clocks-bad:
 	  cat $(BRANCH_CLOCKS_BAD)/run.txt; test $$status -ne 0 && \
 	  grep -q "branch 2 clock closed 0 times where the script's stops close it 1 times" $(BRANCH_CLOCKS_BAD)/run.txt && \
 	  echo "branch-clocks-bad: the stop gate held open was found"
+
+# the same runs with both levels' netlists of the stage that the own checks read, as make netlists wrote them
+BRANCH_CLOCKS_LAYOUT = $(BRANCH_CLOCKS_OUT)/layout_netlists
+.PHONY: branch-clocks-layout
+branch-clocks-layout:
+	@for level in pimc pimc_branch; do mkdir -p $(BRANCH_CLOCKS_LAYOUT)/$$level; done
+	cp $(NETLIST_LAST_pimc) $(BRANCH_CLOCKS_LAYOUT)/pimc/synth.v
+	cp $(NETLIST_LAST_pimc_branch) $(BRANCH_CLOCKS_LAYOUT)/pimc_branch/synth.v
+	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc pimc_branch --synth $(BRANCH_CLOCKS_LAYOUT) \
+	  --out $(BRANCH_CLOCKS_OUT)/layout --jobs $(BRANCH_CLOCKS_JOBS)

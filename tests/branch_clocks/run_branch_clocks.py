@@ -25,8 +25,8 @@ def level_netlist(level, synth, out):
     """The level's netlist with its own modules renamed after the level, so that none meets a module of the same name
     from the RTL or from the other level's netlist."""
     text = (Path(synth) / level / "synth.v").read_text()
-    names = set(re.findall(r"^module (\S+?)\(", text, re.M)) - {level}
-    if not re.search(rf"^module {level}\(", text, re.M):
+    names = set(re.findall(r"^module (\S+?) ?\(", text, re.M)) - {level}
+    if not re.search(rf"^module {level} ?\(", text, re.M):
         fail(f"{synth}/{level}/synth.v holds no module {level}")
 
     def rename(match):
