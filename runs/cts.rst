@@ -266,5 +266,7 @@ The top's own power before is the whole run's 141.008 mW less four
 partitions of 28.323 mW. Of the 0.211 mW that it gained, the 51 buffers
 take 0.207 mW, so the block would come to about 141.2 mW against the goal
 of 150.0 mW. ``make views`` wrote the hand-off views again, and ``make
-check-views`` passed on them (16 minutes). Not run on this layout: the
-whole sign-off and the Liberty revision comparison.
+check-views`` passed on them (16 minutes). The whole sign-off of this
+layout with ``--record`` passed later, with 141.224 mW for the block, and so
+did the Liberty revision comparison (+0.433 ns setup with the partitions'
+views at revision 0.1.4), run record *Releases*, section Release 1.3.
