@@ -1070,6 +1070,51 @@ and are not closings.
      - 0
      - none
 
+Each check was seen to fail once on a change made by hand in a scratch copy
+of the RTL, outside the repository, with every run under the checks. ``make
+branch-clocks-bad`` repeats the first on every landing, with the gate's
+enable tied to 1 in the top's synthesized netlist.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - check
+     - change
+     - first message
+   * - closings
+     - stop gate of branch 2 held open (top mutant 16)
+     - branch 2 clock closed 0 times where the script's stops close it 1
+       times (``test=stop_pin``; 2 in ``test=stop_reg``, 4 in
+       ``test=stop_fetch``)
+   * - edges
+     - gate of branch 1 replaced by a plain AND of clock and enable
+     - clk_br of branch 1 high for only 0.000 ns
+   * - closed low
+     - gate of branch 3 held high while closed
+     - stopped in state 1, not low
+   * - stop requested
+     - gate of branch 0 also closed by branch 2's ``br_sleep``
+     - clk_br of branch 0 stopped with no stop requested
+   * - sample boundary
+     - the same change
+     - 1 cycles after a strobe into the partition, not at a sample boundary
+   * - running again
+     - the same change
+     - clk_br of branch 0 does not run 17 clk_core cycles after its restart
+       request
+   * - sample boundary, idle
+     - stop sequence closing without the partition's ``idle``
+     - clk_br of branch 0 stopped while the partition did not report idle
+
+Three parts were never seen to fail: a configuration access in flight, a
+tap fetch outstanding and a tap answer waiting at the port. Taking the
+sequencer's access condition, its fetch condition or either together with
+its idle condition out of the RTL produced no such closing, because the
+other conditions still held the gate open. The fetch check therefore stands
+unproven against a real fault (top mutant 107 is of this kind, section
+Surviving mutants).
+
 The checks leave out:
 
 * the time of a closing within the stop sequence, which only the sample
