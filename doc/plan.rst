@@ -934,7 +934,10 @@ edge of ``clk_reg`` and samples ``reg_ack`` and ``reg_rdata`` there too,
 half a period from the rising edge at which the block samples the request and
 updates the acknowledge. Both simulators then take the same number of
 ``clk_reg`` cycles for a transfer (5.9 on average in ``test=workload``, which
-ends at 341.883 us in both).
+ends at 341.883 us in both). The testbench of release 1.2 read ``reg_ack``
+at the rising edge, and its workload run ended at 370.507 us in the
+project's simulator (6.9 cycles a transfer) and at 341.907 us in Verilator
+(5.9).
 
 Branch clock checks
 ~~~~~~~~~~~~~~~~~~~
