@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the outline of release 1.2.1 and the RTL of release 1.1.
+It adds the branch clock checks at the partitions' clock pins, drives the
+register port half a ``clk_reg`` period from its edge, lands a second soft
+reset request inside the first, signs the partition's timing views in every
+stage of the top (*Reproducible builds*) and balances the top's gated banks
+(*Clock trees*, section Release 1.3).
+
+Both levels' whole sign-off ran first with ``--record`` on the working
+build: the partition whole (SIGNOFF PASS, 29 checks) and again with the
+testbench's last change for its function checks, power and goals
+(``--only``), then the top whole (SIGNOFF PASS, 30 checks). ``make signoff``
+was then started at 04:02 on a clean clone of commit ``48a1dea``, with an
+empty ``build/``, beside a CI run of the same commit. It synthesized both
+levels, took them to GDS and hand-off views and ran the own checks on the
+finished layouts. Both final DEFs came out identical to those of the
+working build that the record was taken from.
+
+.. code-block:: text
+
+   check_stage: pimc_branch route: PASS (0 failures)
+   check_stage: pimc route: PASS (0 failures)
+   check_floorplan: pimc_branch: PASS (0 failures)
+   check_floorplan: pimc: PASS (0 failures)
+   scan shift: PASS: pimc_branch, 4 chains, 3324 flops, no partition reset
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset
+   flat timing: PASS
+   clocks: PASS
+   resets: PASS
+   channels: PASS
+   Verdict: EQUIVALENT (exit 0)   (each level's final netlist against its RTL)
+   Verdict: EQUIVALENT (exit 0)   (each level's RTL against release 1.0's, mode strict)
+   latency: PASS, worst 29 clk_core over 1004 samples, bound 48
+   branch clocks: PASS            (the RTL, then the synthesized netlists in three sets)
+   check_views: pimc_branch: PASS (0 failures, 0 not run)
+   check_views: pimc: PASS (0 failures, 0 not run)
+   liberty compare: PASS
+
+The flat timing gave setup +0.331 ns (func, slow) and hold +0.099 ns (fast),
+the gates' enables +1.691 ns and +0.358 ns, and ``clk_core`` 2.688 to
+3.226 ns with skew 0.456 ns in the top, 0.428 ns in a partition and 0.538 ns
+between them. Recovery and removal held at every corner, the least being
+1.508 ns and 0.279 ns.
+
+``signoff run --release`` then ran on the partition and on the top. The
+run ended at 05:27, 85 minutes after its start, and left the checkout
+unchanged, the layout pictures and the Liberty table included.
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, rebuilt, faults
+   figures: ... die_area_um2=1.4121e+06 ... power_mw=28.324 ... setup_slack_ns=0.41459 hold_slack_ns=0.074663 ...   (pimc_branch)
+   figures: ... die_area_um2=6.558e+06 ... power_mw=141.22 ... setup_slack_ns=0.60801 hold_slack_ns=0.10041 ...   (pimc)
+
+``tb/pending`` was empty. Both ``record`` checks passed against the figures
+that ``--record`` had written from the working build, and the goals held:
+power at most 30.0 and 150.0 mW, and the top's die at most 6,560,000 um2
+besides the locked 6,840,000 um2. Sign-off's mutant check still counts top
+mutant 16, which only the branch clock checks catch, and top mutant 107,
+which no run catches (specification, section Surviving mutants).
+
+CI (``make ci``, 30 steps at that commit) passed on a clean clone of the
+same commit in 1,234 s beside the run. Two own checks were added after the
+run's commit: the branch clock checks on the finished layouts' netlists
+(``make branch-clocks-layout``) and on a netlist with branch 2's stop gate
+held open (``make branch-clocks-bad``). Both ran on the working build, whose
+layouts are those of the run, and in CI on a clean clone of ``07dec06``
+(32 steps, 1,220 s, also beside the run).
+
 Release 1.2.1
 -------------
 
@@ -35,8 +107,9 @@ partition's layout identical to the clone's and the top built clean, gave:
    figures: ... die_area_um2=6.558e+06 ... power_mw=141.01 ... setup_slack_ns=0.64513 hold_slack_ns=0.10304 ...   (pimc)
 
 The goals held: power at most 30.0 and 150.0 mW, and the top's die at most
-6,560,000 um2 besides the locked 6,840,000 um2. A release run of 1.2.1 has
-still to be made.
+6,560,000 um2 besides the locked 6,840,000 um2. No release run of 1.2.1 was
+made. Release 1.3 carries its outline, and its release run below signs it
+off.
 
 Release 1.2
 -----------
