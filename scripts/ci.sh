@@ -1,7 +1,8 @@
 #!/bin/bash
 # every check of a landing; each step's log is kept under build/ci and its verdict in build/ci/verdicts
-# Independent steps run side by side in lanes with pinned thread counts: the function checks beside synthesis and
-# layout, then five lanes on the finished layouts. Steps that rewrite the netlists of the last stage share a lane.
+# Independent steps run side by side in lanes with pinned thread counts: the function checks of each level beside
+# synthesis and layout, then five lanes on the finished layouts. Steps that rewrite the netlists of the last stage
+# share a lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -36,11 +37,15 @@ signoff_step() {
 # the own checks judge the finished layouts
 export FLOW_LAST_STAGE=6_final
 
-# bench, coverage and mutants, five simulations at a time
+# bench, coverage and mutants of each level side by side, the top's with five simulations at a time and the
+# partition's with four, beside the layout's six threads
 function_lane() {
   step cases python3 model/gen_cases.py --check
-  signoff_step branch_function 5 signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
   signoff_step top_function 5 signoff/pimc.toml --only lock,design,bench,coverage,mutants
+}
+
+branch_function_lane() {
+  signoff_step branch_function 4 signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
 }
 
 # views of both levels in parallel, two threads a session
@@ -101,6 +106,7 @@ layout_lane() {
 
 start=$SECONDS
 function_lane &
+branch_function_lane &
 layout_lane &
 wait
 
