@@ -934,6 +934,84 @@ def opening_probes(run):
                             HOLD_NS)
 
 
+# resets in each cycle of a crossing
+OP_CROSSING_RESET = 25
+OP_FLAG_RESET = 26
+
+# the low half of derivative phase 63, which no segment of the run reads
+CROSSING_TAP = 0x1200 + 8 * 63
+CROSSING_RESETS = 46
+CROSSING_LENGTH = 72
+CROSSING_WAIT = 48
+FLAG_RESETS = 43
+
+
+def crossing_segment(seed, asleep):
+    """Every branch corrects on one coefficient, but the one whose sleep pin is high, which passes its samples."""
+    rng = np.random.default_rng(seed + 2000)
+    pims = []
+    configs = []
+    for b in range(4):
+        delay = [7.40, 12.80, 9.10, 5.60][b]
+        gains = pim_gains(rng, 5.0)
+        pims.append(Pim(delay, gains))
+        coef = coefficient_words(gains * 0.9)
+        coef[:, 1:] = 0
+        coef[1:] = 0
+        configs.append(pm.BranchConfig() if b == asleep else pm.BranchConfig(pm.CFG_CORRECT, delay_word(delay), 0, coef))
+    return Segment(CROSSING_LENGTH, seed, configs, pims, shifts=[0, 0, 0, 0], skew=2)
+
+
+def crossing_probes(run, taps):
+    """A chip reset moved in steps of 5.5 ns over a tap-table write, from 6 ns before the bridge takes the request
+    to after the host has seen its acknowledge, and in steps of 3.3 ns behind the stream words taken before it, while the sleep pins
+    change up to 26 ns ahead of it. Each reset but the last is followed by a segment that every running branch
+    corrects."""
+    first_value = dict(taps.register_words())[CROSSING_TAP]
+    segments = []
+    for number in range(CROSSING_RESETS + 1):
+        asleep = (number - 1) % 4 if number > 0 else None
+        segment = crossing_segment(300 + number, asleep)
+        simulate_segment(segment, taps)
+        assert (CROSSING_TAP >> 3) & 0x3F not in segment.phases
+        segments.append((asleep, segment))
+
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    for number, (asleep, segment) in enumerate(segments):
+        run.configure(segment)
+        if asleep is not None:
+            running = 0xF & ~(1 << asleep)
+            run.read(BRANCH_STATE, running | (0x10 << asleep), 0xFFF)
+        run.start(segment)
+        if number > 0:
+            run.dropped(6)
+        if number == CROSSING_RESETS:
+            break
+        run.wait_tx(0, CROSSING_WAIT)
+        request = round((-6.0 + 5.5 * number) * 100)
+        word = round(3.3 * number * 100)
+        sleep = round((1.0 + 3.1 * (number % 9)) * 100)
+        pins = 1 << (number % 4)
+        run.command(OP_CROSSING_RESET, (number << 16) | CROSSING_TAP, request, word | (sleep << 14) | (pins << 28),
+                    first_value)
+        run.closes(number % 4)
+    run.command(OP_WAIT_DONE)
+    run.sleep(0)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.write(CROSSING_TAP, first_value)
+    run.read(CROSSING_TAP, first_value)
+
+
+def flag_probes(run):
+    """A port-opening reset that falls 2 to 258 ns after the release of another, while the alive flags cross."""
+    tx, rx, reg = PORT_OPENING["none"]
+    for number in range(FLAG_RESETS):
+        gap = 2000 + 6100 * number
+        offset = [300, 3100, 5900][number % 3]
+        run.command(OP_FLAG_RESET, offset, gap, tx[0] | (tx[1] << 8) | (rx[0] << 16) | (rx[1] << 24),
+                    reg[0] | (reg[1] << 8))
+
+
 def run_reset(taps):
     # rx edges 0.3 ns ahead of tx edges, so the two-cycle skew is just inside half a sample
     run = Run("reset", taps, rx_phase_ps=TX_PS - 300)
@@ -983,6 +1061,8 @@ def run_reset(taps):
     run.read(BRANCH_STATE, 0x00F, 0xFFF)
 
     opening_probes(run)
+    flag_probes(run)
+    crossing_probes(run, taps)
     run.read(loop_offset_address(2), pm.DEFAULT_LOOP_OFFSET)
     run.poll(BRANCH_STATE, 0x00F, 0xFFF)
 

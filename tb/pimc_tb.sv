@@ -1018,6 +1018,281 @@ module pimc_tb;
     reg_referenced = 1'b0;
   endtask
 
+  // resets in each cycle of a crossing
+  localparam int OP_CROSSING_RESET = 25;
+  localparam int OP_FLAG_RESET = 26;
+  localparam int TAP_WRITE_EDGES = 7;
+  localparam int TAP_ACK_EDGES = 4;
+  localparam real EDGE_CLEARANCE_NS = 0.05;
+
+  typedef struct {
+    real taken;
+    int position;
+  } pin_word_t;
+
+  logic [31:0] crossing_tap_value;
+
+  // rising edges of a clock in (from, to]
+  function automatic int edges_between(input real origin, input real period, input real from, input real to);
+    return int'($floor((to - origin) / period) - $floor((from - origin) / period));
+  endfunction
+
+  function automatic real edge_after(input real origin, input real period, input real at);
+    return origin + ($floor((at - origin) / period) + 1.0) * period;
+  endfunction
+
+  function automatic bit off_edges(input real origin, input real period, input real at);
+    real half;
+    real place;
+    half = 0.5 * period;
+    place = (at - origin) - $floor((at - origin) / half) * half;
+    return place > EDGE_CLEARANCE_NS && half - place > EDGE_CLEARANCE_NS;
+  endfunction
+
+  function automatic bit clear_of_clocks(input real at);
+    return off_edges(clock_origin, core_period, at) && off_edges(clock_origin, tx_period, at)
+           && off_edges(rx_origin, rx_period, at) && off_edges(clock_origin + 1.7, reg_period, at);
+  endfunction
+
+  // A reset that falls or rises at a clock edge would leave its outcome to the order of events in one time step,
+  // so both are moved off every edge.
+  function automatic real clear_reset_time(input real at);
+    real moved;
+    moved = at;
+    while (!clear_of_clocks(moved) || !clear_of_clocks(moved + 100.0)) begin
+      moved += 0.1;
+    end
+    return moved;
+  endfunction
+
+  function automatic string clock_cycles(input real from, input real at);
+    return $sformatf("clk_core %0d, clk_tx %0d, clk_rx %0d, clk_reg %0d", edges_between(clock_origin, core_period, from, at),
+                     edges_between(clock_origin, tx_period, from, at), edges_between(rx_origin, rx_period, from, at),
+                     edges_between(clock_origin + 1.7, reg_period, from, at));
+  endfunction
+
+  // Each of a tap-table write, the transmit and receive words taken word_ns or more before the reset and a change
+  // of the sleep pins is in flight when rst_n falls. The host drops its request in the reset, so the write has
+  // landed only if the table took it before rst_n fell. Cycles count the rising edges of the destination clock
+  // from the event named.
+  task automatic crossing_reset(input int number, input logic [15:0] address, input real request_ns, input real word_ns,
+                                input real sleep_ns, input logic [3:0] sleep_pins, input logic [31:0] first_value);
+    pin_word_t tx_words [$];
+    pin_word_t rx_words [$];
+    pin_word_t tx_word;
+    pin_word_t rx_word;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] expected;
+    real request_edge;
+    real assert_at;
+    real release_at;
+    real pins_at;
+    real written_at;
+    bit watching;
+    bit done;
+    bit ack_seen;
+    bit landed;
+    bit delivered;
+    int ack_edges;
+    int rx_branch;
+    string request_line;
+    string tx_line;
+    string rx_line;
+    string sleep_line;
+
+    if (number == 0) begin
+      crossing_tap_value = first_value;
+    end
+    data = {8'hC5, 8'(number), ~address};
+    watching = 1'b1;
+    done = 1'b0;
+    ack_seen = 1'b0;
+    ack_edges = -1;
+    delivered = 1'b0;
+    tx_word = '{-1.0, -1};
+    rx_word = '{-1.0, -1};
+
+    fork
+      // words at the pins, with the edge that takes each
+      while (watching) begin
+        @(negedge clk_tx);
+        if (tx_valid === 1'b1 && rst_n === 1'b1 && expect_outputs) begin
+          tx_words.push_back('{edge_after(clock_origin, tx_period, $realtime), tx_count - 1});
+        end
+      end
+      while (watching) begin
+        @(negedge clk_rx);
+        if (rx_in_valid === 1'b1 && rst_n === 1'b1 && expect_outputs) begin
+          rx_words.push_back('{edge_after(rx_origin, rx_period, $realtime), rx_count - 1});
+        end
+      end
+
+      begin
+        // the bridge takes the request two rising edges of clk_reg after it rises
+        repeat (3) @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+        request_edge = edge_after(clock_origin + 1.7, reg_period, $realtime) + reg_period;
+        assert_at = clear_reset_time(request_edge + request_ns);
+        release_at = assert_at + 100.0;
+        written_at = edge_after(clock_origin, core_period, request_edge) + (TAP_WRITE_EDGES - 1) * core_period;
+        pins_at = assert_at - sleep_ns;
+        while (!off_edges(clock_origin, core_period, pins_at)) begin
+          pins_at -= 0.1;
+        end
+
+        fork
+          begin
+            #(pins_at - $realtime);
+            br_sleep = sleep_pins;
+          end
+
+          // host: lowers the request at its acknowledge or in the reset, and sees no acknowledge from then on
+          while (!done) begin
+            @(negedge clk_reg);
+            if (rst_n !== 1'b1) begin
+              reg_req = 1'b0;
+              if (reg_ack !== 1'b0) begin
+                fail($sformatf("reg_ack %b while rst_n is low", reg_ack));
+              end
+            end else if ($realtime < assert_at) begin
+              if (!ack_seen && reg_ack === 1'b1) begin
+                ack_seen = 1'b1;
+                ack_edges = edges_between(clock_origin + 1.7, reg_period, request_edge, $realtime);
+                reg_req = 1'b0;
+              end
+            end else if (reg_ack !== 1'b0) begin
+              fail($sformatf("reg_ack %b after the reset with no request", reg_ack));
+            end
+          end
+
+          begin
+            #(assert_at - $realtime);
+            foreach (tx_words[i]) begin
+              if (tx_words[i].taken <= assert_at - word_ns) begin
+                tx_word = tx_words[i];
+              end
+            end
+            foreach (rx_words[i]) begin
+              if (rx_words[i].taken <= assert_at - word_ns) begin
+                rx_word = rx_words[i];
+              end
+            end
+            if (rx_word.position >= 0) begin
+              rx_branch = rx_word.position % 4;
+              delivered = out_count[rx_branch] > rx_word.position / 4;
+            end
+            rst_n = 1'b0;
+            flush_outputs();
+            #(100.0);
+            release_reset();
+            watching = 1'b0;
+            repeat (12) @(negedge clk_reg);
+            done = 1'b1;
+          end
+        join
+      end
+    join
+
+    // the write has landed once the table took it, and an acknowledge follows only then
+    landed = assert_at > written_at;
+    expected = landed ? data : crossing_tap_value;
+    register_read(address, read_data);
+    if (read_data !== expected) begin
+      fail($sformatf("tap word %04h after a reset %s: expected %08h, got %08h", address,
+                     landed ? "after the table took its write" : "before the table took its write", expected, read_data));
+    end
+    crossing_tap_value = expected;
+    if (ack_seen && !landed) begin
+      fail("reg_ack of a tap write that the table had not taken");
+    end
+    if (ack_seen && ack_edges != TAP_ACK_EDGES) begin
+      fail($sformatf("reg_ack of a tap write seen %0d clk_reg edges after its request, not %0d", ack_edges, TAP_ACK_EDGES));
+    end
+    if (tx_word.position < 0 || rx_word.position < 0) begin
+      fail("no stream word taken in the window before the reset");
+    end
+
+    request_line = $sformatf("tap request clk_core cycle %0d to %0d, clk_reg cycle %0d to %0d, %s, %s",
+                             edges_between(clock_origin, core_period, request_edge, assert_at),
+                             edges_between(clock_origin, core_period, request_edge, release_at),
+                             edges_between(clock_origin + 1.7, reg_period, request_edge, assert_at),
+                             edges_between(clock_origin + 1.7, reg_period, request_edge, release_at),
+                             landed ? "write landed" : "write not landed",
+                             ack_seen ? $sformatf("reg_ack at clk_reg edge %0d", ack_edges) : "no reg_ack");
+    tx_line = $sformatf("transmit word %0d clk_core cycle %0d to %0d", tx_word.position,
+                        edges_between(clock_origin, core_period, tx_word.taken, assert_at),
+                        edges_between(clock_origin, core_period, tx_word.taken, release_at));
+    rx_line = $sformatf("receive word %0d clk_core cycle %0d to %0d, clk_rx cycle %0d to %0d, %s", rx_word.position,
+                        edges_between(clock_origin, core_period, rx_word.taken, assert_at),
+                        edges_between(clock_origin, core_period, rx_word.taken, release_at),
+                        edges_between(rx_origin, rx_period, rx_word.taken, assert_at),
+                        edges_between(rx_origin, rx_period, rx_word.taken, release_at),
+                        delivered ? "delivered" : "dropped");
+    sleep_line = $sformatf("sleep pins %b clk_core cycle %0d to %0d", sleep_pins,
+                           edges_between(clock_origin, core_period, pins_at, assert_at),
+                           edges_between(clock_origin, core_period, pins_at, release_at));
+    $display("%s: crossing reset %0d: %s; %s; %s; %s", test_name, number, request_line, tx_line, rx_line, sleep_line);
+  endtask
+
+  // A first reset's release starts the alive flags' transfer, and probe_reset's own reset falls gap_ps later. The
+  // ports must then open as after that second release alone.
+  task automatic flag_reset(input int gap_ps, input int offset_ps, input logic [31:0] windows,
+                            input logic [31:0] reg_window);
+    real gap;
+    real call_at;
+    real second_at;
+    real first_release;
+    int offset;
+
+    gap = gap_ps / 1000.0;
+    offset = offset_ps;
+
+    // probe_reset asserts rst_n at its first clk_tx edge 80 ns after the call, plus its offset
+    call_at = $realtime + gap + 120.0;
+    while (!clear_of_clocks(call_at + 80.0)) begin
+      call_at += 0.1;
+    end
+    second_at = edge_after(clock_origin, tx_period, call_at + 80.0) + offset / 1000.0;
+    while (!clear_of_clocks(second_at) || !clear_of_clocks(second_at + 100.0) || !clear_of_clocks(second_at - gap)
+           || !clear_of_clocks(second_at - gap - 100.0)) begin
+      offset += 100;
+      second_at += 0.1;
+    end
+    first_release = second_at - gap;
+
+    fork
+      begin
+        #(first_release - 100.0 - $realtime);
+        rst_n = 1'b0;
+        flush_outputs();
+        #(100.0);
+        rst_n = 1'b1;
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = 16'h0000;
+        reg_wdata = '0;
+        while ($realtime < second_at - 1.0) begin
+          if (reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack %b %.3f ns after a release, before the ports open", reg_ack, $realtime - first_release));
+            break;
+          end
+          #(1.0);
+        end
+        $display("%s: flag reset %.3f ns after a release: assertion in %s; release in %s", test_name,
+                 second_at - first_release, clock_cycles(first_release, second_at),
+                 clock_cycles(first_release, second_at + 100.0));
+      end
+      begin
+        #(call_at - $realtime);
+        probe_reset(0, offset, windows, reg_window, 0);
+      end
+    join
+  endtask
+
   // script
   task automatic start_segment(input int base, input int total, input int skew, input int lead);
     for (int b = 0; b < 4; b++) begin
@@ -1208,6 +1483,9 @@ module pimc_tb;
           -> closings_due;
           #(1.0);
         end
+        OP_CROSSING_RESET: crossing_reset(int'(a[23:16]), a[15:0], $itor(signed'(b)) / 100.0, $itor(c[13:0]) / 100.0,
+                                          $itor(c[25:14]) / 100.0, c[31:28], d);
+        OP_FLAG_RESET: flag_reset(int'(b), int'(a), c, d);
         default: begin
           fail($sformatf("unknown script operation %0d", op));
           return;
