@@ -1100,6 +1100,9 @@ module pimc_tb;
     string tx_line;
     string rx_line;
     string sleep_line;
+    string landing;
+    string acknowledge;
+    string outcome;
 
     if (number == 0) begin
       crossing_tap_value = first_value;
@@ -1202,8 +1205,8 @@ module pimc_tb;
     expected = landed ? data : crossing_tap_value;
     register_read(address, read_data);
     if (read_data !== expected) begin
-      fail($sformatf("tap word %04h after a reset %s: expected %08h, got %08h", address,
-                     landed ? "after the table took its write" : "before the table took its write", expected, read_data));
+      fail($sformatf("tap word %04h after a reset in clk_core cycle %0d of its request: expected %08h, got %08h", address,
+                     edges_between(clock_origin, core_period, request_edge, assert_at), expected, read_data));
     end
     crossing_tap_value = expected;
     if (ack_seen && !landed) begin
@@ -1216,13 +1219,24 @@ module pimc_tb;
       fail("no stream word taken in the window before the reset");
     end
 
+    landing = "write not landed";
+    if (landed) begin
+      landing = "write landed";
+    end
+    acknowledge = "no reg_ack";
+    if (ack_seen) begin
+      acknowledge = $sformatf("reg_ack at clk_reg edge %0d", ack_edges);
+    end
+    outcome = "dropped";
+    if (delivered) begin
+      outcome = "delivered";
+    end
     request_line = $sformatf("tap request clk_core cycle %0d to %0d, clk_reg cycle %0d to %0d, %s, %s",
                              edges_between(clock_origin, core_period, request_edge, assert_at),
                              edges_between(clock_origin, core_period, request_edge, release_at),
                              edges_between(clock_origin + 1.7, reg_period, request_edge, assert_at),
                              edges_between(clock_origin + 1.7, reg_period, request_edge, release_at),
-                             landed ? "write landed" : "write not landed",
-                             ack_seen ? $sformatf("reg_ack at clk_reg edge %0d", ack_edges) : "no reg_ack");
+                             landing, acknowledge);
     tx_line = $sformatf("transmit word %0d clk_core cycle %0d to %0d", tx_word.position,
                         edges_between(clock_origin, core_period, tx_word.taken, assert_at),
                         edges_between(clock_origin, core_period, tx_word.taken, release_at));
@@ -1231,7 +1245,7 @@ module pimc_tb;
                         edges_between(clock_origin, core_period, rx_word.taken, release_at),
                         edges_between(rx_origin, rx_period, rx_word.taken, assert_at),
                         edges_between(rx_origin, rx_period, rx_word.taken, release_at),
-                        delivered ? "delivered" : "dropped");
+                        outcome);
     sleep_line = $sformatf("sleep pins %b clk_core cycle %0d to %0d", sleep_pins,
                            edges_between(clock_origin, core_period, pins_at, assert_at),
                            edges_between(clock_origin, core_period, pins_at, release_at));
