@@ -1003,12 +1003,12 @@ def crossing_probes(run, taps):
 
 
 def flag_probes(run):
-    """A port-opening reset that falls 2 to 258 ns after the release of another, while the alive flags cross."""
+    """A port-opening reset that falls 0.5 to 257 ns after the release of another, while the alive flags cross. Its
+    fall keeps one phase to clk_tx, so that the steps of the release before it stay shorter than a clk_tx cycle."""
     tx, rx, reg = PORT_OPENING["none"]
     for number in range(FLAG_RESETS):
-        gap = 2000 + 6100 * number
-        offset = [300, 3100, 5900][number % 3]
-        run.command(OP_FLAG_RESET, offset, gap, tx[0] | (tx[1] << 8) | (rx[0] << 16) | (rx[1] << 24),
+        gap = 500 + 6100 * number
+        run.command(OP_FLAG_RESET, 3100, gap, tx[0] | (tx[1] << 8) | (rx[0] << 16) | (rx[1] << 24),
                     reg[0] | (reg[1] << 8))
 
 
