@@ -1032,9 +1032,9 @@ module pimc_tb;
 
   logic [31:0] crossing_tap_value;
 
-  // rising edges of a clock in (from, to]
+  // rising edges of a clock in (from, to]; a time at an edge must count as that edge despite rounding
   function automatic int edges_between(input real origin, input real period, input real from, input real to);
-    return int'($floor((to - origin) / period) - $floor((from - origin) / period));
+    return int'($floor((to - origin) / period + 1.0e-6) - $floor((from - origin) / period + 1.0e-6));
   endfunction
 
   function automatic real edge_after(input real origin, input real period, input real at);
