@@ -642,6 +642,26 @@ Requests that can meet
      - a register request raised in the first ``clk_reg`` cycle after the
        release is served once the port opens; samples in the first cycles
        after the release are dropped (section Resets)
+   * - chip reset while a register access is in flight
+     - ``reg_ack`` falls with ``rst_n`` and stays low until the port opens
+       again. A request that the host still holds then is served as a new
+       one. A request that the host lowers while ``rst_n`` is low is dropped
+       and never acknowledged. Of a dropped write, a tap-table word has been
+       written if ``rst_n`` fell after the seventh rising ``clk_core`` edge
+       that follows the ``clk_reg`` edge at which the bridge took the request
+       (the second rising ``clk_reg`` edge after ``reg_req`` rose), provided
+       that no branch fetch was waiting, and every other register returns to
+       its reset value. Such a tap-table write is acknowledged at the fourth
+       rising ``clk_reg`` edge after the one that took it
+   * - chip reset while stream samples cross
+     - a receive sample leaves ``rx_out_*`` before ``rst_n`` falls, or never,
+       and no sample taken before the reset is counted or paired after it
+   * - sleep pin change in the cycles before a chip reset
+     - after the reset each branch runs if its pin is low and stops if it is
+       high, as for a pin that was stable through the reset
+   * - chip reset while the alive flags of the release before cross
+     - every port opens as after the later release alone (section Port
+       opening)
    * - register access to a top register during a branch stop
      - served normally
    * - write to ``SOURCE_b`` or ``LOOP_OFFSET_b`` while branch b runs
