@@ -1165,6 +1165,15 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
        at the pins while their domain is in reset neither taken nor
        counted; receive samples taken meanwhile out unchanged, in order and
        within 20 ``clk_rx`` cycles
+   * - ``test=reset``, flag resets
+     - 43 port-opening resets with every clock running, each falling 0.5 to
+       257 ns after the release of another chip reset
+     - as the port-opening resets, with the edges counted from the later
+       release, and ``reg_ack`` low between the two resets
+   * - ``test=reset``, crossing resets
+     - 46 chip resets in mid-traffic, moved over a tap-table write, the last
+       stream words taken and a change of the sleep pins
+     - section Resets in each cycle of a crossing
    * - ``test=reset``, test mode
      - chip resets with ``test_mode`` high, then low
      - reset values read back, every branch running
@@ -1212,14 +1221,254 @@ These parts of the reset requirements are not covered:
   cycle, so the first cycle after a soft reset is met by the stream samples,
   which arrive in every cycle, and not by a configuration access, which
   follows the first read of ``BRANCH_STATE`` that shows the branch running;
-* chip resets meet the register bridge in each of its 8 ``clk_reg`` cycles,
-  but meet the crossings of the sample FIFOs only at the phases that the
-  runs happen to give;
 * only the power-on reset starts from random register contents;
 * no run holds two clocks at once;
 * a request during a soft reset is met only in the stop sequence that
   starts it, not while the partition is held in reset or restarts, and
-  branch 2 corrects no sample in ``test=softreset``.
+  branch 2 corrects no sample in ``test=softreset``;
+* the release of a chip reset never falls inside the transfer of a stream
+  word, a bridge request or a sleep pin change (section Resets in each cycle
+  of a crossing);
+* a transmit word that a chip reset meets is seen only through the pairing
+  of the segment after it, and the stream of the branch that sleeps in that
+  segment is not corrected there;
+* a stream FIFO whose pointer synchronizer lacks a stage passes, because the
+  receive latency is bounded only from above;
+* the flag resets are followed by the raw check of the port-opening resets,
+  and the next corrected segment comes only after the last of them;
+* a tap-table write that waits behind a branch fetch is not met by a chip
+  reset.
+
+Resets in each cycle of a crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench computes the time of every edge of the clocks that it drives,
+so it places ``rst_n`` at a chosen time against them. Each fall and rise of
+``rst_n`` is then moved at least 50 ps away from every clock edge, so that no
+outcome depends on the order of events within one time step. For each reset
+``test=reset`` prints the cycle of the destination clock in which the fall
+and the rise landed. Cycle n is the time after the n-th rising edge of that
+clock, counted from the event that starts the transfer, so cycle 0 lies
+before the first edge and cycle -1 before the event.
+
+The 46 crossing resets each fall in a short segment in which both streams
+run and every running branch corrects on one coefficient. In each segment
+the host raises a write to a tap-table word that no segment reads (the low
+half of phase 63 of ``DERIV_TAPS``). ``rst_n`` falls 6 ns before the
+``clk_reg`` edge at which the bridge takes the request at the first reset,
+and 5.5 ns later at each following one, so the last falls 242 ns after it,
+once the host has seen ``reg_ack``. The host lowers the request in the
+reset. The tap tables carry no reset, so the word read back afterwards shows
+whether the write was made. The transmit and receive words counted at reset
+k are the last ones taken at least 3.3 k ns before the fall (0 to 148.5 ns).
+The sleep pins change 1.0 to 25.8 ns before the fall. The pin of branch
+k mod 4 rises before reset k and falls again before reset k + 1. The streams
+run on through the reset. Every reset is followed by a segment that
+configures the branches again and is checked bit for bit against the model,
+in which only the branch with its pin high passes its samples uncorrected.
+
+The 43 flag resets each pair a first chip reset with a port-opening reset
+of the runs above (no clock held). The release of the first starts the
+transfer of the alive flags, and the second falls 0.5 to 256.7 ns later, in
+steps of 6.1 ns at one phase of ``clk_tx``, with a read of ``ID`` raised at
+the first release.
+
+The table gives the cycles that the run met, from the lines that
+``test=reset`` printed in Verilator on the RTL in the sign-off bench. The
+project's simulator prints the same lines, on the RTL and on the
+synthesized netlists of both levels. The transfer of a stream word into
+``clk_core`` takes its first 5 ``clk_core`` cycles. A receive word then
+takes about 4 ``clk_rx`` cycles through the output FIFO, and ``rx_out``
+carries it from the 13th ``clk_rx`` edge, so the receiver takes it at the
+14th. The bridge request crosses in ``clk_core`` cycles 0 to 2 and the write
+is made at edge 7. The acknowledge is raised in ``clk_reg`` cycle 1 and
+``reg_ack`` rises at edge 4. The flags cross into ``clk_tx`` and ``clk_rx``
+by about edge 6 and into ``clk_reg`` by edge 5.
+
+.. list-table:: Cycles met by the crossing and flag resets
+   :header-rows: 1
+   :widths: 26 22 12 20 20
+
+   * - crossing
+     - counted from
+     - clock
+     - fall
+     - rise
+   * - transmit FIFO (``u_tx_ingress``)
+     - ``clk_tx`` edge that takes the word
+     - ``clk_core``
+     - 0 to 16, 18 to 24
+     - 16 to 34, 36 to 40
+   * - receive FIFO in (``u_rx_ingress``)
+     - ``clk_rx`` edge that takes the word
+     - ``clk_core``
+     - 0 to 16, 18 to 24
+     - 16 to 19, 21 to 34, 36 to 40
+   * - receive FIFO out (``u_rx_egress``)
+     - ``clk_rx`` edge that takes the word
+     - ``clk_rx``
+     - 0 to 19
+     - 12 to 31
+   * - bridge request (``u_reg_bridge``)
+     - ``clk_reg`` edge that takes the request
+     - ``clk_core``
+     - -1 to 12, 14, 16 to 37
+     - 15 to 53
+   * - bridge acknowledge and read data
+     - ``clk_reg`` edge that takes the request
+     - ``clk_reg``
+     - -1 to 4
+     - 1 to 6
+   * - sleep pins (``br_sleep``)
+     - the change of the pins
+     - ``clk_core``
+     - 0 to 4
+     - 15 to 20
+   * - ``clk_core`` flag into ``clk_tx`` (``u_reset_ctrl``)
+     - the first release
+     - ``clk_tx``
+     - 0 to 32
+     - 12 to 44
+   * - ``clk_core`` flag into ``clk_rx``
+     - the first release
+     - ``clk_rx``
+     - 0 to 32
+     - 12 to 44
+   * - the three flags into ``clk_reg``
+     - the first release
+     - ``clk_reg``
+     - 0 to 5
+     - 2 to 7
+
+A reset of the minimum length outlasts the transfer of a stream word, a
+bridge request or a sleep pin change, and no port takes a word while
+``rst_n`` is low or before it opens. The release of these resets therefore
+lands 15 or more ``clk_core`` cycles after the event, once the transfer has
+been cleared, and never inside one. The rises inside the acknowledge's
+transfer and inside that of the flags into ``clk_reg`` come from resets
+whose fall lay in the same transfer.
+
+Each crossing reset checks the outcomes of *Nzega-PIMC interface*, section
+Requests that can meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - rule
+   * - tap word
+     - The word read back after the reset is the new one if ``rst_n`` fell
+       after the seventh ``clk_core`` edge that follows the request's
+       ``clk_reg`` edge, and the word before it otherwise.
+   * - ``reg_ack``
+     - Low at every falling ``clk_reg`` edge from the fall of ``rst_n`` until
+       the read back, so the dropped request is never acknowledged. Where
+       the host saw ``reg_ack`` before the fall, it rose at the fourth
+       ``clk_reg`` edge and the write was made.
+   * - receive words
+     - Every output before the fall matches the model in order, and none
+       leaves between the fall and the next segment.
+   * - dropped counts
+     - ``TX_DROPPED`` and ``RX_DROPPED``, read once the next segment runs,
+       count the samples driven after the release less at most 6, so
+       samples at the pins in the reset are neither taken nor counted.
+   * - sleep pins
+     - Before the next segment starts, ``BRANCH_STATE`` shows the branch
+       with its pin high stopped and every other branch running.
+   * - next segment
+     - Every output bit for bit against the model.
+
+The run met these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - crossing
+     - outcome in ``test=reset``
+   * - bridge
+     - The write was not made when ``rst_n`` fell in ``clk_core`` cycles -1
+       to 6 (resets 0 to 9) and was made from cycle 7 on (resets 10 to 45).
+       In resets 42 to 45 the host had seen ``reg_ack``, which rose at the
+       fourth ``clk_reg`` edge. No dropped request was acknowledged.
+   * - receive FIFOs
+     - The receive word was dropped when ``rst_n`` fell in ``clk_rx`` cycles
+       0 to 13 (resets 0 to 32) and had left ``rx_out``, once and bit for bit,
+       from cycle 14 on (resets 33 to 45). No output left between a fall and
+       the next segment, and every next segment matched the model.
+   * - sleep pins
+     - In every one of the 46 reads the branch with its pin high was
+       stopped and every other branch running.
+   * - alive flags
+     - After each of the 43 second releases the transmit and receive ports
+       opened at ``clk_tx`` and ``clk_rx`` edge 4 to 6 and ``reg_ack`` rose at
+       ``clk_reg`` edge 8, counted from that release.
+
+Each new check was seen to fail once, in a scratch copy outside the
+repository, on a change of the RTL or, where no change of the RTL was
+found, of the script. The messages are the first that ``test=reset`` gave in
+the crossing or flag resets; where the run failed earlier too, that is
+noted.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - change
+     - check
+     - first message in ``test=reset``
+   * - request synchronizer of ``u_reg_bridge`` with one stage
+     - tap word
+     - tap word 13f8 after a reset in clk_core cycle 6 of its request:
+       expected bf060aa9, got c508ec07 (resets 8 and 9)
+   * - read pointer of ``u_tx_ingress.u_fifo`` (``read_bin``, ``read_gray``)
+       not cleared by its reset
+     - flag resets, next segment
+     - transmit port was not open at clk_tx edge 6 (6 samples dropped), in
+       the flag resets, and branch 3 sample 19 (corrected): expected
+       e9fcfed5, got e27e0941, input ce9205a5, in the segment after crossing
+       reset 0. The run fails from its first segment on, because the
+       power-on reset starts from random contents.
+   * - ``clk_core`` flag into ``clk_tx`` through one stage, so the transmit
+       port opens one edge early
+     - flag resets
+     - transmit port opened before clk_tx edge 4 (0 samples dropped), in 39
+       of the 43 flag resets. The port-opening resets fail too.
+   * - synchronizer of the three flags into ``clk_reg`` without reset
+     - flag resets
+     - reg_ack rose at clk_reg edge 7, outside 8 to 9, in all 43. The
+       port-opening resets fail too.
+   * - ``reg_ack`` without reset
+     - ``reg_ack``
+     - reg_ack 1 while rst_n is low, in the resets after the host has seen
+       the acknowledge. The run fails from its first register transfers on.
+   * - acknowledge synchronizer of ``u_reg_bridge`` with one stage
+     - ``reg_ack``
+     - reg_ack of a tap write seen 3 clk_reg edges after its request, not
+       4. The port-opening and flag resets fail too.
+   * - script: the pin of the branch after the one expected rises
+     - sleep pins
+     - read 000c: expected 0000001e (mask 00000fff), got 0000002d
+   * - script: flag resets up to 677 ns apart
+     - flag resets, ``reg_ack`` between the resets
+     - reg_ack 1 386.000 ns after a release, before the ports open
+
+Two checks were seen to fail only on a changed script. After a chip reset
+the sequencer samples the pins again at every ``clk_core`` edge, so only a
+fault that carries a pin value across the reset would change the branch
+state, and none of that kind was found. ``reg_ack`` cannot rise within
+257 ns of a release unless the port opens three ``clk_reg`` edges early,
+and the changes above move it by one edge.
+
+A stream FIFO with one stage removed from its pointer synchronizer was
+tried on the write pointer of ``u_rx_egress`` and passed. ``rx_out`` then
+carries the receive word from the 12th ``clk_rx`` edge after its take
+instead of the 13th, which the run prints but holds to no bound, since the
+interface bounds the receive latency only from above (20 ``clk_rx``
+cycles). The
+bridge's request synchronizer, whose depth sets the cycle in which a tap
+write is made, is the synchronizer whose missing stage the run finds.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
