@@ -964,9 +964,9 @@ def crossing_segment(seed, asleep):
 
 def crossing_probes(run, taps):
     """A chip reset moved in steps of 5.5 ns over a tap-table write, from 6 ns before the bridge takes the request
-    to after the host has seen its acknowledge, and in steps of 3.3 ns behind the stream words taken before it, while the sleep pins
-    change up to 26 ns ahead of it. Each reset but the last is followed by a segment that every running branch
-    corrects."""
+    to after the host has seen its acknowledge, and in steps of 3.3 ns behind the stream words taken before it,
+    while the sleep pins change up to 26 ns ahead of it. Each reset is followed by a segment that every running
+    branch corrects."""
     first_value = dict(taps.register_words())[CROSSING_TAP]
     segments = []
     for number in range(CROSSING_RESETS + 1):
