@@ -958,7 +958,8 @@ def crossing_segment(seed, asleep):
         coef = coefficient_words(gains * 0.9)
         coef[:, 1:] = 0
         coef[1:] = 0
-        configs.append(pm.BranchConfig() if b == asleep else pm.BranchConfig(pm.CFG_CORRECT, delay_word(delay), 0, coef))
+        running = pm.BranchConfig(pm.CFG_CORRECT, delay_word(delay), 0, coef)
+        configs.append(pm.BranchConfig() if b == asleep else running)
     return Segment(CROSSING_LENGTH, seed, configs, pims, shifts=[0, 0, 0, 0], skew=2)
 
 

@@ -1066,9 +1066,9 @@ module pimc_tb;
   endfunction
 
   function automatic string clock_cycles(input real from, input real at);
-    return $sformatf("clk_core %0d, clk_tx %0d, clk_rx %0d, clk_reg %0d", edges_between(clock_origin, core_period, from, at),
-                     edges_between(clock_origin, tx_period, from, at), edges_between(rx_origin, rx_period, from, at),
-                     edges_between(clock_origin + 1.7, reg_period, from, at));
+    return $sformatf("clk_core %0d, clk_tx %0d, clk_rx %0d, clk_reg %0d",
+                     edges_between(clock_origin, core_period, from, at), edges_between(clock_origin, tx_period, from, at),
+                     edges_between(rx_origin, rx_period, from, at), edges_between(clock_origin + 1.7, reg_period, from, at));
   endfunction
 
   // Each of a tap-table write, the transmit and receive words taken word_ns or more before the reset and a change
