@@ -901,16 +901,39 @@ def reset_checks(run):
 
 
 # least and greatest edge at which the transmit port (clk_tx), the receive port (clk_rx) and reg_ack (clk_reg)
-# open after a reset, by the clock held through it (Nzega-PIMC interface, section Resets)
+# open after a reset, by the clocks held through it (Nzega-PIMC interface, section Port opening); where two clocks
+# start one after the other, the later one starts HOLD_NS after the first
 PORT_OPENING = {
     "none": ((4, 6), (4, 6), (8, 9)),
     "clk_tx": ((4, 4), (4, 6), (6, 7)),
     "clk_rx": ((4, 6), (4, 4), (6, 7)),
     "clk_reg": ((4, 6), (4, 6), (8, 8)),
     "clk_core": ((3, 5), (3, 5), (6, 7)),
+    "clk_tx clk_rx": ((4, 4), (4, 4), (6, 7)),
+    "clk_tx clk_reg": ((4, 4), (4, 6), (8, 8)),
+    "clk_tx clk_core": ((4, 5), (3, 5), (6, 7)),
+    "clk_rx clk_reg": ((4, 6), (4, 4), (8, 8)),
+    "clk_rx clk_core": ((3, 5), (4, 5), (6, 7)),
+    "clk_reg clk_core": ((3, 5), (3, 5), (8, 8)),
+    "every clock": ((4, 5), (4, 5), (8, 8)),
+    "clk_tx, then clk_reg": ((4, 4), (4, 6), (8, 8)),
+    "clk_reg, then clk_tx": ((4, 4), (4, 6), (6, 7)),
+    "clk_rx, then clk_core": ((3, 5), (3, 5), (6, 7)),
+    "clk_core, then clk_rx": ((3, 5), (4, 4), (6, 7)),
 }
-HELD_MASK = {"none": 0, "clk_tx": 1, "clk_rx": 2, "clk_reg": 4, "clk_core": 8}
+CLOCK_BITS = {"clk_tx": 1, "clk_rx": 2, "clk_reg": 4, "clk_core": 8}
 HOLD_NS = 800
+
+
+def held_masks(held):
+    """Mask of the clocks held through the reset and of those among them that start last."""
+    if held == "none":
+        return 0, 0
+    if held == "every clock":
+        return 15, 0
+    first, _, late = held.partition(", then ")
+    mask = sum(CLOCK_BITS[name] for name in (first + " " + late).split())
+    return mask, sum(CLOCK_BITS[name] for name in late.split())
 
 
 def probe_windows(least, greatest):
@@ -922,6 +945,7 @@ def probe_windows(least, greatest):
 
 def opening_probes(run):
     for held, (tx, rx, reg) in PORT_OPENING.items():
+        mask, late = held_masks(held)
         tx_windows = probe_windows(*tx)
         rx_windows = probe_windows(*rx)
         offsets = [300, 3100, 5900] if held == "none" else [1700]
@@ -929,9 +953,9 @@ def opening_probes(run):
             tx_early, tx_late = tx_windows[trial % len(tx_windows)]
             rx_early, rx_late = rx_windows[trial % len(rx_windows)]
             for offset in offsets:
-                run.command(OP_CLOCK_RESET, HELD_MASK[held] | (offset << 4),
+                run.command(OP_CLOCK_RESET, mask | (offset << 4),
                             tx_early | (tx_late << 8) | (rx_early << 16) | (rx_late << 24), reg[0] | (reg[1] << 8),
-                            HOLD_NS)
+                            HOLD_NS | (late << 16))
 
 
 # resets in each cycle of a crossing

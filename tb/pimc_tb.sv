@@ -857,22 +857,37 @@ module pimc_tb;
     end
   endtask
 
-  function automatic string held_name(input int held);
-    case (held)
-      0: return "no clock";
-      1: return "clk_tx";
-      2: return "clk_rx";
-      4: return "clk_reg";
-      8: return "clk_core";
-      default: return $sformatf("clock mask %0d", held);
-    endcase
+  function automatic string clock_names(input int held);
+    string names [4];
+    string text;
+    names = '{"clk_tx", "clk_rx", "clk_reg", "clk_core"};
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      if (held[k]) begin
+        text = text == "" ? names[k] : {text, " and ", names[k]};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string held_name(input int held, input int late = 0);
+    if (held == 0) begin
+      return "no clock";
+    end
+    if (held == 15 && late == 0) begin
+      return "every clock";
+    end
+    if (late != 0) begin
+      return {clock_names(held & ~late), ", then ", clock_names(late)};
+    end
+    return clock_names(held);
   endfunction
 
   // a chip reset of the minimum length in mid-traffic, with the clocks of mask held (1 clk_tx, 2 clk_rx, 4 clk_reg,
-  // 8 clk_core) from before it until hold_ns after it; edges count from the release, or for a port that waits
-  // for the held clock, from that clock's start
+  // 8 clk_core) from before it until hold_ns after it, and those of late until twice that; edges count from the
+  // release, or for a port that waits for a held clock, from the start of the last of them
   task automatic probe_reset(input int held, input int offset_ps, input logic [31:0] windows,
-                             input logic [31:0] reg_window, input int hold_ns);
+                             input logic [31:0] reg_window, input int hold_ns, input int late);
     int reg_least;
     int reg_greatest;
     int ack_edge;
@@ -913,10 +928,14 @@ module pimc_tb;
     reg_hold = held[2];
     core_hold = held[3];
     #(20.0);
-    if (held[0]) begin
-      @(posedge clk_core);
-    end else begin
+    if (!held[0]) begin
       @(posedge clk_tx);
+    end else if (!held[3]) begin
+      @(posedge clk_core);
+    end else if (!held[1]) begin
+      @(posedge clk_rx);
+    end else if (!held[2]) begin
+      @(posedge clk_reg);
     end
     #(offset_ps / 1000.0);
     rst_n = 1'b0;
@@ -941,6 +960,20 @@ module pimc_tb;
           break;
         end
       end
+      tx_hold = late[0];
+      rx_hold = late[1];
+      reg_hold = late[2];
+      core_hold = late[3];
+      set_references(late == 0, !late[0] && !late[3], !late[1] && !late[3]);
+    end
+    if (late != 0) begin
+      for (int waited = 0; waited < hold_ns; waited++) begin
+        #(1.0);
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("reg_ack %b while %s holds its domain in reset", reg_ack, held_name(late)));
+          break;
+        end
+      end
       tx_hold = 1'b0;
       rx_hold = 1'b0;
       reg_hold = 1'b0;
@@ -954,7 +987,7 @@ module pimc_tb;
       #(1.0);
     end
     if (reg_ack !== 1'b1) begin
-      fail($sformatf("no reg_ack after the reset with %s held", held_name(held)));
+      fail($sformatf("no reg_ack after the reset with %s held", held_name(held, late)));
     end else begin
       ack_edge = reg_since_reference;
       if (ack_edge < reg_least || ack_edge > reg_greatest) begin
@@ -1007,7 +1040,7 @@ module pimc_tb;
                      rx_dropped));
     end
     $display("%s: reset with %s held: transmit port %s, receive port %s, reg_ack at clk_reg edge %0d", test_name,
-             held_name(held), tx_result, rx_result, ack_edge);
+             held_name(held, late), tx_result, rx_result, ack_edge);
 
     tx_mode = STREAM_IDLE;
     rx_mode = STREAM_IDLE;
@@ -1478,7 +1511,7 @@ module pimc_tb;
           mark_bound[int'(a)] = int'(b);
         end
         OP_TRANSFER_RESET: transfer_reset(a[15:0], b, int'(c), d);
-        OP_CLOCK_RESET: probe_reset(int'(a[3:0]), int'(a[23:4]), b, c, int'(d));
+        OP_CLOCK_RESET: probe_reset(int'(a[3:0]), int'(a[23:4]), b, c, int'(d[15:0]), int'(d[19:16]));
         OP_TEST_MODE: test_mode = a[0];
         OP_BURST: begin
           burst_position = int'(b);
