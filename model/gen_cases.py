@@ -1104,6 +1104,116 @@ def run_reset(taps):
     return run
 
 
+# soft resets met by a chip reset or by a second request
+OP_SOFT_RESET_HIT = 30
+OP_SOFT_RESET_TWICE = 31
+
+# clk_core edges after the clk_reg edge that takes SOFT_RESET, and the bench's code of the step that a chip reset
+# 2 ns after that edge meets. The stop sequence starts at edge 5. With the streams idle the partition is then held
+# in reset from edge 7 to edge 11 and waits for idle until edge 16, and the branch runs from edge 18.
+STEP_HITS = {
+    "stop": (13, 0),
+    "reset": (8, 1),
+    "idle": (13, 2),
+    "restart": (16, 3),
+}
+HIT_DELAY_PS = 2000
+
+# transmit index of branch 2, clk_reg cycles before the first request and between the two, with which the second
+# request meets the partition held in reset (in the simulation of the run on the RTL, at the third of its four edges)
+LONG_LOOP = 23
+SECOND_IN_RESET = (101, 2, 4)
+
+
+def soft_reset_values(run, branches):
+    for b in branches:
+        run.read(branch_address(b, CFG), 0)
+        run.read(branch_address(b, DELAY), 0)
+        run.read(branch_address(b, coef_offset(0, 0)), 0)
+
+
+def branch_mask(branches):
+    return sum(1 << b for b in branches)
+
+
+def soft_reset_hit(run, step, branches):
+    edges, code = STEP_HITS[step]
+    run.command(OP_SOFT_RESET_HIT, branch_mask(branches) | (code << 4), edges, HIT_DELAY_PS)
+    reset_checks(run)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    soft_reset_values(run, branches)
+
+
+def together_segment(seed, length, active, long_loop=None):
+    segment = short_segment(seed, length, active, skew=-2)
+    if long_loop is not None:
+        segment.loop[long_loop] = LONG_LOOP
+        segment.pims[long_loop].loop = LONG_LOOP
+    return segment
+
+
+def second_request(run, segment, branch, index, lead_cycles, gap_cycles):
+    """A second SOFT_RESET of the branch while the first is in progress. Had the second been kept, a soft reset would
+    follow the first at once and, at L = 23, still be in its stop sequence when the STEP write lands, which it would
+    then refuse or clear."""
+    segment.requests += [Stop(branch, index, "reg", soft_reset=True), Restart(branch, index, "reg")]
+    simulate_segment(segment, run.taps)
+    run.configure(segment)
+    run.start(segment)
+    run.wait_tx(branch, index)
+    run.command(OP_WAIT_REG, 0, lead_cycles)
+    run.command(OP_SOFT_RESET_TWICE, 1 << branch, gap_cycles)
+    run.time += 2 * TRANSFER_SAMPLES
+    run.write(branch_address(branch, STEP), 0x0101)
+    run.read(ERROR, 0, 0x1)
+    run.poll(BRANCH_STATE, 0x1 << branch, 0x111 << branch)
+    soft_reset_values(run, [branch])
+    run.read(branch_address(branch, STEP), 0x0101)
+    run.command(OP_WAIT_DONE)
+    run.read(BRANCH_STATE, 0x00F, 0xFFF)
+    run.read(branch_address(branch, STEP), 0x0101)
+
+
+def soft_resets_together(run):
+    """Soft resets of several branches at once, a chip reset in each step of a soft reset, and a second request
+    while the partition is held in reset."""
+    # two branches, then all four, in mid-traffic; a chip reset ends the segment in a stop sequence
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    reset_checks(run)
+    segment = together_segment(81, 820, [0, 1, 2, 3])
+    for b in (0, 2):
+        segment.requests += [Stop(b, 120, "reg", soft_reset=True), Restart(b, 120, "reg")]
+    for b in range(4):
+        segment.requests += [Stop(b, 380, "reg", soft_reset=True), Restart(b, 380, "reg")]
+    simulate_segment(segment, run.taps)
+    run.configure(segment)
+    run.start(segment)
+    run.wait_tx(0, 120)
+    run.write(SOFT_RESET, 0x5)
+    run.poll(BRANCH_STATE, 0x005, 0x505)
+    soft_reset_values(run, [0, 2])
+    run.wait_tx(0, 380)
+    run.write(SOFT_RESET, 0xF)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    soft_reset_values(run, range(4))
+    run.read(ERROR, 0)
+    run.wait_tx(1, 760)
+    soft_reset_hit(run, "stop", [1])
+
+    # the second request while the partition is held in reset
+    second_request(run, together_segment(82, 330, [0, 1, 3], long_loop=2), 2, *SECOND_IN_RESET)
+
+    # with the streams idle, a chip reset in the partition's reset, its wait for idle and the restart
+    for step, branches, seed in (("reset", [1], 83), ("idle", [3], 84), ("restart", [0, 3], 85)):
+        run.wait_ns(600)
+        soft_reset_hit(run, step, branches)
+        segment = together_segment(seed, 160, [0, 1, 2, 3])
+        simulate_segment(segment, run.taps)
+        run.configure(segment)
+        run.start(segment)
+        run.command(OP_WAIT_DONE)
+
+
 def run_soft_reset(taps):
     # tx edges 0.3 ns after rx edges: receive starts just under half a sample early
     run = Run("softreset", taps, rx_phase_ps=300)
@@ -1225,6 +1335,7 @@ def run_soft_reset(taps):
     run.read(BRANCH_STATE, 0x00F, 0xFFF)
     run.read(branch_address(b2, STEP), 0x0101)
     run.notes += convergence(segment, run.name)
+    soft_resets_together(run)
     return run
 
 

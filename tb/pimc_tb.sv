@@ -1340,6 +1340,68 @@ module pimc_tb;
     join
   endtask
 
+  // soft resets met by a chip reset or by a second request
+  localparam int OP_SOFT_RESET_HIT = 30;
+  localparam int OP_SOFT_RESET_TWICE = 31;
+  localparam logic [15:0] SOFT_RESET_ADDRESS = 16'h0008;
+
+  // the block takes a request at the second rising edge of clk_reg after it rises
+  real request_taken_at = 0.0;
+
+  always begin
+    @(posedge reg_req);
+    @(posedge clk_reg);
+    @(posedge clk_reg);
+    request_taken_at = $realtime;
+  end
+
+  function automatic string soft_reset_step(input int step);
+    case (step)
+      0: return "the stop sequence, which starts at edge 5 and with the streams running waits for receive sample S + L - 1";
+      1: return "the partition's reset, which with the streams idle for 64 cycles runs from edge 7 to edge 11";
+      2: return "the wait for idle, which with the streams idle runs from edge 11 to edge 16";
+      3: return "the restart, which with the streams idle runs from edge 16 until the branch runs at edge 18";
+      default: return "no step";
+    endcase
+  endfunction
+
+  // A SOFT_RESET write met by rst_n a number of clk_core edges after the clk_reg edge that takes it. The host drops
+  // its request with the reset, so that the write is not served again as a new request after the release.
+  task automatic soft_reset_hit(input logic [3:0] branches, input int step, input int edges, input int delay_ps);
+    real taken_at;
+    @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = SOFT_RESET_ADDRESS;
+    reg_wdata = {28'd0, branches};
+    repeat (2) @(posedge clk_reg);
+    taken_at = $realtime;
+    repeat (edges) @(posedge clk_core);
+    #(delay_ps / 1000.0);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("SOFT_RESET acknowledged %.3f ns after it was taken, before the chip reset", $realtime - taken_at));
+    end
+    rst_n = 1'b0;
+    reg_req = 1'b0;
+    flush_outputs();
+    $display("%s: chip reset %0d clk_core edges and %.3f ns after the clk_reg edge that took SOFT_RESET = 0x%0h (%0t), in %s",
+             test_name, edges, delay_ps / 1000.0, branches, $realtime, soft_reset_step(step));
+    #(100.0);
+    release_reset();
+  endtask
+
+  // two SOFT_RESET writes, the second raised a number of clk_reg cycles after the first has ended
+  task automatic soft_reset_twice(input logic [3:0] branches, input int gap_cycles);
+    real first_at;
+    register_write(SOFT_RESET_ADDRESS, {28'd0, branches});
+    first_at = request_taken_at;
+    repeat (gap_cycles) @(posedge clk_reg);
+    register_write(SOFT_RESET_ADDRESS, {28'd0, branches});
+    $display("%s: second SOFT_RESET = 0x%0h taken %.3f ns after the first (%0t)", test_name, branches,
+             request_taken_at - first_at, request_taken_at);
+  endtask
+
   // script
   task automatic start_segment(input int base, input int total, input int skew, input int lead);
     for (int b = 0; b < 4; b++) begin
@@ -1533,6 +1595,8 @@ module pimc_tb;
         OP_CROSSING_RESET: crossing_reset(int'(a[23:16]), a[15:0], $itor(signed'(b)) / 100.0, $itor(c[13:0]) / 100.0,
                                           $itor(c[25:14]) / 100.0, c[31:28], d);
         OP_FLAG_RESET: flag_reset(int'(b), int'(a), c, d);
+        OP_SOFT_RESET_HIT: soft_reset_hit(a[3:0], int'(a[7:4]), int'(b), int'(c));
+        OP_SOFT_RESET_TWICE: soft_reset_twice(a[3:0], int'(b));
         default: begin
           fail($sformatf("unknown script operation %0d", op));
           return;
