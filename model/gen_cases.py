@@ -1120,9 +1120,11 @@ STEP_HITS = {
 HIT_DELAY_PS = 2000
 
 # transmit index of branch 2, clk_reg cycles before the first request and between the two, with which the second
-# request meets the partition held in reset (in the simulation of the run on the RTL, at the third of its four edges)
+# request meets the partition held in reset (in the simulation of the run on the RTL, at the third of its four
+# edges), and the restart (at its second edge)
 LONG_LOOP = 23
 SECOND_IN_RESET = (101, 2, 4)
+SECOND_IN_RESTART = (100, 1, 5)
 
 
 def soft_reset_values(run, branches):
@@ -1212,6 +1214,12 @@ def soft_resets_together(run):
         run.configure(segment)
         run.start(segment)
         run.command(OP_WAIT_DONE)
+
+
+def second_request_in_restart(run):
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    reset_checks(run)
+    second_request(run, together_segment(86, 330, [0, 1, 3], long_loop=2), 2, *SECOND_IN_RESTART)
 
 
 def run_soft_reset(taps):
@@ -1336,6 +1344,7 @@ def run_soft_reset(taps):
     run.read(branch_address(b2, STEP), 0x0101)
     run.notes += convergence(segment, run.name)
     soft_resets_together(run)
+    second_request_in_restart(run)
     return run
 
 
