@@ -262,6 +262,47 @@ read of a top register whose ``reg_req`` is high from the reference on.
      - 3 to 5 from the ``clk_core`` start
      - 3 to 5 from the ``clk_core`` start
      - 6 to 7 from the ``clk_core`` start
+   * - ``clk_tx`` and ``clk_rx``
+     - 4 from the ``clk_tx`` start
+     - 4 from the ``clk_rx`` start
+     - 6 to 7 from the later start
+   * - ``clk_tx`` and ``clk_core``
+     - 4 to 5 from the start
+     - 3 to 5 from the ``clk_core`` start
+     - 6 to 7 from the later start
+   * - ``clk_rx`` and ``clk_core``
+     - 3 to 5 from the ``clk_core`` start
+     - 4 to 5 from the start
+     - 6 to 7 from the later start
+   * - ``clk_reg`` and ``clk_tx``
+     - 4 from the ``clk_tx`` start
+     - 4 to 6
+     - 8 from the ``clk_reg`` start, or 6 to 7 from a later ``clk_tx`` start
+   * - ``clk_reg`` and ``clk_rx``
+     - 4 to 6
+     - 4 from the ``clk_rx`` start
+     - 8 from the ``clk_reg`` start, or 6 to 7 from a later ``clk_rx`` start
+   * - ``clk_reg`` and ``clk_core``
+     - 3 to 5 from the ``clk_core`` start
+     - 3 to 5 from the ``clk_core`` start
+     - 8 from the ``clk_reg`` start, or 6 to 7 from a later ``clk_core`` start
+   * - every clock
+     - 4 to 5 from the start
+     - 4 to 5 from the start
+     - 8 from the start
+
+With several clocks held, each port counts from the start of the last clock
+behind it. Where two clocks start together, "the start" is theirs. A stream
+port whose own clock starts with ``clk_core`` opens at edge 4 or 5, because its
+flag synchronizer runs from its own edge 3 while the ``clk_core`` flag rises
+at the third ``clk_core`` edge, 12.9 ns to 19.4 ns after the start, and meets
+the stream clock's edge 3 or 4. A flag rises at most 24.4 ns after its clock
+starts, and the register port's flag synchronizer runs from its own edge 3,
+more than 100 ns after the ``clk_reg`` start. Where the other clock starts no
+later than 75 ns after ``clk_reg``, ``reg_ack`` therefore rises at edge 8 from
+the ``clk_reg`` start. Where it starts 150 ns or more after ``clk_reg``, the
+register port counts from that clock's start as if it had been held alone,
+and in between either count can apply.
 
 The figures hold at the clock periods of the specification (``clk_core``
 6.451 ns, ``clk_tx`` and ``clk_rx`` 8.138 ns, ``clk_reg`` 50 ns), for any
@@ -296,6 +337,11 @@ in progress, which ``BRANCH_STATE`` bit 8 + b shows:
   holds;
 * the other branches, the top registers and the tap tables are served as
   usual.
+
+A write with several bits set starts the soft reset of each of those branches
+in the same cycle, and each branch then runs its own sequence and ends it on
+its own. A chip reset during a soft reset ends it at once, and the block is
+then as after any other chip reset.
 
 From the first ``clk_core`` cycle in which branch b reads as running
 (``BRANCH_STATE`` bit b), configuration accesses reach the partition and
@@ -634,10 +680,17 @@ Requests that can meet
        the stream's count, so the restart needs no transmit sample: the
        branch reads as running three ``clk_core`` cycles after the gate
        opens and serves configuration accesses from then on
-   * - soft reset during a stop or restart
+   * - soft reset during a stop or a restart that is not part of a soft reset
      - held until the sequence in progress ends, then applied
    * - two soft resets of one branch
-     - a request during a soft reset of the same branch is dropped
+     - a request during a soft reset of the same branch is dropped, in every
+       step up to the cycle in which the branch reads as running or stopped,
+       the restart included
+   * - soft reset of several branches in one write
+     - each branch starts its soft reset in the same cycle and runs its own
+       sequence
+   * - chip reset during a soft reset
+     - ends the soft reset in any step; the block is as after any chip reset
    * - transfer in the first cycle after a reset ends
      - a register request raised in the first ``clk_reg`` cycle after the
        release is served once the port opens; samples in the first cycles

@@ -431,6 +431,25 @@ as usual.
        the partitions stay in reset.
      - The ports open, and each branch runs its restart sequence as after
        any chip reset.
+   * - ``clk_tx`` and ``clk_rx``
+     - Both stream ports are closed and ``rx_out_valid`` is low. ``reg_ack``
+       stays low and a request waits.
+     - Each stream port opens as with its own clock held alone. The waiting
+       request is served once the flag of the later clock has reached
+       ``clk_reg``.
+   * - ``clk_reg`` and ``clk_tx`` or ``clk_rx``
+     - The register port and the stream port of the other clock are closed.
+       The third port opens as with that clock held alone.
+     - The stream port opens as with its own clock held alone. The register
+       port serves a request that is high as a new one, counted from the
+       later of the two starts.
+   * - ``clk_core`` and any others
+     - Every port is closed, and the partitions stay in reset.
+     - Each port opens once the last clock behind it runs, and each branch
+       runs its restart sequence as after any chip reset.
+   * - every clock
+     - Every port is closed.
+     - As after a chip reset, counted from the start of the clocks.
 
 The streams are paired from their first samples after the ports open, so the
 radio must keep both streams idle until both ports are open (*Nzega-PIMC
@@ -450,6 +469,34 @@ inside. A soft reset
    that its synchronizer has released;
 #. restarts the branch, or closes the gate again if the branch should be
    stopped.
+
+A ``SOFT_RESET`` write is taken at the second rising edge of ``clk_reg``
+after ``reg_req`` rises. Each branch whose bit is set enters step 1 at the
+fifth ``clk_core`` edge after that edge: two edges for the request's
+synchronizer, one for the access, one for the register write and one for the
+branch sequencer. The steps then take these ``clk_core`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - stop sequence
+     - as in section Branch stop and restart, 2 when no receive sample of the
+       branch has been dispatched for 64 cycles
+   * - partition in reset
+     - 4
+   * - wait for idle
+     - 5, for the partition's synchronizer, its registered ``idle`` and the
+       sequencer's register of ``idle``
+   * - restart
+     - 2, after which the branch reads as running
+
+With the streams idle, the soft reset of a running branch thus spans edges 5
+to 18 after the edge that takes the write. A request for the same branch in
+any of these steps is dropped. Every branch of a write with several bits set
+runs its own sequence. A chip reset in any step ends the soft reset, and the
+block is then as after any other chip reset.
 
 It returns the partition's registers to their reset values and leaves the
 top's registers (``BRANCH_RUN``, ``SOURCE_b``, ``LOOP_OFFSET_b``) as they
@@ -1154,10 +1201,11 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
        through the release are dropped; the next segment, with the streams
        restarted half a sample apart, bit for bit
    * - ``test=reset``, port opening
-     - 9 chip resets in mid-traffic: 3 with every clock running, 2 each with
+     - 26 chip resets in mid-traffic: 3 with every clock running, 2 each with
        ``clk_tx`` and ``clk_rx`` held, 1 each with ``clk_reg`` and
        ``clk_core`` held, each clock held from before the reset until
-       800 ns after the release
+       800 ns after the release, and 17 with two clocks or all four held
+       (section Resets together)
      - the first sample taken at each stream port and the edge at which
        ``reg_ack`` rises for a read raised in the first ``clk_reg`` cycle
        after the release, against *Nzega-PIMC interface*, section Port
@@ -1180,7 +1228,10 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
    * - ``test=softreset``
      - soft resets of branch 0 in mid-traffic, of branch 1 asleep, of
        branch 3 during a stop, and of branch 2 with a second request while
-       the first is in progress
+       the first is in progress; soft resets of two branches and of all
+       four, a chip reset in each step of a soft reset, and second requests
+       while the partition is held in reset and while it restarts (section
+       Resets together)
      - every output sample against the model; a sleeping branch closes its
        gate again; reset values read as soon as ``BRANCH_STATE`` shows the
        branch running; a ``STEP`` write to branch 2 after the second
@@ -1212,8 +1263,8 @@ samples, because the streams end a few samples after S + 23, so the
 ``STEP`` write that follows the requests would meet it. With the RTL changed
 to keep such a request and apply it afterwards, the run fails with
 ``ERROR`` bit 0 set after the write and ``STEP`` reading 0. At L = 24 the correction FIFO overflows (*Nzega-PIMC
-interface*, section Top registers), so branch 2 has ``CFG`` = 0 for the
-whole run and its samples are checked as uncorrected.
+interface*, section Top registers), so branch 2 has ``CFG`` = 0 in that
+segment and its samples are checked as uncorrected.
 
 These parts of the reset requirements are not covered:
 
@@ -1222,10 +1273,6 @@ These parts of the reset requirements are not covered:
   which arrive in every cycle, and not by a configuration access, which
   follows the first read of ``BRANCH_STATE`` that shows the branch running;
 * only the power-on reset starts from random register contents;
-* no run holds two clocks at once;
-* a request during a soft reset is met only in the stop sequence that
-  starts it, not while the partition is held in reset or restarts, and
-  branch 2 corrects no sample in ``test=softreset``;
 * the release of a chip reset never falls inside the transfer of a stream
   word, a bridge request or a sleep pin change (section Resets in each cycle
   of a crossing);
@@ -1237,7 +1284,24 @@ These parts of the reset requirements are not covered:
 * the flag resets are followed by the raw check of the port-opening resets,
   and the next corrected segment comes only after the last of them;
 * a tap-table write that waits behind a branch fetch is not met by a chip
-  reset.
+  reset;
+* the resets that start two held clocks together cannot show a missing
+  flag of a clock that starts with the other, and those that start them one
+  after the other cover 4 of the 12 orders of two clocks;
+* a chip reset meets the partition's reset, the wait for idle and the
+  restart of a soft reset only with the streams idle, because in mid-traffic
+  the place of these steps follows S, which the testbench cannot see to
+  within their 4, 5 and 2 cycles;
+* no second request meets the wait for idle;
+* the chip resets in the steps and the second requests are placed by counts
+  of ``clk_core`` edges and ``clk_reg`` cycles that rest on the pipeline of
+  section Soft reset and on the simulation of the RTL. A design that moved a
+  step by a cycle could move a reset or a request out of its step, and only
+  the check that ``reg_ack`` is still low at the reset would notice;
+* a second request in the restart of a soft reset is dropped, as section
+  Soft reset requires, only in a scratch copy of the RTL. The RTL of
+  release 1.3 keeps it, and ``test=softreset`` fails (section Resets
+  together).
 
 Resets in each cycle of a crossing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1469,6 +1533,216 @@ interface bounds the receive latency only from above (20 ``clk_rx``
 cycles). The
 bridge's request synchronizer, whose depth sets the cycle in which a tap
 write is made, is the synchronizer whose missing stage the run finds.
+
+Resets together
+^^^^^^^^^^^^^^^
+
+Seventeen of the port-opening resets of ``test=reset`` hold two clocks or
+all four, each reset at 100 ns in mid-traffic. Ten start the held clocks
+together 800 ns after the release, and seven start one clock another 800 ns
+later. Their windows are those of *Nzega-PIMC interface*, section Port
+opening, which were worked out from the synchronizer depths before the runs.
+In the simulation of the run on the RTL every stream port opened inside its
+window, ``reg_ack`` stayed low while any clock behind it was held, and it
+rose at these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clocks held
+     - resets
+     - ``reg_ack`` window
+     - ``reg_ack`` edge
+   * - ``clk_tx`` and ``clk_rx``
+     - 2
+     - 6 to 7
+     - 7
+   * - ``clk_tx`` and ``clk_reg``
+     - 2
+     - 8
+     - 8
+   * - ``clk_tx`` and ``clk_core``
+     - 1
+     - 6 to 7
+     - 7
+   * - ``clk_rx`` and ``clk_reg``
+     - 2
+     - 8
+     - 8
+   * - ``clk_rx`` and ``clk_core``
+     - 1
+     - 6 to 7
+     - 7
+   * - ``clk_reg`` and ``clk_core``
+     - 1
+     - 8
+     - 8
+   * - every clock
+     - 1
+     - 8
+     - 8
+   * - ``clk_tx``, then ``clk_reg``
+     - 2
+     - 8
+     - 8
+   * - ``clk_reg``, then ``clk_tx``
+     - 2
+     - 6 to 7
+     - 7
+   * - ``clk_rx``, then ``clk_core``
+     - 1
+     - 6 to 7
+     - 7
+   * - ``clk_core``, then ``clk_rx``
+     - 2
+     - 6 to 7
+     - 7
+
+After its first segment ``test=softreset`` applies a chip reset and runs a
+segment of 820 samples per branch, in which every branch corrects at L = 10.
+``SOFT_RESET`` is written with 0x5 at transmit index 120 and with 0xF at
+index 380. Every output sample is checked against the model, and ``CFG``,
+``DELAY`` and ``COEF_0_0`` of each branch read 0 once ``BRANCH_STATE`` shows
+the branch running. Branch 2 corrects 510 samples in the run, where it
+corrected none before.
+
+For a chip reset in a step of a soft reset, the testbench lowers ``rst_n`` a
+counted number of ``clk_core`` edges, plus 2 ns, after the ``clk_reg`` edge
+that takes a ``SOFT_RESET`` write, and prints the step that the count falls
+in by the table of section Soft reset. The host drops its request with the
+reset, so the write is not served again after the release, and ``reg_ack``
+must still be low at the reset. Each reset is followed by the reset values
+of the top and of the branches that were hit, ``BRANCH_STATE`` = 0x00F and a
+segment whose every sample is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - branches
+     - streams
+     - ``rst_n`` low after edge
+     - edges of the step
+   * - stop sequence
+     - 1
+     - running, L = 10
+     - 13
+     - from 5 until receive sample S + 9 is through, about edge 50
+   * - partition in reset
+     - 1
+     - idle
+     - 8
+     - 7 to 11
+   * - wait for idle
+     - 3
+     - idle
+     - 13
+     - 11 to 16
+   * - restart
+     - 0 and 3
+     - idle
+     - 16
+     - 16 to 18
+
+In the simulation of the run on the RTL each reset fell in its step, which a
+top outside the repository showed by printing the sequencer's state.
+
+Two segments with branch 2 at L = 23 and ``CFG`` = 0 give it a second
+request. Its stop sequence then waits for receive sample S + 22, so the
+first soft reset outlasts the register transfer and the second request
+reaches the branch about 750 ns after the first. The place of the
+partition's reset within that time follows S, so the position of the first
+request and the gap were found by trying them one ``clk_reg`` cycle apart in
+the simulation. Had the second request been kept, a soft reset would follow
+the first at once and still be in its stop sequence when the run's ``STEP``
+write lands, so ``ERROR`` bit 0 would be set and ``STEP`` would read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - first request
+     - second request after it
+     - place in the simulation
+     - result
+   * - partition in reset
+     - branch 2, index 101, then 2 ``clk_reg`` cycles
+     - 750 ns, after a gap of 4 cycles
+     - third of the 4 reset cycles
+     - dropped, the run passes
+   * - restart
+     - branch 2, index 100, then 1 ``clk_reg`` cycle
+     - 800 ns, after a gap of 5 cycles
+     - second of the 2 restart cycles
+     - kept, the run fails
+
+The RTL keeps a request that reaches the branch in the restart.
+``branch_seq`` clears its soft-reset flag when the wait for idle ends, so a
+request in the two restart cycles is held and starts a second soft reset as
+soon as the branch runs. Section Soft reset drops it, and ``BRANCH_STATE``
+shows the soft reset in progress in those cycles. ``test=softreset``
+therefore fails on the RTL of release 1.3, in Verilator, and in the project's
+simulator on the RTL and on the synthesized netlists of both levels:
+
+.. code-block:: text
+
+   ERROR softreset: read 0010: expected 00000000 (mask 00000001), got 00000001
+   ERROR softreset: read a008: expected 00000101 (mask ffffffff), got 00000000
+
+The RTL is unchanged and the run stays in as a listed miss. With the flag
+cleared in the last restart cycle instead, in a scratch copy of the RTL,
+the whole run passes.
+
+Each new check was seen to fail on a change made by hand in a scratch copy
+of the RTL, outside the repository.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - check
+     - change
+     - first message
+   * - held clocks, one after the other
+     - ``reg_ack`` opens without the ``clk_rx`` flag
+     - reg_ack 1 while clk_rx holds its domain in reset (``clk_core``, then
+       ``clk_rx``, and ``clk_rx`` alone). The resets that start the clocks
+       together pass.
+   * - second request in the partition's reset
+     - ``branch_seq`` keeps a request while the partition is held in reset
+     - read 0010: expected 00000000 (mask 00000001), got 00000001. The
+       second request in the stop sequence passes.
+   * - both second requests
+     - ``branch_seq`` keeps every request
+     - the same message, for the request in the stop sequence first
+
+The chip resets in the steps use the checks of the other reset runs and were
+not failed on a change of their own, and the check that ``reg_ack`` is still
+low at such a reset never fired.
+
+The new parts lengthen two runs of the sign-off bench. The times below are
+the best of three runs of its Verilator build, one at a time on a loaded
+machine, because ``test=softreset`` now stops at its error before Verilator
+prints its own walltime.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - time before
+     - time after
+   * - ``test=reset``
+     - 315.0 us
+     - 371.0 us
+     - 1.42 s
+     - 1.85 s
+   * - ``test=softreset``
+     - 254.3 us
+     - 404.1 us
+     - 1.05 s
+     - 1.74 s
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
