@@ -901,8 +901,8 @@ def reset_checks(run):
 
 
 # least and greatest edge at which the transmit port (clk_tx), the receive port (clk_rx) and reg_ack (clk_reg)
-# open after a reset, by the clocks held through it (Nzega-PIMC interface, section Port opening); where two clocks
-# start one after the other, the later one starts HOLD_NS after the first
+# open after a reset, by the clocks held through it (Nzega-PIMC interface, section Port opening); the clocks of
+# LATE_MASK start HOLD_NS after the others
 PORT_OPENING = {
     "none": ((4, 6), (4, 6), (8, 9)),
     "clk_tx": ((4, 4), (4, 6), (6, 7)),
@@ -921,19 +921,31 @@ PORT_OPENING = {
     "clk_rx, then clk_core": ((3, 5), (3, 5), (6, 7)),
     "clk_core, then clk_rx": ((3, 5), (4, 4), (6, 7)),
 }
-CLOCK_BITS = {"clk_tx": 1, "clk_rx": 2, "clk_reg": 4, "clk_core": 8}
+HELD_MASK = {
+    "none": 0,
+    "clk_tx": 1,
+    "clk_rx": 2,
+    "clk_reg": 4,
+    "clk_core": 8,
+    "clk_tx clk_rx": 3,
+    "clk_tx clk_reg": 5,
+    "clk_tx clk_core": 9,
+    "clk_rx clk_reg": 6,
+    "clk_rx clk_core": 10,
+    "clk_reg clk_core": 12,
+    "every clock": 15,
+    "clk_tx, then clk_reg": 5,
+    "clk_reg, then clk_tx": 5,
+    "clk_rx, then clk_core": 10,
+    "clk_core, then clk_rx": 10,
+}
+LATE_MASK = {
+    "clk_tx, then clk_reg": 4,
+    "clk_reg, then clk_tx": 1,
+    "clk_rx, then clk_core": 8,
+    "clk_core, then clk_rx": 2,
+}
 HOLD_NS = 800
-
-
-def held_masks(held):
-    """Mask of the clocks held through the reset and of those among them that start last."""
-    if held == "none":
-        return 0, 0
-    if held == "every clock":
-        return 15, 0
-    first, _, late = held.partition(", then ")
-    mask = sum(CLOCK_BITS[name] for name in (first + " " + late).split())
-    return mask, sum(CLOCK_BITS[name] for name in late.split())
 
 
 def probe_windows(least, greatest):
@@ -945,7 +957,8 @@ def probe_windows(least, greatest):
 
 def opening_probes(run):
     for held, (tx, rx, reg) in PORT_OPENING.items():
-        mask, late = held_masks(held)
+        mask = HELD_MASK[held]
+        late = LATE_MASK.get(held, 0)
         tx_windows = probe_windows(*tx)
         rx_windows = probe_windows(*rx)
         offsets = [300, 3100, 5900] if held == "none" else [1700]
