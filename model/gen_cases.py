@@ -50,6 +50,8 @@ OP_CLOCK_RESET = 21
 OP_TEST_MODE = 22
 OP_BURST = 23
 OP_CLOSINGS = 24
+OP_LOCK_STREAMS = 35
+OP_SOFT_RESET_ACCESS = 36
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -1358,7 +1360,48 @@ def run_soft_reset(taps):
     run.notes += convergence(segment, run.name)
     soft_resets_together(run)
     second_request_in_restart(run)
+    soft_reset_accesses(run, taps)
     return run
+
+
+# edges of clk_tx and clk_rx after the clk_core grid once both run at 5/4 of its period
+LOCKED_TX_PHASE_PS = 1300
+LOCKED_RX_PHASE_PS = 2100
+
+# Reads of branch 2 by their request's delay after the SOFT_RESET request. In the RTL simulation of
+# test=softreset, reads from 862.15 ns on are decided in the first running cycle, and each 6.451 ns earlier moves
+# a read one clk_core cycle back: one read in the middle of each cycle before it, then a sweep in 2 ns steps.
+SOFT_ACCESS_RUNNING_PS = 862150
+SOFT_ACCESS_CYCLES_PS = [SOFT_ACCESS_RUNNING_PS - CORE_PS * cycles + 3200 for cycles in range(12, 2, -1)]
+SOFT_ACCESS_SWEEP_PS = list(range(850900, 867000, 2000))
+SOFT_ACCESS_OFFSETS_PS = SOFT_ACCESS_CYCLES_PS + SOFT_ACCESS_SWEEP_PS
+SOFT_ACCESS_SPACING = 100
+
+
+def soft_reset_accesses(run, taps):
+    """Reads of branch 2 across the end of its soft reset, which waits for receive sample S + 23 at L = 24."""
+    b2 = 2
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.command(OP_LOCK_STREAMS, LOCKED_TX_PHASE_PS, LOCKED_RX_PHASE_PS)
+
+    first = 60
+    length = first + SOFT_ACCESS_SPACING * len(SOFT_ACCESS_OFFSETS_PS) + 60
+    segment = short_segment(65, length, [0, 1, 3])
+    segment.loop = [10, 10, 24, 10]
+    simulate_segment(segment, taps)
+    run.configure(segment)
+    run.start(segment)
+
+    # each read meets STEP written before the soft reset, which must read as 0 once the branch runs again
+    for number, offset in enumerate(SOFT_ACCESS_OFFSETS_PS):
+        run.write(branch_address(b2, STEP), 0x0101)
+        reached = offset >= SOFT_ACCESS_RUNNING_PS
+        run.command(OP_SOFT_RESET_ACCESS, b2 | (reached << 2) | ((STEP >> 2) << 4),
+                    first + number * SOFT_ACCESS_SPACING, offset)
+    run.command(OP_WAIT_DONE)
+    final_reads(run, segment)
+    run.read(ERROR, 0)
 
 
 def run_register_map(taps):

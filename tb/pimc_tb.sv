@@ -43,6 +43,8 @@ module pimc_tb;
   localparam int OP_TEST_MODE = 22;
   localparam int OP_BURST = 23;
   localparam int OP_CLOSINGS = 24;
+  localparam int OP_LOCK_STREAMS = 35;
+  localparam int OP_SOFT_RESET_ACCESS = 36;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
   localparam logic [31:0] ID_VALUE = 32'h50494D43;
@@ -138,6 +140,13 @@ module pimc_tb;
   real rx_origin;
   real rx_phase_request;
   bit rx_phase_pending = 1'b0;
+  real rx_period_next;
+  real tx_origin;
+  real tx_phase_request;
+  bit tx_phase_pending = 1'b0;
+  real reg_origin;
+  real reg_rise_request;
+  bit reg_rise_pending = 1'b0;
   bit tx_hold = 1'b0;
   bit rx_hold = 1'b0;
   bit reg_hold = 1'b0;
@@ -159,14 +168,22 @@ module pimc_tb;
 
   initial begin : tx_clock
     longint edge_count;
+    real next_rise;
     @(clocks_start);
     edge_count = 0;
     forever begin
-      #(clock_origin + edge_count * tx_period - $realtime);
+      next_rise = tx_origin + edge_count * tx_period;
+      #(next_rise - $realtime);
       clk_tx = !tx_hold;
-      #(clock_origin + (edge_count + 0.5) * tx_period - $realtime);
+      #(next_rise + 0.5 * tx_period - $realtime);
       clk_tx = 1'b0;
       edge_count++;
+      if (tx_phase_pending) begin
+        tx_phase_pending = 1'b0;
+        tx_period = 1.25 * core_period;
+        tx_origin = clock_origin + tx_phase_request;
+        edge_count = longint'($ceil(($realtime + 0.5 * tx_period - tx_origin) / tx_period));
+      end
     end
   end
 
@@ -185,22 +202,35 @@ module pimc_tb;
       edge_count++;
       if (rx_phase_pending) begin
         rx_phase_pending = 1'b0;
+        rx_period = rx_period_next;
         rx_origin = clock_origin + rx_phase_request;
         edge_count = longint'($ceil(($realtime + 0.5 * rx_period - rx_origin) / rx_period));
       end
     end
   end
 
+  // a requested rising edge only stretches a low phase, so the period stays 50 ns on either side of it
   initial begin : reg_clock
     longint edge_count;
+    real next_rise;
     @(clocks_start);
     edge_count = 0;
     forever begin
-      #(clock_origin + 1.7 + edge_count * reg_period - $realtime);
+      next_rise = reg_origin + edge_count * reg_period;
+      #(next_rise - $realtime);
       clk_reg = !reg_hold;
-      #(clock_origin + 1.7 + (edge_count + 0.5) * reg_period - $realtime);
+      #(next_rise + 0.5 * reg_period - $realtime);
       clk_reg = 1'b0;
       edge_count++;
+      if (reg_rise_pending) begin
+        reg_rise_pending = 1'b0;
+        if (reg_rise_request < $realtime + 0.5 * reg_period - 0.001) begin
+          fail($sformatf("clk_reg rising edge requested at %.3f ns, before its low phase ends", reg_rise_request));
+        end else begin
+          reg_origin = reg_rise_request;
+          edge_count = 0;
+        end
+      end
     end
   end
 
@@ -761,6 +791,51 @@ module pimc_tb;
 
   task automatic register_read(input logic [15:0] address, output logic [31:0] data);
     register_access(1'b0, address, '0, data);
+  endtask
+
+  // accesses against the end of a soft reset
+  localparam real SOFT_WRITE_LEAD_NS = 80.0;
+
+  task automatic request_reg_rise(input real at);
+    reg_rise_request = at;
+    reg_rise_pending = 1'b1;
+    wait (reg_rise_pending == 1'b0);
+  endtask
+
+  // Each trial starts at a branch-0 transmit sample of a segment whose streams are locked to clk_core, so the
+  // soft reset ends at the same clk_core edge after the start in every trial and only the read moves.
+  task automatic soft_reset_access(input int branch, input int index, input int offset_ps, input bit reached,
+                                   input logic [9:0] word);
+    real start;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] error_bits;
+    string outcome;
+
+    start = tx_start_time + 4 * index * tx_period;
+    if (start < $realtime + 1.0) begin
+      fail($sformatf("script late: soft reset trial at transmit position %0d", index));
+      return;
+    end
+    #(start - $realtime);
+    request_reg_rise(start + SOFT_WRITE_LEAD_NS);
+    register_write(16'h0008, 32'h1 << branch);
+
+    request_reg_rise(start + SOFT_WRITE_LEAD_NS + offset_ps / 1000.0);
+    address = 16'h8000 + 16'(branch) * 16'h1000 + {4'h0, word, 2'b00};
+    register_read(address, data);
+    register_read(16'h0010, error_bits);
+    if (error_bits[0]) begin
+      register_write(16'h0010, 32'h1);
+    end
+
+    outcome = error_bits[0] ? "error response" : "reset value";
+    $display("%s: read of %04h %.3f ns after the SOFT_RESET request: %s, data %08h", test_name, address,
+             offset_ps / 1000.0, outcome, data);
+    if (error_bits[0] == reached || data !== 32'h0) begin
+      fail($sformatf("read of %04h %.3f ns after the SOFT_RESET request gave the %s with data %08h, not the %s",
+                     address, offset_ps / 1000.0, outcome, data, reached ? "reset value" : "error response"));
+    end
   endtask
 
   // reset
@@ -1510,6 +1585,9 @@ module pimc_tb;
           reg_period = d / 1000.0;
           clock_origin = 5.0;
           rx_origin = clock_origin + a / 1000.0;
+          rx_period_next = rx_period;
+          tx_origin = clock_origin;
+          reg_origin = clock_origin + 1.7;
           -> clocks_start;
         end
         OP_WRITE: register_write(a[15:0], b);
@@ -1597,6 +1675,15 @@ module pimc_tb;
         OP_FLAG_RESET: flag_reset(int'(b), int'(a), c, d);
         OP_SOFT_RESET_HIT: soft_reset_hit(a[3:0], int'(a[7:4]), int'(b), int'(c));
         OP_SOFT_RESET_TWICE: soft_reset_twice(a[3:0], int'(b));
+        OP_LOCK_STREAMS: begin
+          tx_phase_request = a / 1000.0;
+          rx_phase_request = b / 1000.0;
+          rx_period_next = 1.25 * core_period;
+          tx_phase_pending = 1'b1;
+          rx_phase_pending = 1'b1;
+          wait (!tx_phase_pending && !rx_phase_pending);
+        end
+        OP_SOFT_RESET_ACCESS: soft_reset_access(int'(a[1:0]), int'(b), int'(c), a[2], a[13:4]);
         default: begin
           fail($sformatf("unknown script operation %0d", op));
           return;
