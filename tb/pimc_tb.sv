@@ -811,6 +811,7 @@ module pimc_tb;
     logic [31:0] data;
     logic [31:0] error_bits;
     string outcome;
+    string wanted;
 
     start = tx_start_time + 4 * index * tx_period;
     if (start < $realtime + 1.0) begin
@@ -829,12 +830,19 @@ module pimc_tb;
       register_write(16'h0010, 32'h1);
     end
 
-    outcome = error_bits[0] ? "error response" : "reset value";
+    outcome = "reset value";
+    if (error_bits[0]) begin
+      outcome = "error response";
+    end
+    wanted = "error response";
+    if (reached) begin
+      wanted = "reset value";
+    end
     $display("%s: read of %04h %.3f ns after the SOFT_RESET request: %s, data %08h", test_name, address,
              offset_ps / 1000.0, outcome, data);
-    if (error_bits[0] == reached || data !== 32'h0) begin
+    if (outcome != wanted || data !== 32'h0) begin
       fail($sformatf("read of %04h %.3f ns after the SOFT_RESET request gave the %s with data %08h, not the %s",
-                     address, offset_ps / 1000.0, outcome, data, reached ? "reset value" : "error response"));
+                     address, offset_ps / 1000.0, outcome, data, wanted));
     end
   endtask
 
