@@ -52,6 +52,8 @@ OP_BURST = 23
 OP_CLOSINGS = 24
 OP_LOCK_STREAMS = 35
 OP_SOFT_RESET_ACCESS = 36
+OP_SLEEP_AT = 37
+OP_READ_AT = 38
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -1404,6 +1406,41 @@ def soft_reset_accesses(run, taps):
     run.read(ERROR, 0)
 
 
+# Branch 1 raises its update's tap fetch at clk_core edge 8046 after the first transmit sample of the segment
+# of fetch_stop(), counted from 0 (RTL simulation of test=stop_fetch). br_sleep driven at an edge stops the
+# branch's sequencer two edges later. The BRANCH_STATE read from the clk_reg edge 51835.7 ns into the segment is
+# decided at edge 8054, after the fetch's answer (edge 8051) and before the 7 quiet cycles that must follow it,
+# so branch 1 must still read as stopping.
+FETCH_RISE_EDGE = 8046
+FETCH_STATE_READ_PS = 51835700
+
+
+def fetch_stop(run, taps):
+    """A stop of branch 1 whose request reaches branch_seq in the cycle in which its update raises tap_req, with
+    the streams idle, so that the sequence's last condition is met one cycle later."""
+    b1 = 1
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.command(OP_LOCK_STREAMS, LOCKED_TX_PHASE_PS, LOCKED_RX_PHASE_PS)
+
+    segment = short_segment(125, pm.BLOCK_LENGTH + pm.CAPTURE_OFFSET + pm.CAPTURE_LENGTH + 40, [0, 1, 3])
+    segment.configs[b1].cfg = pm.CFG_CORRECT | pm.CFG_DELAY_ADAPT
+    segment.configs[b1].step = 17 | (15 << 8)
+    simulate_segment(segment, taps)
+    run.configure(segment)
+    run.start(segment)
+    run.command(OP_WAIT_DONE)
+
+    run.command(OP_SLEEP_AT, 1 << b1, FETCH_RISE_EDGE - 2)
+    run.command(OP_READ_AT, BRANCH_STATE, FETCH_STATE_READ_PS, 0x200, 0x222)
+    run.closes(b1)
+    run.poll(BRANCH_STATE, 0x10 << b1, 0x111 << b1)
+    run.sleep(0)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    final_reads(run, segment)
+    run.read(ERROR, 0)
+
+
 def run_register_map(taps):
     run = Run("regmap", taps)
     segment = short_segment(70, 700, [0, 1, 2, 3])
@@ -1633,6 +1670,7 @@ def run_stop_fetch(taps):
     flag_reads(run, segment)
     run.command(OP_WAIT_DONE)
     run.read(ERROR, 0)
+    fetch_stop(run, taps)
     return run
 
 

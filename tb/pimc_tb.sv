@@ -45,6 +45,8 @@ module pimc_tb;
   localparam int OP_CLOSINGS = 24;
   localparam int OP_LOCK_STREAMS = 35;
   localparam int OP_SOFT_RESET_ACCESS = 36;
+  localparam int OP_SLEEP_AT = 37;
+  localparam int OP_READ_AT = 38;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
   localparam logic [31:0] ID_VALUE = 32'h50494D43;
@@ -843,6 +845,40 @@ module pimc_tb;
     if (outcome != wanted || data !== 32'h0) begin
       fail($sformatf("read of %04h %.3f ns after the SOFT_RESET request gave the %s with data %08h, not the %s",
                      address, offset_ps / 1000.0, outcome, data, wanted));
+    end
+  endtask
+
+  // br_sleep from the falling edge of clk_core that follows a time counted in clk_core cycles from the segment's
+  // first transmit sample, so that the rising edge that takes it is known without a race
+  task automatic sleep_at(input logic [3:0] pins, input int cycles);
+    real due;
+    due = tx_start_time + cycles * core_period;
+    if (due < $realtime) begin
+      fail($sformatf("script late: br_sleep %h due %0d clk_core cycles into the segment", pins, cycles));
+    end else begin
+      #(due - $realtime);
+    end
+    @(negedge clk_core);
+    br_sleep = pins;
+  endtask
+
+  task automatic read_at(input logic [15:0] address, input int rise_ps, input logic [31:0] expected,
+                         input logic [31:0] mask);
+    real rise;
+    logic [31:0] data;
+    rise = tx_start_time + rise_ps / 1000.0;
+    if (rise - 100.0 < $realtime) begin
+      fail($sformatf("script late: read of %04h due %.3f ns into the segment", address, rise_ps / 1000.0));
+      return;
+    end
+    #(rise - 100.0 - $realtime);
+    request_reg_rise(rise);
+    register_read(address, data);
+    $display("%s: read of %04h from clk_reg edge %.3f ns into the segment: %08h", test_name, address,
+             rise_ps / 1000.0, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %04h from clk_reg edge %.3f ns into the segment: expected %08h (mask %08h), got %08h",
+                     address, rise_ps / 1000.0, expected, mask, data));
     end
   endtask
 
@@ -1692,6 +1728,15 @@ module pimc_tb;
           wait (!tx_phase_pending && !rx_phase_pending);
         end
         OP_SOFT_RESET_ACCESS: soft_reset_access(int'(a[1:0]), int'(b), int'(c), a[2], a[13:4]);
+        // the pins change beside the script, so that a register access can be raised ahead of them
+        OP_SLEEP_AT: begin
+          fork
+            automatic logic [3:0] pins = a[3:0];
+            automatic int cycles = int'(b);
+            sleep_at(pins, cycles);
+          join_none
+        end
+        OP_READ_AT: read_at(a[15:0], int'(b), c, d);
         default: begin
           fail($sformatf("unknown script operation %0d", op));
           return;
