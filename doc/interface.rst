@@ -675,6 +675,12 @@ Requests that can meet
        the partition gets ``restart`` with the gate still open
    * - stop request during a restart
      - waits until the restart has ended, then runs as a new stop
+   * - stop request that reaches the branch in the cycle in which its
+       partition raises a tap fetch
+     - the tap tables hold the fetch in that cycle and grant it in the
+       next. The gate closes only once the answer has arrived and 7
+       cycles without a strobe to the partition have followed, and
+       ``BRANCH_STATE`` shows the stop in progress until then
    * - restart while the transmit stream is idle
      - R is the index that the stream's next sample will carry, read from
        the stream's count, so the restart needs no transmit sample: the

@@ -1091,10 +1091,11 @@ and are not closings.
      - branch 0 before the streams start, a cancelled stop of branch 1
    * - ``test=stop_fetch``
      - 4
+     - 5
      - 4
      - 4
-     - 4
-     - ``br_sleep`` of every branch in 4 blocks
+     - ``br_sleep`` of every branch in 4 blocks, and of branch 1 once more
+       in the cycle in which it raises a tap fetch
    * - ``test=softreset``
      - 1
      - 2
@@ -1156,14 +1157,18 @@ enable tied to 1 in the top's synthesized netlist.
    * - sample boundary, idle
      - stop sequence closing without the partition's ``idle``
      - clk_br of branch 0 stopped while the partition did not report idle
+   * - fetch landed
+     - ``fetch_issued`` stuck at 1 in ``busy`` of branch 1's ``update``
+       (top mutant 107), ``test=stop_fetch`` alone
+     - clk_br of branch 1 stopped at 424719487 while a tap fetch raised 3
+       edges before was outstanding
 
-Three parts were never seen to fail: a configuration access in flight, a
-tap fetch outstanding and a tap answer waiting at the port. Taking the
-sequencer's access condition, its fetch condition or either together with
-its idle condition out of the RTL produced no such closing, because the
-other conditions still held the gate open. The fetch check therefore stands
-unproven against a real fault (top mutant 107 is of this kind, section
-Surviving mutants).
+Two parts were never seen to fail: a configuration access in flight and a
+tap answer waiting at the port. Taking the sequencer's access condition,
+its fetch condition or either together with its idle condition out of the
+RTL produced no such closing, because the other conditions still held the
+gate open. The fetch part failed once the stop of ``test=stop_fetch`` was
+placed in the cycle of the fetch (section Accesses at the end of a reset).
 
 The checks leave out:
 
@@ -1231,12 +1236,15 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
        the first is in progress; soft resets of two branches and of all
        four, a chip reset in each step of a soft reset, and second requests
        while the partition is held in reset and while it restarts (section
-       Resets together)
+       Resets together); after a chip reset, 19 soft resets of
+       branch 2 with a read placed in one ``clk_core`` cycle of each (section
+       Accesses at the end of a reset)
      - every output sample against the model; a sleeping branch closes its
        gate again; reset values read as soon as ``BRANCH_STATE`` shows the
        branch running; a ``STEP`` write to branch 2 after the second
        request completes without ``ERROR`` bit 0 and still reads back at
-       the end of the run, so the second request was dropped
+       the end of the run, so the second request was dropped; the outcome
+       of each placed read (section Accesses at the end of a reset)
    * - ``test=stop_gradient``
      - a soft reset before the streams start
      - the soft reset ends without receive traffic
@@ -1268,10 +1276,17 @@ segment and its samples are checked as uncorrected.
 
 These parts of the reset requirements are not covered:
 
-* the register port cannot place an access in one chosen ``clk_core``
-  cycle, so the first cycle after a soft reset is met by the stream samples,
-  which arrive in every cycle, and not by a configuration access, which
-  follows the first read of ``BRANCH_STATE`` that shows the branch running;
+* accesses are placed in one ``clk_core`` cycle only against the end of a
+  soft reset of a running branch, with the streams locked to 5/4 of the
+  ``clk_core`` period. The first running cycle after a restart from a stop
+  or after a chip reset, and the closing of the gate at the end of a soft
+  reset of a sleeping branch, are met only by the stream samples;
+* only branch 2 at L = 24 is placed against, because a soft reset at
+  L = 10 ends about 470 ns after its request, before a second register
+  transfer can follow (about 550 ns);
+* the cycle and step in which each placed read was decided were read from
+  the sequencer's state by a monitor outside the repository, and the
+  testbench checks the outcome of each read only;
 * only the power-on reset starts from random register contents;
 * the release of a chip reset never falls inside the transfer of a stream
   word, a bridge request or a sleep pin change (section Resets in each cycle
@@ -1743,6 +1758,161 @@ prints its own walltime.
      - 404.1 us
      - 1.05 s
      - 1.74 s
+
+Accesses at the end of a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register request reaches ``clk_core`` through the two-stage synchronizer
+of ``reg_bridge``, so the ``clk_core`` cycle in which ``reg_file`` decides an
+access follows from the phase of ``clk_reg`` against ``clk_core``, not from
+the ``clk_reg`` edge alone. A request moved by less than one ``clk_core``
+period is decided at most one cycle later. The testbench therefore places a
+request by moving a rising edge of ``clk_reg``. Each move stretches one low
+phase, and the period stays 50 ns before and after it.
+
+The last segment of ``test=softreset`` follows a chip reset. Both streams
+then run at exactly 5/4 of the ``clk_core`` period, with their rising edges
+1.3 ns (``clk_tx``) and 2.1 ns (``clk_rx``) after those of ``clk_core``, so
+that every sample of a branch meets ``clk_core`` at the same phase. Branch 2
+runs at L = 24 with ``CFG`` = 0, so its soft reset waits for receive sample
+S + 23 and lasts about 860 ns, and none of its samples is corrected. A trial
+starts at a transmit sample of branch 0, 100 samples after the one before.
+It writes 0x0101 to ``STEP`` of branch 2, raises the ``SOFT_RESET`` request
+from a ``clk_reg`` edge 80 ns after the start and raises a read of ``STEP``
+a set delay later. A read of ``ERROR`` then tells the error response (bit 0
+set, read data 0) from an access that reached the partition (bit 0 clear,
+``STEP`` at its reset value 0), and a write clears the bit. Every trial meets
+the soft reset at the same ``clk_core`` edges after its start, so only the
+read moves.
+
+.. list-table:: Reads of branch 2 in ``test=softreset``
+   :header-rows: 1
+   :widths: 30 16 34 20
+
+   * - delay of the read request after the ``SOFT_RESET`` request
+     - cycle decided, from the first running cycle
+     - step of the soft reset in that cycle
+     - outcome
+   * - 787.938 ns
+     - -12
+     - stop sequence, last cycle
+     - error response
+   * - 794.389, 800.840, 807.291 and 813.742 ns
+     - -11 to -8
+     - partition reset asserted
+     - error response
+   * - 820.193 to 845.997 ns in steps of 6.451 ns
+     - -7 to -3
+     - reset released, waiting for ``idle`` (the partition's synchronizer
+       and its registered ``idle``)
+     - error response
+   * - 850.9, 852.9 and 854.9 ns
+     - -2
+     - ``restart`` to the partition
+     - error response
+   * - 856.9, 858.9 and 860.9 ns
+     - -1
+     - forwarding resumed, branch not yet running
+     - error response
+   * - 862.9, 864.9 and 866.9 ns
+     - 0
+     - branch running
+     - reset value
+
+The sweep from 850.9 to 866.9 ns in steps of 2 ns crosses the end of the
+soft reset. Its outcome changes between 860.9 ns and 862.9 ns, and since
+each step moves the decision by at most one cycle, these two reads were
+decided in adjacent cycles: the last cycle of the soft reset and the first
+in which the branch runs. A scratch run in steps of 0.05 ns put the change
+between 862.10 and 862.15 ns, and the generator expects the reset value from
+862.15 ns on.
+The reads in the cycles before cover the partition held in reset and its
+restart. The Verilator run and the run in the project's simulator print the
+same 19 outcomes.
+
+The port-opening resets of ``test=reset`` already meet the first cycle of
+each port after a reset of one domain. Each stream port is offered a sample
+or an idle cycle at every edge and the register read is high from the
+reference, so every port meets the cycle in which it opens. The opening edge
+of the port of each held clock is pinned exactly, as the Verilator run of
+``test=reset`` prints it:
+
+.. list-table:: First cycle after a reset of one domain, ``test=reset``
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - clock held
+     - port
+     - opening
+     - resets
+   * - ``clk_tx``
+     - transmit
+     - ``clk_tx`` edge 4 from its start
+     - two, with windows of edges 3 to 4 and 4 to 5
+   * - ``clk_rx``
+     - receive
+     - ``clk_rx`` edge 4 from its start
+     - two, with windows of edges 3 to 4 and 4 to 5
+   * - ``clk_reg``
+     - register
+     - ``reg_ack`` at ``clk_reg`` edge 8 from its start
+     - one, whose read is high from the start of the clock
+   * - ``clk_core``
+     - none of its own
+     - transmit and receive within edges 3 to 5, ``reg_ack`` at edge 7
+     - one
+
+``clk_core`` has no port of its own. Its reset keeps every port closed, and
+the openings after it are bounded to the specified ranges by one reset, as
+they are after a chip reset with every clock running. No probe was added.
+
+The same placement checks a stop against a tap fetch. The last segment of
+``test=stop_fetch`` locks the streams in the same way, lets branch 1 alone
+adapt its delay and ends the streams after its capture. The update raises
+its tap fetch at ``clk_core`` edge 8046 of the segment, counted from its first
+transmit sample, and ``br_sleep`` is driven at the falling edge of
+``clk_core`` so that the sequencer leaves the running state at that edge. The
+tap tables hold the fetch in the cycle after that edge and grant it in the
+next, and the gate closes 13 cycles after the fetch rose. A ``BRANCH_STATE`` read
+decided 8 cycles after the fetch rose must show branch 1 stopping
+(0x20D). A gate that closes with the fetch outstanding reads as stopped
+(top mutant 107, section Surviving mutants).
+
+Each new check was seen to fail once on a change made by hand in a scratch
+copy of the RTL, outside the repository, in the Verilator runs of
+``test=softreset`` and ``test=stop_fetch``.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - check
+     - change
+     - first message
+   * - first running cycle
+     - ``branch_seq`` allows accesses one cycle before the branch runs
+     - read of a008 856.900 ns after the SOFT_RESET request gave the reset
+       value with data 00000000, not the error response (and 858.900,
+       860.900)
+   * - first running cycle
+     - ``branch_seq`` allows accesses from the second running cycle on
+     - read of a008 862.900 ns after the SOFT_RESET request gave the error
+       response with data 00000000, not the reset value (and 864.900,
+       866.900)
+   * - error response
+     - ``reg_file`` refuses an access without setting ``ERROR`` bit 0 while
+       its branch shows a stop, restart or soft reset in progress
+     - read of a008 787.938 ns after the SOFT_RESET request gave the reset
+       value with data 00000000, not the error response (all 16 reads
+       before the first running cycle)
+   * - partition held in reset
+     - ``branch_seq`` allows accesses while it asserts the partition's reset
+     - no acknowledge for read of a008 (the partition answers none in reset)
+   * - stop against a tap fetch
+     - ``fetch_issued`` stuck at 1 in ``busy`` of branch 1's ``update``
+       (top mutant 107)
+     - read of 000c from clk_reg edge 51835.700 ns into the segment:
+       expected 00000200 (mask 00000222), got 0000002d
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
