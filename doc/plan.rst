@@ -1287,6 +1287,10 @@ These parts of the reset requirements are not covered:
 * the cycle and step in which each placed read was decided were read from
   the sequencer's state by a monitor outside the repository, and the
   testbench checks the outcome of each read only;
+* ``br_sleep`` changes made at the rising edge of ``clk_core`` reach the
+  sequencer one cycle apart in the two simulators, so the ``clk_core``
+  offsets of the stops in ``test=stop_access`` and the other stop runs are
+  not the same cycle in both;
 * only the power-on reset starts from random register contents;
 * the release of a chip reset never falls inside the transfer of a stream
   word, a bridge request or a sleep pin change (section Resets in each cycle
@@ -1877,6 +1881,13 @@ next, and the gate closes 13 cycles after the fetch rose. A ``BRANCH_STATE`` rea
 decided 8 cycles after the fetch rose must show branch 1 stopping
 (0x20D). A gate that closes with the fetch outstanding reads as stopped
 (top mutant 107, section Surviving mutants).
+
+The other runs drive ``br_sleep`` at the rising edge of ``clk_core`` with a
+nonblocking assignment. A monitor of ``branch_ctrl`` outside the repository
+showed Verilator's run taking such a change at that same edge and the
+project's simulator one edge later, so the stop above is driven at the
+falling edge instead. The runs that use the rising edge pass in both
+simulators, but their stops start one cycle apart between the two.
 
 Each new check was seen to fail once on a change made by hand in a scratch
 copy of the RTL, outside the repository, in the Verilator runs of
