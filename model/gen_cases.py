@@ -54,6 +54,7 @@ OP_LOCK_STREAMS = 35
 OP_SOFT_RESET_ACCESS = 36
 OP_SLEEP_AT = 37
 OP_READ_AT = 38
+OP_ALIGN = 39
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -1380,6 +1381,11 @@ SOFT_ACCESS_OFFSETS_PS = SOFT_ACCESS_CYCLES_PS + SOFT_ACCESS_SWEEP_PS
 SOFT_ACCESS_SPACING = 100
 
 
+# phase of the 5-cycle clock pattern at which the segment starts, which puts its first transmit sample 9.364 ns
+# after a pattern boundary, as in the runs that placed SOFT_ACCESS_OFFSETS_PS
+SOFT_ACCESS_ALIGN_PS = 0
+
+
 def soft_reset_accesses(run, taps):
     """Reads of branch 2 across the end of its soft reset, which waits for receive sample S + 23 at L = 24."""
     b2 = 2
@@ -1393,6 +1399,7 @@ def soft_reset_accesses(run, taps):
     segment.loop = [10, 10, 24, 10]
     simulate_segment(segment, taps)
     run.configure(segment)
+    run.command(OP_ALIGN, 0, SOFT_ACCESS_ALIGN_PS)
     run.start(segment)
 
     # each read meets STEP written before the soft reset, which must read as 0 once the branch runs again

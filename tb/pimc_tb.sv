@@ -47,6 +47,7 @@ module pimc_tb;
   localparam int OP_SOFT_RESET_ACCESS = 36;
   localparam int OP_SLEEP_AT = 37;
   localparam int OP_READ_AT = 38;
+  localparam int OP_ALIGN = 39;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
   localparam logic [31:0] ID_VALUE = 32'h50494D43;
@@ -1454,7 +1455,7 @@ module pimc_tb;
       end
       begin
         #(call_at - $realtime);
-        probe_reset(0, offset, windows, reg_window, 0);
+        probe_reset(0, offset, windows, reg_window, 0, 0);
       end
     join
   endtask
@@ -1728,6 +1729,18 @@ module pimc_tb;
           wait (!tx_phase_pending && !rx_phase_pending);
         end
         OP_SOFT_RESET_ACCESS: soft_reset_access(int'(a[1:0]), int'(b), int'(c), a[2], a[13:4]);
+        // with both streams locked to 5/4 of clk_core, every clock repeats after 5 clk_core periods, so a segment
+        // started at one phase of that pattern meets the same edges wherever the run has reached
+        OP_ALIGN: begin
+          real pattern;
+          real due;
+          pattern = 5.0 * core_period;
+          due = clock_origin + $ceil(($realtime - clock_origin) / pattern) * pattern + b / 1000.0;
+          if (due < $realtime) begin
+            due += pattern;
+          end
+          #(due - $realtime);
+        end
         // the pins change beside the script, so that a register access can be raised ahead of them
         OP_SLEEP_AT: begin
           fork
