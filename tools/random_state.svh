@@ -1,0 +1,1 @@
+`define DRAW_STATE(seed, scope) $poppy_redraw(seed, scope);
