@@ -55,6 +55,7 @@ OP_SOFT_RESET_ACCESS = 36
 OP_SLEEP_AT = 37
 OP_READ_AT = 38
 OP_ALIGN = 39
+OP_POWER_HOLD = 40
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -1934,6 +1935,65 @@ def saturation_notes(segment, label):
     return lines
 
 
+def power_on_reads(run):
+    values = [(ID, ID_VALUE), (BRANCH_RUN, 0xF), (SOFT_RESET, 0), (ERROR, 0)]
+    values += [(loop_offset_address(b), pm.DEFAULT_LOOP_OFFSET) for b in range(4)]
+    values += [(source_address(b), b) for b in range(4)]
+    values += [(shift_address(t), 0) for t in range(pm.NTERMS)]
+    values += [(corrected_address(b), 0) for b in range(4)]
+    for b in range(4):
+        for offset in (CFG, DELAY, STEP, FLAGS, BLOCKS):
+            values.append((branch_address(b, offset), 0))
+        for k in range(pm.NTERMS):
+            for m in range(pm.FIR_TAPS):
+                values.append((branch_address(b, coef_offset(k, m)), 0))
+    for address, value in values:
+        run.read(address, value)
+
+
+def power_on_name(held):
+    return "power_on" if held == "none" else f"power_on_{held.removeprefix('clk_')}"
+
+
+def run_power_on(taps, held, seed):
+    """The power-on reset with one clock held from before its first edge, met from whatever state the simulator
+    starts in: the port openings and the reset values, then a chip reset and traffic bit for bit."""
+    run = Run(power_on_name(held), taps)
+    # the held power-on reset takes the place of the plain one
+    run.commands.remove((OP_RESET, 0, RESET_LOW_PS, 0, 0))
+    run.command(OP_POWER_HOLD, HELD_MASK[held])
+    tx, rx, reg = PORT_OPENING[held]
+    tx_early, tx_late = probe_windows(*tx)[0]
+    rx_early, rx_late = probe_windows(*rx)[0]
+    run.command(OP_CLOCK_RESET, HELD_MASK[held] | (1700 << 4),
+                tx_early | (tx_late << 8) | (rx_early << 16) | (rx_late << 24), reg[0] | (reg[1] << 8), HOLD_NS)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    power_on_reads(run)
+
+    # the memories keep their random contents through the chip reset
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    segment = short_segment(seed, 600, [0, 1, 2, 3], skew=1)
+    segment.lead = 2
+    simulate_segment(segment, taps)
+    run.taps_for(segment.phases | {0})
+    run.configure(segment)
+    run.start(segment)
+    run.dropped(0)
+    flag_reads(run, segment)
+    run.command(OP_WAIT_DONE)
+    final_reads(run, segment)
+    run.read(BRANCH_STATE, 0x00F, 0xFFF)
+    return run
+
+
+# cases outside the sign-off bench, which the random-start runs take
+def power_on_runs():
+    builders = {}
+    for held, seed in (("none", 90), ("clk_tx", 91), ("clk_rx", 92), ("clk_reg", 93), ("clk_core", 94)):
+        builders[power_on_name(held)] = lambda taps, held=held, seed=seed: run_power_on(taps, held, seed)
+    return builders
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1955,6 +2015,7 @@ def main():
         "stop_fetch": run_stop_fetch,
         "faults": run_faults,
     }
+    builders.update(power_on_runs())
     scratch = tempfile.TemporaryDirectory() if arguments.check else None
     folder = Path(scratch.name if scratch else arguments.out)
     differ = []

@@ -48,6 +48,7 @@ module pimc_tb;
   localparam int OP_SLEEP_AT = 37;
   localparam int OP_READ_AT = 38;
   localparam int OP_ALIGN = 39;
+  localparam int OP_POWER_HOLD = 40;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
   localparam logic [31:0] ID_VALUE = 32'h50494D43;
@@ -1750,6 +1751,7 @@ module pimc_tb;
           join_none
         end
         OP_READ_AT: read_at(a[15:0], int'(b), c, d);
+        OP_POWER_HOLD: hold_from_power_on(a[3:0]);
         default: begin
           fail($sformatf("unknown script operation %0d", op));
           return;
@@ -1792,6 +1794,18 @@ module pimc_tb;
     fail("watchdog: the run did not end");
     finish_run();
   end
+
+  // clocks of mask held from before their first edge, so that the power-on reset clears their domains without any
+  // edge; the port-opening reset that follows keeps them held and starts them
+  task automatic hold_from_power_on(input logic [3:0] held);
+    if ($realtime >= clock_origin) begin
+      fail($sformatf("%s held only after the clocks started", held_name(int'(held))));
+    end
+    tx_hold = held[0];
+    rx_hold = held[1];
+    reg_hold = held[2];
+    core_hold = held[3];
+  endtask
 
   initial begin : main
     string folder;
