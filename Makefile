@@ -297,7 +297,8 @@ SIGNOFF_ARGS ?= --release
 signoff:
 	$(MAKE) synth gds views pictures final-report
 	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) check-routes check-floorplan scan-shift check-hierarchy \
-	  netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout check-views \
+	  netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout reset-random \
+	  reset-random-netlists check-views \
 	  liberty-compare
 	status=0; \
 	  $(SIGNOFF) run signoff/pimc_branch.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc_branch || status=1; \
@@ -314,6 +315,7 @@ include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/latency/latency.mk
 include tests/branch_clocks/branch_clocks.mk
+include tests/reset_random/reset_random.mk
 
 # integration notes: clock insertion at every corner, the kit's density check and the tables of the finished top,
 # written into doc/; run with FLOW_LAST_STAGE=6_final in the environment, after make scan-shift

@@ -88,6 +88,9 @@ checks_lane() {
   step branch_clocks make branch-clocks
   step branch_clocks_netlists make branch-clocks-netlists
   step branch_clocks_bad make branch-clocks-bad
+  # 28 random-start runs, about 75 s at three a time
+  step reset_random make reset-random
+  step reset_random_bad make reset-random-bad
   signoff_step branch_early 2 signoff/pimc_branch.toml --early build/flow/pimc_branch/results/3_place.def
   signoff_step top_early 2 signoff/pimc.toml --early build/flow/pimc/results/3_place.def
 }
@@ -111,7 +114,7 @@ layout_lane &
 wait
 
 # a step that did not run, behind a failed synthesis or layout, fails the run too
-steps=32
+steps=34
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"
