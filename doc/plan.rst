@@ -370,7 +370,11 @@ The latency from the release to the opening of each port is given in
 
 A chip reset returns every register to its reset value, empties every FIFO
 and closes the ports until the streams start again. Datapath registers that
-are qualified by a valid carry no reset. The reset release inside a
+are qualified by a valid carry no reset. The memories carry no reset either.
+A partition reads no history or snapshot word after a reset before it has
+written that word again, so no output depends on what the memories or the
+unreset registers held before a chip reset or a soft reset. The tap tables
+keep their contents through every reset. The reset release inside a
 partition reaches its flops through a buffered tree that is timed for
 recovery and removal.
 
@@ -1291,7 +1295,11 @@ These parts of the reset requirements are not covered:
   sequencer one cycle apart in the two simulators, so the ``clk_core``
   offsets of the stops in ``test=stop_access`` and the other stop runs are
   not the same cycle in both;
-* only the power-on reset starts from random register contents;
+* only the power-on resets and the soft resets start from random states,
+  and only in the project's own runs. The chip resets in mid-traffic and the
+  port-opening resets of ``test=reset`` meet the state that the traffic
+  left. Section Resets from random states lists what else those runs leave
+  out;
 * the release of a chip reset never falls inside the transfer of a stream
   word, a bridge request or a sleep pin change (section Resets in each cycle
   of a crossing);
@@ -1924,6 +1932,140 @@ copy of the RTL, outside the repository, in the Verilator runs of
        (top mutant 107)
      - read of 000c from clk_reg edge 51835.700 ns into the segment:
        expected 00000200 (mask 00000222), got 0000002d
+
+Resets from random states
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make reset-random`` runs each kind of reset from random register and
+memory contents, once for every seed in
+``tests/cases/reset_random/seeds.txt`` (3, 17, 101 and 4099). The simulator
+starts the whole design in two states with random values drawn from the
+seed (``RANDOM_START`` in ``tools/sim.mk``). A top of its own above the
+branch clock checks (``pimc_random_tb``) prints the seed and draws each
+partition's registers and memories again as its soft reset asserts. The
+target fails when a run fails, when a run does not print its seed, when
+``test=softreset`` draws no state for a branch, and when a line of the seed
+list is not a seed. The 28 runs take about 75 s at three at a time. ``make
+reset-random-netlists`` runs them on the synthesized netlists of both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - run
+     - reset from a random state
+     - checks
+   * - ``test=power_on``
+     - the power-on reset, every clock running
+     - the port-opening reset of *Nzega-PIMC interface*, section Port
+       opening, row none; then every register's reset value,
+       ``BRANCH_STATE`` 0x00F, and after a chip reset a segment of 600
+       samples on every branch, bit for bit, with the memories still
+       random
+   * - ``test=power_on_tx``, ``_rx``, ``_reg``, ``_core``
+     - the power-on reset with that clock held from before its first edge
+       until 800 ns after the release
+     - as the row of that clock in the table of one-domain resets and in the
+       port-opening table, then as ``test=power_on``
+   * - ``test=reset``
+     - the power-on reset, and the soft reset of branch 1 that a chip reset
+       cuts short
+     - as in the sign-off bench
+   * - ``test=softreset``
+     - the soft reset of each branch
+     - as in the sign-off bench: the reset values read as soon as the
+       branch runs, and every output sample against the model
+
+The power-on cases are generated beside the sign-off runs but are not among
+them. Script operation 40 holds the clocks before their first edge, and the
+port-opening reset that follows keeps them held and starts them.
+
+The partition's state is drawn 1 ps after its reset input falls, since the
+simulator applies a draw only after the events of the time step in which it
+is called. The reset input is then held high for 1 ps and released, which
+gives the partition's synchronizer a new falling edge. Every register with a
+reset must therefore clear, while the registers without one and the five
+memories keep random values, and the run checks the reset values and the
+next traffic. The draw reaches every register and memory array under the
+partition instance, in the RTL and in the netlist alike, so no list of
+registers is kept.
+
+An RTL flop with an asynchronous reset clears only at a falling edge of its
+reset or at a clock edge while the reset is low, whereas the flops of a
+netlist are held by the level. From a random start, a synchronizer whose
+output began at 0 gave its domain no falling edge, and with the domain's
+clock held its flops stayed random. With ``clk_rx`` held, ``reg_ack`` then
+rose while the clock was still held (``test=power_on_rx``, seed 17), and
+with ``clk_core`` held both stream ports opened before edge 3. The top
+therefore sets the output stage of each synchronizer and each partition
+reset of the RTL to 1 at the start, so that each falls with the power-on
+reset as the level would clear it in the netlist. A draw into a partition
+reset that was already low left registers random under it for the same
+reason, and ``test=softreset`` got an extra branch 1 output from them (seed
+17) until the new falling edge followed the draw.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - runs
+     - result
+     - notes
+   * - 28 runs on the RTL
+     - pass
+     - ``make reset-random``, 73 s at three at a time
+
+Each check was seen to fail once on a change made by hand in a scratch copy
+of the RTL, outside the repository.
+
+.. list-table:: Changes that the random starts found
+   :header-rows: 1
+   :widths: 28 27 45
+
+   * - change
+     - runs that failed
+     - first message
+   * - ``correction_enable``, ``adapt_coefficients`` and ``adapt_delay`` of
+       ``branch_regs`` without their reset
+     - all 28
+     - read 8000: expected 00000000 (mask ffffffff), got 00000007
+       (``test=power_on``, seed 3), and in ``test=softreset`` the read of
+       ``CFG`` after a soft reset
+   * - ``core_alive`` of ``reset_ctrl`` without its reset
+     - ``test=power_on_core`` and ``test=reset`` for every seed
+     - reg_ack rose at clk_reg edge 4, outside 6 to 7, then transmit port
+       opened before clk_tx edge 3 (1 samples dropped)
+   * - ``flags`` of ``branch_regs`` without its reset
+     - ``test=softreset`` for every seed
+     - read 800c: expected 00000000 (mask ffffffff), got 0000000c (seed 3)
+   * - the seed list with the letter O in one seed
+     - ``make reset-random-bad``, on every landing
+     - seeds.txt line 3 holds no seed: '1O1'
+
+With ``core_alive`` unreset, ``test=reset`` fails at its clk_core-held
+port-opening reset from any start, since the flag keeps its 1 from before
+the reset. The change to ``flags`` also fails the four-state runs of
+``test=reset`` and ``test=softreset`` under the branch clock checks, where
+the register stays unknown. The draw itself was seen to reach the
+registers that the checks read: the draw into a reset that was already low
+(above) failed ``test=softreset``.
+
+The random starts leave out:
+
+* a derived reset of the RTL that starts low, which the top sets to 1
+  (see above), so it is met only on the netlists;
+* the top's registers and the tap tables at a soft reset, which keep the
+  values of the run, since the soft reset leaves them as they are;
+* values that registers with a reset take while it is held, since a draw
+  into an asserted reset cannot hold in the netlist and would not be a
+  state of the hardware in the RTL;
+* the sign-off bench and its netlist simulations, which run none of the
+  power-on cases and draw no partition state. In the RTL a power-on reset
+  with a clock held needs the synchronizer outputs set by name (see above),
+  which a sign-off bench may not do, so the cases stay outside the twelve
+  runs, and the random starts of sign-off meet only the plain power-on reset
+  of each run.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
