@@ -370,11 +370,10 @@ The latency from the release to the opening of each port is given in
 
 A chip reset returns every register to its reset value, empties every FIFO
 and closes the ports until the streams start again. Datapath registers that
-are qualified by a valid carry no reset. The memories carry no reset either.
-A partition reads no history or snapshot word after a reset before it has
-written that word again, so no output depends on what the memories or the
-unreset registers held before a chip reset or a soft reset. The tap tables
-keep their contents through every reset. The reset release inside a
+are qualified by a valid carry no reset, and neither do the memories. No
+output and no register read depends on what these registers or the history
+and snapshot memories held before a chip reset or a soft reset. The tap
+tables keep their contents through every reset. The reset release inside a
 partition reaches its flops through a buffered tree that is timed for
 recovery and removal.
 
@@ -1988,8 +1987,10 @@ gives the partition's synchronizer a new falling edge. Every register with a
 reset must therefore clear, while the registers without one and the five
 memories keep random values, and the run checks the reset values and the
 next traffic. The draw reaches every register and memory array under the
-partition instance, in the RTL and in the netlist alike, so no list of
-registers is kept.
+partition instance, so no list of registers is kept. On the netlist it sets
+the state of the kit's flops as well, which was seen on a single
+``sg13g2_dfrbp_1`` outside the repository, but no netlist run has been seen
+to fail on a drawn state.
 
 An RTL flop with an asynchronous reset clears only at a falling edge of its
 reset or at a clock edge while the reset is low, whereas the flops of a
@@ -2015,6 +2016,11 @@ reason, and ``test=softreset`` got an extra branch 1 output from them (seed
    * - 28 runs on the RTL
      - pass
      - ``make reset-random``, 73 s at three at a time
+   * - the same 28 runs on the synthesized netlists of both levels (release
+       1.3)
+     - pass
+     - ``make reset-random-netlists``, 64 minutes at three at a time; the
+       runs of ``make signoff``, not of CI
 
 Each check was seen to fail once on a change made by hand in a scratch copy
 of the RTL, outside the repository.
