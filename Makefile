@@ -14,6 +14,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the cells' Liberty that sign-off reads, for the views and the final reports
 SIGNOFF_CELLS = CELL_LIB_DIR=$(PLATFORM_DIR)/lib
 
+include eco/eco.mk
 -include tools/synth.mk
 include tools/layout.mk
 

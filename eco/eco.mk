@@ -1,0 +1,16 @@
+ECO_BUILD = $(BUILD)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# patched copy of the RTL
+# The patches go to a copy, so that rtl/ still builds release 1.3.
+ECO_RTL = $(ECO_BUILD)/rtl
+ECO_RTL_STAMP = $(ECO_BUILD)/rtl.stamp
+$(ECO_RTL_STAMP): $(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv))
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL)
+	for patch in $(ECO_PATCHES); do \
+	  patch --directory=$(ECO_BUILD) --strip=1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_STAMP)
