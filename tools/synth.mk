@@ -28,3 +28,16 @@ synth-counts: $(SYNTH_NETLISTS)
 	  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(SYNTH_NETLISTS) > $(SYNTH_BUILD)/counts.txt
 	@cat $(SYNTH_BUILD)/counts.txt
+
+# the top from the patched copy of the RTL (eco/eco.mk), with the same script and settings
+ECO_SYNTH = $(ECO_BUILD)/synth
+ECO_SYNTH_RTL_pimc = $(patsubst rtl/%,$(ECO_RTL)/%,$(SYNTH_RTL_pimc))
+$(ECO_SYNTH)/pimc/synth.v: tools/synth.tcl $(ECO_RTL_STAMP) $(wildcard constraints/pimc.*.sdc)
+	@mkdir -p $(@D)
+	@rm -f $@
+	PDK_ROOT=$(PDK_ROOT) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl pimc $(@D) constraints/pimc.func.sdc \
+	  $(ECO_SYNTH_RTL_pimc) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/pimc/synth.v
