@@ -224,6 +224,7 @@ $(VIEWS_FOR_pimc) &: $(FLOW_BUILD)/pimc_branch/stamps/views.sig
 	cp $(RESULTS_pimc_branch)/6_final.v $(VIEWS)/pimc_branch.v
 	cp $(RESULTS_pimc_branch)/6_final.spef $(VIEWS)/pimc_branch.spef
 	cp $(RESULTS_pimc_branch)/6_final.gds $(VIEWS)/pimc_branch.gds
+include flow/eco.mk
 include flow/views.mk
 
 # floorplan and scan targets on the placed levels, and once on a layout that breaks them

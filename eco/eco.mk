@@ -14,3 +14,8 @@ $(ECO_RTL_STAMP): $(ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv))
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_STAMP)
+
+# folders of the ECO stage on the top's layout (flow/eco.mk)
+ECO_WORK = $(ECO_BUILD)/flow/pimc
+ECO_RESULTS = $(ECO_WORK)/results
+

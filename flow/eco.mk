@@ -1,0 +1,38 @@
+# the ECO stage on the top's finished layout of release 1.3, in a folder of its own
+# Its DEF is kept as the start of the sign-off's frozen comparison.
+ECO_START = $(ECO_BUILD)/start/6_final.def
+ECO_CORES ?= 3
+ORFS_ECO = $(ORFS_pimc) WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
+  REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(ECO_CORES)
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS_pimc)/6_final.odb $(RESULTS_pimc)/6_final.def $(ECO_SYNTH)/pimc/synth.v \
+  flow/scripts/functional_eco.tcl flow/scripts/corner_spef.tcl
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(dir $(ECO_START))
+	cp $(RESULTS_pimc)/6_final.def $(ECO_START)
+	cp $(RESULTS_pimc)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS_pimc)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(RESULTS_pimc)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_1_functional_eco
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	@grep -h "^eco:" $(ECO_WORK)/logs/6_1_functional_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+
+.PHONY: eco eco-gds
+eco: $(ECO_RESULTS)/6_final.odb
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# timing of the ECO'd top and of its start in each mode at each corner, a session each, as the finished levels are
+# reported; the sessions also write each corner's SPEF
+define eco_report
+for mode in func shift; do for corner in slow fast; do \
+  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=$(1)_$${mode}_$${corner} \
+    REPORT_MODE=$$mode CORNERS=$$corner $(SIGNOFF_CELLS) $(2) > /dev/null || exit 1; done; done
+endef
+.PHONY: eco-report
+eco-report: $(ECO_RESULTS)/6_final.odb
+	$(call eco_report,6_start,RESULTS_DIR=$(RESULTS_pimc) OBJECTS_DIR=$(ECO_WORK)/start_objects)
+	$(call eco_report,6_final)
+	@grep -h "^final:.*\(setup\|hold\)" $(ECO_WORK)/logs/6_start_*_*.log | sed 's/^final:/start:/'
+	@grep -h "^final:" $(ECO_WORK)/logs/6_final_*_*.log
