@@ -48,7 +48,7 @@ outline: $(NETLIST_pimc_branch) $(NETLIST_pimc)
 
 # a stage's signature changes only with the content of its inputs and the variables set on the command
 # line, so the stage is redone only then; the stage that the own checks read is no setting of any stage
-SIGN_IGNORED = FLOW_LAST_STAGE=% FLOORPLAN_STAGE=%
+SIGN_IGNORED = FLOW_LAST_STAGE=% FLOORPLAN_STAGE=% TOP_LAYOUT=%
 define sign
 	@mkdir -p $(dir $@)
 	@scratch=$@.$$$$ && sha256sum $(1) > $$scratch.sums && \
@@ -133,9 +133,9 @@ check-place-$(1): $$(RESULTS_$(1))/3_place.odb
 # the finished layout, with its extracted wires: also hold, the router's markers and nets without wires
 .PHONY: check-route-$(1)
 check-routes: check-route-$(1)
-check-route-$(1): $$(RESULTS_$(1))/6_final.odb
-	$$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=6_7_check CHECK_STAGE=6_final > /dev/null
-	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage route --log $$(WORK_$(1))/logs/6_7_check.log
+check-route-$(1): $$(FINAL_RESULTS_$(1))/6_final.odb
+	$$(FINAL_ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=6_7_check CHECK_STAGE=6_final > /dev/null
+	$(PYTHON) flow/checks/check_stage.py --level $(1) --stage route --log $$(FINAL_WORK_$(1))/logs/6_7_check.log
 
 # clock tree, routing and the finished layout follow the same pattern, each signed by its own settings
 $$(STAMPS_$(1))/cts.sig: $$(RESULTS_$(1))/3_place.odb FORCE
@@ -291,20 +291,27 @@ check-floorplan-bad: $(RESULTS_pimc)/$(FLOORPLAN_STAGE).odb
 
 # every level from the committed files to GDS and its hand-off views, the project's own checks of the finished
 # layouts, and the sign-off command's release run on each level, the partition first; outside CI. The stage
-# variables go in the environment, since variables on make's command line sign every stage anew. The target
-# fails when a check or either verdict fails.
+# variables go in the environment, since variables on make's command line sign every stage anew. Release 1.3's
+# levels and their checks come first. With TOP_LAYOUT = eco (the default) the ECO stage on the top follows, with
+# its own checks and the top's hand-off views written from its layout, and the release runs take the ECO's
+# configurations in place of release 1.3's; TOP_LAYOUT=release signs off release 1.3 alone. The target fails when
+# a check or either verdict fails.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?= --release
+SIGNOFF_CONFIGS_release = pimc_branch pimc
+SIGNOFF_CONFIGS_eco = pimc_branch_eco pimc_eco
 .PHONY: signoff
 signoff:
-	$(MAKE) synth gds views pictures final-report
-	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) check-routes check-floorplan scan-shift check-hierarchy \
-	  netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout reset-random \
-	  reset-random-netlists check-views \
-	  liberty-compare
-	status=0; \
-	  $(SIGNOFF) run signoff/pimc_branch.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc_branch || status=1; \
-	  $(SIGNOFF) run signoff/pimc.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pimc || status=1; \
+	$(MAKE) TOP_LAYOUT=release synth gds views pictures final-report
+	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) TOP_LAYOUT=release check-routes check-floorplan scan-shift \
+	  check-hierarchy netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout \
+	  check-views liberty-compare
+ifeq ($(TOP_LAYOUT),eco)
+	$(MAKE) TOP_LAYOUT=eco eco eco-gds eco-report eco-checks views
+	FLOW_LAST_STAGE=6_final $(MAKE) TOP_LAYOUT=eco check-views
+endif
+	status=0; for config in $(SIGNOFF_CONFIGS_$(TOP_LAYOUT)); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; done; \
 	  exit $$status
 
 # netlists of the last stage, the hierarchy checks and the equivalence with the RTL

@@ -19,3 +19,20 @@ eco-rtl: $(ECO_RTL_STAMP)
 ECO_WORK = $(ECO_BUILD)/flow/pimc
 ECO_RESULTS = $(ECO_WORK)/results
 
+# the top's finished layout that the views and the own checks of the finished levels read: the ECO's, or
+# release 1.3's with TOP_LAYOUT=release
+TOP_LAYOUT ?= eco
+ifeq ($(filter eco release,$(TOP_LAYOUT)),)
+$(error TOP_LAYOUT is eco or release, not $(TOP_LAYOUT))
+endif
+FINAL_WORK_pimc_branch = $(WORK_pimc_branch)
+FINAL_ORFS_pimc_branch = $(ORFS_pimc_branch)
+ifeq ($(TOP_LAYOUT),eco)
+FINAL_WORK_pimc = $(ECO_WORK)
+FINAL_ORFS_pimc = $(ORFS_ECO)
+else
+FINAL_WORK_pimc = $(WORK_pimc)
+FINAL_ORFS_pimc = $(ORFS_pimc)
+endif
+FINAL_RESULTS_pimc_branch = $(FINAL_WORK_pimc_branch)/results
+FINAL_RESULTS_pimc = $(FINAL_WORK_pimc)/results

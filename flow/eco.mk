@@ -1,17 +1,23 @@
 # the ECO stage on the top's finished layout of release 1.3, in a folder of its own
-# Its DEF is kept as the start of the sign-off's frozen comparison.
-ECO_START = $(ECO_BUILD)/start/6_final.def
+# The top's DEF and the partition's netlist are kept as the starts of the sign-off's frozen comparisons. The
+# chains and the partition are those of release 1.3, so the folder takes the stitching report and links the
+# partition's flow folder for the scan shift.
+ECO_START = $(ECO_BUILD)/start
 ECO_CORES ?= 3
 ORFS_ECO = $(ORFS_pimc) WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
   REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(ECO_CORES)
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS_pimc)/6_final.odb $(RESULTS_pimc)/6_final.def $(ECO_SYNTH)/pimc/synth.v \
+$(ECO_RESULTS)/6_final.odb: $(RESULTS_pimc)/6_final.odb $(RESULTS_pimc)/6_final.def $(RESULTS_pimc_branch)/6_final.odb \
+  $(ECO_SYNTH)/pimc/synth.v \
   flow/scripts/functional_eco.tcl flow/scripts/corner_spef.tcl
-	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(dir $(ECO_START))
-	cp $(RESULTS_pimc)/6_final.def $(ECO_START)
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_START)
+	cp $(RESULTS_pimc)/6_final.def $(ECO_START)/pimc.def
+	cp $(RESULTS_pimc_branch)/6_final.v $(ECO_START)/pimc_branch.v
 	cp $(RESULTS_pimc)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS_pimc)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS_pimc)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	mkdir -p $(ECO_WORK)/reports && cp $(WORK_pimc)/reports/scan_chains.rpt $(ECO_WORK)/reports/
+	ln -sfn $(WORK_pimc_branch) $(ECO_BUILD)/flow/pimc_branch
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_1_functional_eco
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	@grep -h "^eco:" $(ECO_WORK)/logs/6_1_functional_eco.log
@@ -36,3 +42,12 @@ eco-report: $(ECO_RESULTS)/6_final.odb
 	$(call eco_report,6_final)
 	@grep -h "^final:.*\(setup\|hold\)" $(ECO_WORK)/logs/6_start_*_*.log | sed 's/^final:/start:/'
 	@grep -h "^final:" $(ECO_WORK)/logs/6_final_*_*.log
+
+# the own checks of the ECO'd top: its routed layout, flat timing, clocks and resets across the hierarchy, scan
+# shift through every chain, the proof against the patched RTL and the branch clock checks on its netlist
+ECO_CHECKS = check-route-pimc check-hierarchy netlists equiv-pimc branch-clocks-layout
+.PHONY: eco-checks eco-scan-shift
+eco-checks: $(ECO_RESULTS)/6_final.odb
+	FLOW_LAST_STAGE=6_final $(MAKE) --no-print-directory TOP_LAYOUT=eco $(ECO_CHECKS) eco-scan-shift
+eco-scan-shift: $(ECO_RESULTS)/6_final.odb
+	$(PYTHON) tests/scan_shift/run_scan.py --level pimc --flow $(ECO_BUILD)/flow --out $(SCAN_SHIFT_OUT)/eco

@@ -19,59 +19,59 @@ views: views-$(1)
 views-$(1): $$(HANDOFF_FILES_$(1))
 
 # extracted parasitics, scaled for each corner as sign-off reads them
-$(HANDOFF)/stamps/$(1).spef.sig: $(RESULTS_$(1))/6_final.odb FORCE
-	$$(call sign,$(RESULTS_$(1))/6_final.spef flow/scripts/views_spef.tcl flow/scripts/corner_spef.tcl)
+$(HANDOFF)/stamps/$(1).spef.sig: $(FINAL_RESULTS_$(1))/6_final.odb FORCE
+	$$(call sign,$(FINAL_RESULTS_$(1))/6_final.spef flow/scripts/views_spef.tcl flow/scripts/corner_spef.tcl)
 $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF)/stamps/$(1).spef.sig
-	tclsh flow/scripts/views_spef.tcl $(RESULTS_$(1))/6_final.spef $(1) $(HANDOFF)/$(1)
+	tclsh flow/scripts/views_spef.tcl $(FINAL_RESULTS_$(1))/6_final.spef $(1) $(HANDOFF)/$(1)
 
 # constraints of each mode, evaluated on the routed layout with its parasitics at every corner
 # The timer's own copy of each goes to evaluated/ for the read-back check.
 $(HANDOFF)/stamps/$(1).sdc.sig: $$(HANDOFF_SPEF_$(1)) FORCE
-	$$(call sign,$(RESULTS_$(1))/6_final.odb $$(HANDOFF_SPEF_$(1)) $(wildcard $(CURDIR)/constraints/$(1).*.sdc) \
+	$$(call sign,$(FINAL_RESULTS_$(1))/6_final.odb $$(HANDOFF_SPEF_$(1)) $(wildcard $(CURDIR)/constraints/$(1).*.sdc) \
 	  $(SDC_HELPER) flow/scripts/handoff_sdc.tcl $$(VIEWS_FOR_$(1)),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 $$(HANDOFF_SDC_$(1)) &: $(HANDOFF)/stamps/$(1).sdc.sig
 	@mkdir -p $(HANDOFF)/evaluated
 	for mode in $(HANDOFF_MODES); do \
-	  $(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$$$mode \
+	  $(FINAL_ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$$$mode \
 	    CORNERS="$(HANDOFF_CORNERS)" $(SIGNOFF_CELLS) VIEWS_MODE=$$$$mode VIEWS_DIR=$(HANDOFF)/$(1) \
 	    VIEWS_EVALUATED=$(HANDOFF)/evaluated/$(1).$$$$mode.sdc > /dev/null || \
-	    { tail -20 $(WORK_$(1))/logs/views_sdc_$$$$mode.log; exit 1; }; done
+	    { tail -20 $(FINAL_WORK_$(1))/logs/views_sdc_$$$$mode.log; exit 1; }; done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # the partition's abstract, Liberty, GDS and netlist are those that the top's flow reads
 $(HANDOFF)/stamps/pimc_branch.views.sig: $(VIEWS_FOR_pimc) FORCE
-	$(call sign,$(VIEWS_FOR_pimc) $(VIEWS)/pimc_branch.v $(RESULTS_pimc_branch)/6_final.odb flow/scripts/handoff_netlist.tcl)
+	$(call sign,$(VIEWS_FOR_pimc) $(VIEWS)/pimc_branch.v $(FINAL_RESULTS_pimc_branch)/6_final.odb flow/scripts/handoff_netlist.tcl)
 $(HANDOFF_CELL_pimc_branch) $(HANDOFF_LAYOUT_pimc_branch) &: $(HANDOFF)/stamps/pimc_branch.views.sig
 	@mkdir -p $(HANDOFF)/pimc_branch
 	cp $(addprefix $(VIEWS)/pimc_branch,.lef _slow.lib _typ.lib _fast.lib .gds) $(HANDOFF)/pimc_branch/
-	$(ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	$(FINAL_ORFS_pimc_branch) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
 	  VIEWS_NETLIST=$(HANDOFF)/pimc_branch/pimc_branch.v > /dev/null || \
-	  { tail -20 $(WORK_pimc_branch)/logs/views_netlist.log; exit 1; }
+	  { tail -20 $(FINAL_WORK_pimc_branch)/logs/views_netlist.log; exit 1; }
 
 # the top's abstract and Liberty, written as the partition's are, one corner a session from constraints
 # without the driving cell
-$(HANDOFF)/stamps/pimc.views.sig: $(RESULTS_pimc)/6_final.odb FORCE
-	$(call sign,$(addprefix $(RESULTS_pimc)/,6_final.odb 6_final.sdc 6_final.spef) $(VIEWS_FOR_pimc) \
+$(HANDOFF)/stamps/pimc.views.sig: $(FINAL_RESULTS_pimc)/6_final.odb FORCE
+	$(call sign,$(addprefix $(FINAL_RESULTS_pimc)/,6_final.odb 6_final.sdc 6_final.spef) $(VIEWS_FOR_pimc) \
 	  flow/scripts/write_views.tcl flow/scripts/corner_spef.tcl,$(HANDOFF_CORNERS))
 $(HANDOFF_CELL_pimc) &: $(HANDOFF)/stamps/pimc.views.sig
-	grep -v set_driving_cell $(RESULTS_pimc)/6_final.sdc > $(RESULTS_pimc)/6_final.views.sdc
+	grep -v set_driving_cell $(FINAL_RESULTS_pimc)/6_final.sdc > $(FINAL_RESULTS_pimc)/6_final.views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(FINAL_ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner $(SIGNOFF_CELLS) VIEWS_DIR=$(HANDOFF)/pimc > /dev/null || \
-	    { tail -20 $(WORK_pimc)/logs/views_$$corner.log; exit 1; }; done
+	    { tail -20 $(FINAL_WORK_pimc)/logs/views_$$corner.log; exit 1; }; done
 
 # the top's GDS, already merged with the partitions and memories, and its netlist with the partition as a
 # module and the memories as empty modules
 # Both netlists keep the antenna diodes, whose pins load the nets that the SPEF describes.
-$(HANDOFF)/stamps/pimc.layout.sig: $(RESULTS_pimc)/6_final.gds $(VIEWS_FOR_pimc) $(HANDOFF_LAYOUT_pimc_branch) FORCE
-	$(call sign,$(addprefix $(RESULTS_pimc)/,6_final.gds 6_final.odb) $(HANDOFF)/pimc_branch/pimc_branch.v \
+$(HANDOFF)/stamps/pimc.layout.sig: $(FINAL_RESULTS_pimc)/6_final.gds $(VIEWS_FOR_pimc) $(HANDOFF_LAYOUT_pimc_branch) FORCE
+	$(call sign,$(addprefix $(FINAL_RESULTS_pimc)/,6_final.gds 6_final.odb) $(HANDOFF)/pimc_branch/pimc_branch.v \
 	  $(MEMORY_LEFS_ALL) scripts/write_handoff_netlist.py flow/scripts/handoff_netlist.tcl)
 $(HANDOFF_LAYOUT_pimc) &: $(HANDOFF)/stamps/pimc.layout.sig
-	cp $(RESULTS_pimc)/6_final.gds $(HANDOFF)/pimc/pimc.gds
-	$(ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	cp $(FINAL_RESULTS_pimc)/6_final.gds $(HANDOFF)/pimc/pimc.gds
+	$(FINAL_ORFS_pimc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
 	  VIEWS_NETLIST=$(HANDOFF)/pimc/pimc.flat.v > /dev/null || \
-	  { tail -20 $(WORK_pimc)/logs/views_netlist.log; exit 1; }
+	  { tail -20 $(FINAL_WORK_pimc)/logs/views_netlist.log; exit 1; }
 	$(PYTHON) scripts/write_handoff_netlist.py --top $(HANDOFF)/pimc/pimc.flat.v \
 	  --partition $(HANDOFF)/pimc_branch/pimc_branch.v \
 	  $(addprefix --lef ,$(MEMORY_LEFS_ALL)) --output $(HANDOFF)/pimc/pimc.v
@@ -100,10 +100,10 @@ views_logs = LOG_DIR=$(1) REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 # The blank line before endef keeps each expansion of a loop on lines of its own.
 define views_sessions
 mkdir -p $(4)
-$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow $(SIGNOFF_CELLS) \
+$(FINAL_ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2) CORNERS=slow $(SIGNOFF_CELLS) \
   VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" NUM_CORES=$(CHECK_THREADS) \
   $(call views_logs,$(4)) > /dev/null || { tail -20 $(4)/flow_$(2).log; exit 1; }
-$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=readback_$(2) \
+$(FINAL_ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=readback_$(2) \
   CORNERS="$(HANDOFF_CORNERS)" $(SIGNOFF_CELLS) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_SDC=$(3)/$(1).$(2).sdc \
   VIEWS_WRITTEN=$(4)/readback_$(2).sdc NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
   { tail -20 $(4)/readback_$(2).log; exit 1; }
@@ -121,7 +121,7 @@ endef
 # under the project's constraints and under the hand-off SDC
 define views_hold_sessions
 mkdir -p $(4)
-$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2)_$(VIEWS_HOLD_CORNER) \
+$(FINAL_ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_slack.tcl RUN_LOG_NAME_STEM=flow_$(2)_$(VIEWS_HOLD_CORNER) \
   CORNERS=$(VIEWS_HOLD_CORNER) $(SIGNOFF_CELLS) VIEWS_MODE=$(2) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_BLOCKS="$(VIEWS_BLOCKS)" \
   NUM_CORES=$(CHECK_THREADS) $(call views_logs,$(4)) > /dev/null || \
   { tail -20 $(4)/flow_$(2)_$(VIEWS_HOLD_CORNER).log; exit 1; }

@@ -6,8 +6,10 @@ HIERARCHY_OUT = $(BUILD)/hierarchy
 CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(FLOW_LAST_STAGE)),0,1)
 
 # each run of the flow's own tool writes its log here, never into the flow's build folders
+# Only the finished top can be the ECO's (TOP_LAYOUT); its earlier stages are those of release 1.3.
+stage_orfs = $(if $(filter 6_final,$(FLOW_LAST_STAGE)),$(FINAL_ORFS_$(1)),$(ORFS_$(1)))
 define stage_run
-$(ORFS_$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2) STAGE=$(FLOW_LAST_STAGE) NUM_CORES=$(CHECK_THREADS) \
+$(call stage_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2) STAGE=$(FLOW_LAST_STAGE) NUM_CORES=$(CHECK_THREADS) \
   LOG_DIR=$(NETLIST_OUT)/$(1)/logs REPORTS_DIR=$(NETLIST_OUT)/$(1)/reports OBJECTS_DIR=$(NETLIST_OUT)/$(1)/objects \
   NETLIST_DIR=$(NETLIST_OUT)/$(1) PARASITICS_DIR=$(NETLIST_OUT)/$(1) > /dev/null || \
   { tail -20 $(NETLIST_OUT)/$(1)/logs/$(2).log; exit 1; }
@@ -21,7 +23,7 @@ endef
 define netlist_rules
 NETLIST_LAST_$(1) = $(NETLIST_OUT)/$(1)/$(FLOW_LAST_STAGE).v
 NETLIST_FUNCTIONAL_$(1) = $(NETLIST_OUT)/$(1)/$(FLOW_LAST_STAGE).functional.v
-PARASITICS_$(1) ?= $$(if $$(filter 6_final,$$(FLOW_LAST_STAGE)),$(RESULTS_$(1))/6_final.spef,$(NETLIST_OUT)/$(1)/$$(FLOW_LAST_STAGE)_slow.spef)
+PARASITICS_$(1) ?= $$(if $$(filter 6_final,$$(FLOW_LAST_STAGE)),$(FINAL_RESULTS_$(1))/6_final.spef,$(NETLIST_OUT)/$(1)/$$(FLOW_LAST_STAGE)_slow.spef)
 PARASITICS_$(1)_slow ?= $$(PARASITICS_$(1))
 PARASITICS_$(1)_fast ?= $$(PARASITICS_$(1))
 PARASITICS_$(1)_typ ?= $$(PARASITICS_$(1))
@@ -78,7 +80,7 @@ check-resets: netlists
 	@$(call flat_run,reset_release,resets,$(RESET_ENV),func,slow typ fast); exit $$status
 
 check-channels:
-	$(PYTHON) scripts/check_channels.py --def $(RESULTS_pimc)/$(FLOW_LAST_STAGE).def --lef $(VIEWS)/pimc_branch.lef --limit 40
+	$(PYTHON) scripts/check_channels.py --def $(if $(filter 6_final,$(FLOW_LAST_STAGE)),$(FINAL_RESULTS_pimc),$(RESULTS_pimc))/$(FLOW_LAST_STAGE).def --lef $(VIEWS)/pimc_branch.lef --limit 40
 
 # each check once on a bad input: it must find the fault (exit 1), not merely fail to run
 .PHONY: check-hierarchy-bad
