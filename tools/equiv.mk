@@ -27,12 +27,28 @@ EQUIV_CONSTANTS_pimc_branch = scan_en: 0, test_mode: 0
 EQUIV_CONSTANTS_pimc = scan_en: 0
 EQUIV_RULES_pimc = control_rule: off
 
+# RTL, folder and hints of each level's proof: the ECO'd top is proved against the patched copy of the RTL and
+# guided by its synthesis, release 1.3's top against rtl/
+EQUIV_RTL_pimc_branch = $(SYNTH_RTL_pimc_branch)
+EQUIV_DIR_pimc_branch = $(EQUIV_BUILD)/pimc_branch
+EQUIV_HINTS_pimc_branch = $(EQUIV_STAGES)/pimc_branch/stages
+ifeq ($(TOP_LAYOUT),eco)
+EQUIV_RTL_pimc = $(ECO_SYNTH_RTL_pimc)
+EQUIV_DIR_pimc = $(EQUIV_BUILD)/pimc_eco
+EQUIV_HINTS_pimc = $(shell realpath -m $(ECO_SYNTH))/pimc/stages
+EQUIV_NEEDS_pimc = $(ECO_RTL_STAMP) $(ECO_SYNTH)/pimc/synth.v
+else
+EQUIV_RTL_pimc = $(SYNTH_RTL_pimc)
+EQUIV_DIR_pimc = $(EQUIV_BUILD)/pimc
+EQUIV_HINTS_pimc = $(EQUIV_STAGES)/pimc/stages
+endif
+
 # reference from the RTL, without the scan outputs that the RTL ties low
 define equiv_reference
-$(EQUIV_BUILD)/$(1)/inputs/reference.v: $(SYNTH_RTL_$(1)) tools/equiv.mk
+$(EQUIV_DIR_$(1))/inputs/reference.v: $(EQUIV_RTL_$(1)) $(EQUIV_NEEDS_$(1)) tools/equiv.mk
 	@mkdir -p $$(@D)
 	$(EQUIV_REFERENCE_TOOL) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS_$(1))) $$(addprefix --blackbox ,$$(EQUIV_BLACKBOX_$(1))) \
-	  --remove-port scan_out --ignore-assertions --findings $$(@D)/findings.txt -o $$@ $(SYNTH_RTL_$(1)) > $$(@D)/reference.log 2>&1 || \
+	  --remove-port scan_out --ignore-assertions --findings $$(@D)/findings.txt -o $$@ $(EQUIV_RTL_$(1)) > $$(@D)/reference.log 2>&1 || \
 	  { cat $$(@D)/reference.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_reference,$(level))))
@@ -53,7 +69,7 @@ define equiv_job
   echo "clock: [$(call equiv_list,$(EQUIV_CLOCKS_$(1)))]"; \
   echo "constants: {$(EQUIV_CONSTANTS_$(1))}"; \
   $(if $(EQUIV_RULES_$(1)),echo "$(EQUIV_RULES_$(1))";) \
-  echo "hints: ['$(EQUIV_STAGES)/$(1)/stages']"; \
+  echo "hints: ['$(EQUIV_HINTS_$(1))']"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "report_json: report.json"; \
@@ -72,10 +88,10 @@ endef
 define equiv_rules
 .PHONY: equiv-$(1)
 equiv: equiv-$(1)
-equiv-$(1): $(EQUIV_BUILD)/$(1)/inputs/reference.v netlist-$(1)
-	cp $$(NETLIST_FUNCTIONAL_$(1)) $(EQUIV_BUILD)/$(1)/inputs/netlist.v
-	@$$(call equiv_job,$(1),$(EQUIV_BUILD)/$(1))
-	@$$(call equiv_run,$(EQUIV_BUILD)/$(1)); exit $$$$status
+equiv-$(1): $(EQUIV_DIR_$(1))/inputs/reference.v netlist-$(1)
+	cp $$(NETLIST_FUNCTIONAL_$(1)) $(EQUIV_DIR_$(1))/inputs/netlist.v
+	@$$(call equiv_job,$(1),$(EQUIV_DIR_$(1)))
+	@$$(call equiv_run,$(EQUIV_DIR_$(1))); exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
@@ -88,6 +104,19 @@ equiv-bad: $(EQUIV_BUILD)/pimc_branch/inputs/reference.v netlist-pimc_branch
 	  --output $(EQUIV_BAD)/inputs/netlist.v
 	@$(call equiv_job,pimc_branch,$(EQUIV_BAD))
 	@$(call equiv_run,$(EQUIV_BAD)); test $$status -eq 1
+
+# release 1.3's finished top, which lacks the patch, must not be proved equal to the patched RTL
+# The checker finds no relation between the registers there and ends with no answer (exit 2), since the first
+# difference lies a soft reset deep, so exit 1 and exit 2 both count as caught here.
+EQUIV_ECO_BAD = $(EQUIV_BUILD)/pimc_eco_bad
+.PHONY: equiv-eco-bad
+equiv-eco-bad: $(EQUIV_BUILD)/pimc_eco/inputs/reference.v
+	@mkdir -p $(EQUIV_ECO_BAD)/inputs
+	cp $(EQUIV_BUILD)/pimc_eco/inputs/reference.v $(EQUIV_BUILD)/pimc_eco/inputs/reference.v.boxes $(EQUIV_ECO_BAD)/inputs/
+	$(MAKE) --no-print-directory TOP_LAYOUT=release FLOW_LAST_STAGE=6_final NETLIST_OUT=$(EQUIV_ECO_BAD)/netlist netlist-pimc
+	cp $(EQUIV_ECO_BAD)/netlist/pimc/6_final.functional.v $(EQUIV_ECO_BAD)/inputs/netlist.v
+	@$(call equiv_job,pimc,$(EQUIV_ECO_BAD))
+	@$(call equiv_run,$(EQUIV_ECO_BAD)); test $$status -eq 1 -o $$status -eq 2
 
 # ---------------------------------------------------------------------------------------------------
 # the current RTL of each level against release 1.0's RTL, so that changes that keep the function,
