@@ -134,7 +134,7 @@ foreach {branch flop} $flops {
   # new next state
   set prefix eco_soft_active$branch
   foreach role {ready run_idle state_low hold resume release next} {
-    set nets($role) [odb::dbNet_create $block ${prefix}_$role]
+    set nets($role) [odb::dbNet_create $block ${prefix}_${role}_out]
   }
   set cells {}
   lappend cells [eco_cell $block ${prefix}_ready sg13g2_and4_1 [list A $idle_seen B $wait0 C $wait1 D $soft_active] $nets(ready)]
@@ -185,7 +185,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-set markers $::env(REPORTS_DIR)/6_functional_eco_drc.rpt
+set markers $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $markers
 detailed_route -output_drc $markers -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
