@@ -459,6 +459,77 @@ Found by the testbench and sign-off
        The RTL is unchanged.
      - scratch cases of ``test=softreset``'s stimulus with L from 9 to 16
        at three receive phases (not kept as a run)
+   * - T5
+     - medium
+     - A second soft reset request that reaches a branch in the two restart
+       cycles of its soft reset (``RESTART``, ``RESUME``) is kept and starts
+       another soft reset as soon as the branch runs, though
+       ``BRANCH_STATE`` still shows the soft reset in progress and the
+       specification drops a request during a soft reset. A configuration
+       written just after the branch reads as running is then cleared.
+       ``branch_seq`` cleared its soft reset flag when the wait for idle
+       ended instead of when the branch runs.
+     - The flag is cleared in ``RESUME``, or when the wait for idle ends
+       into ``HALT``. Made as a functional ECO on the routed top of
+       release 1.3 (``eco/``, ``runs/eco.rst``); the frozen RTL keeps the
+       fault.
+     - ``test=softreset`` (second request in the restart; fails on the
+       RTL of release 1.3, passes on the patched RTL and the ECO's
+       netlist)
+   * - T6
+     - medium
+     - Chip resets met the crossings of the sample FIFOs only at the phases
+       that the runs happened to give, so a synchronizer stage skipped, a
+       FIFO pointer left out of its reset or a flag that opens a port early
+       could pass.
+     - 46 chip resets placed in each cycle of a tap-table write, the last
+       stream words and a sleep pin change, and 43 that fall while the
+       alive flags of the release before cross, each followed by checks of
+       the word and the ports. No fault was found.
+     - ``test=reset`` (specification, section Resets in each cycle of a
+       crossing, with the changes each check failed on)
+   * - T7
+     - medium
+     - No run held two clocks through one chip reset, no chip reset met a
+       soft reset after its stop sequence, and a second soft reset request
+       was met only in the stop sequence.
+     - Every pair of held clocks and all four, with windows derived from
+       the synchronizers; soft resets of two and of four branches; a chip
+       reset in each step of a soft reset; second requests while the
+       partition is held in reset and while it restarts. The last found
+       T5.
+     - ``test=reset``, ``test=softreset`` (section Resets together)
+   * - T8
+     - medium
+     - No configuration access met the first running cycle after a soft
+       reset, since the register port could not place a request in one
+       ``clk_core`` cycle.
+     - The testbench moves a ``clk_reg`` rising edge in steps under a
+       ``clk_core`` period; 19 reads cross the end of a soft reset, from
+       the stop sequence to the first running cycle. No fault was found.
+     - ``test=softreset`` (section Accesses at the end of a reset)
+   * - T9
+     - low
+     - Top mutant 107 (a stop of branch 1 that closes its gate with the
+       update's tap fetch outstanding) survived every run.
+     - A stop of branch 1 placed in the cycle in which its fetch rises and
+       a ``BRANCH_STATE`` read placed in one ``clk_core`` cycle before the
+       gate may close.
+     - ``test=stop_fetch`` (the mutant made by hand fails it)
+   * - T10
+     - medium
+     - Only the power-on reset of one run started from random register
+       contents, so a register without its reset, or an RTL flop that
+       clears only at a reset edge it never sees, could pass behind a
+       one-domain reset or a soft reset.
+     - Power-on cases with each clock held, and ``test=reset`` and
+       ``test=softreset``, from four seeds, with each partition's
+       registers and memories drawn again as its soft reset asserts. No
+       fault of the design was found; the RTL simulation needs the
+       synchronizer outputs set high at a random start, since its flops
+       clear only at a reset edge.
+     - ``make reset-random`` (28 runs), ``make reset-random-bad``
+       (specification, section Resets from random states)
 
 Review of release 1.1
 ---------------------
