@@ -304,11 +304,14 @@ SIGNOFF_CONFIGS_eco = pimc_branch_eco pimc_eco
 signoff:
 	$(MAKE) TOP_LAYOUT=release synth gds views pictures final-report
 	FLOW_LAST_STAGE=6_final FLOORPLAN_STAGE=6_final $(MAKE) TOP_LAYOUT=release check-routes check-floorplan scan-shift \
-	  check-hierarchy netlists equiv equiv-release latency branch-clocks branch-clocks-netlists branch-clocks-layout \
-	  check-views liberty-compare
+	  check-hierarchy netlists equiv equiv-release latency check-views
 ifeq ($(TOP_LAYOUT),eco)
 	$(MAKE) TOP_LAYOUT=eco eco eco-gds eco-report eco-checks views
-	FLOW_LAST_STAGE=6_final $(MAKE) TOP_LAYOUT=eco check-views
+	FLOW_LAST_STAGE=6_final $(MAKE) TOP_LAYOUT=eco check-views liberty-compare branch-clocks branch-clocks-netlists \
+	  reset-random
+else
+	FLOW_LAST_STAGE=6_final $(MAKE) TOP_LAYOUT=release liberty-compare branch-clocks branch-clocks-netlists \
+	  branch-clocks-layout reset-random
 endif
 	status=0; for config in $(SIGNOFF_CONFIGS_$(TOP_LAYOUT)); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; done; \

@@ -35,4 +35,14 @@ FINAL_WORK_pimc = $(WORK_pimc)
 FINAL_ORFS_pimc = $(ORFS_pimc)
 endif
 FINAL_RESULTS_pimc_branch = $(FINAL_WORK_pimc_branch)/results
+
+# the design that the testbench's own runs simulate: the patched RTL, or release 1.3's with TOP_LAYOUT=release
+# The testbench's second soft reset request in the restart fails on release 1.3's RTL, which the ECO mends.
+ifeq ($(TOP_LAYOUT),eco)
+BENCH_DESIGN = designs/pimc_eco.json
+BENCH_NEEDS = $(ECO_RTL_STAMP)
+else
+BENCH_DESIGN = design.json
+BENCH_NEEDS =
+endif
 FINAL_RESULTS_pimc = $(FINAL_WORK_pimc)/results

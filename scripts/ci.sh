@@ -39,13 +39,18 @@ export FLOW_LAST_STAGE=6_final
 
 # bench, coverage and mutants of each level side by side, the top's with five simulations at a time and the
 # partition's with four, beside the layout's six threads
+# Both read the patched copy of the RTL that the ECO builds on, since release 1.3's RTL fails the second soft reset
+# request in the restart.
 function_lane() {
   step cases python3 model/gen_cases.py --check
-  signoff_step top_function 5 signoff/pimc.toml --only lock,design,bench,coverage,mutants
+  step eco_rtl make eco-rtl || return 0
+  signoff_step top_function 5 signoff/pimc_eco.toml --only lock,design,bench,coverage,mutants &
+  branch_function_lane
+  wait
 }
 
 branch_function_lane() {
-  signoff_step branch_function 4 signoff/pimc_branch.toml --only lock,design,bench,coverage,mutants
+  signoff_step branch_function 4 signoff/pimc_branch_eco.toml --only lock,design,bench,coverage,mutants
 }
 
 # views of both levels in parallel, two threads a session
@@ -109,12 +114,11 @@ layout_lane() {
 
 start=$SECONDS
 function_lane &
-branch_function_lane &
 layout_lane &
 wait
 
 # a step that did not run, behind a failed synthesis or layout, fails the run too
-steps=34
+steps=35
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")
 echo "ci: $passed passed, $failed failed, $((steps - passed - failed)) not run, in $((SECONDS - start)) s"

@@ -15,7 +15,7 @@ LIBERTY_JOBS ?= 6
 liberty-compare:
 	$(PYTHON) scripts/liberty_compare.py --revisions $(LIBERTY_REVISIONS) \
 	  --cells $(LIBERTY_CELLS_REFERENCE) $(LIBERTY_CELLS_OTHER) \
-	  --memories $(MEMORIES_ALL) --sram-lib $(SRAM_DIR)/lib --results $(RESULTS_pimc_branch) $(RESULTS_pimc) \
+	  --memories $(MEMORIES_ALL) --sram-lib $(SRAM_DIR)/lib --results $(FINAL_RESULTS_pimc_branch) $(FINAL_RESULTS_pimc) \
 	  --partition-views $(VIEWS) --constraints $(CURDIR)/constraints --corner-spef $(CURDIR)/flow/scripts/corner_spef.tcl \
 	  --jobs $(LIBERTY_JOBS) --sta $(STA) --out $(LIBERTY_OUT) --include doc/integration_liberty.inc
 

@@ -3,20 +3,33 @@ BRANCH_CLOCKS_OUT ?= $(CURDIR)/build/branch_clocks
 BRANCH_CLOCKS_JOBS ?= 4
 
 .PHONY: branch-clocks
-branch-clocks:
-	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --out $(BRANCH_CLOCKS_OUT)/rtl --jobs $(BRANCH_CLOCKS_JOBS)
+branch-clocks: $(BENCH_NEEDS)
+	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --design $(BENCH_DESIGN) --out $(BRANCH_CLOCKS_OUT)/rtl \
+	  --jobs $(BRANCH_CLOCKS_JOBS)
 
 # the same runs with the synthesized netlists: both levels, then each level alone beside the other's RTL
+# With the ECO the top's netlist is the patched RTL's synthesis, beside the partition's of release 1.3.
+ifeq ($(TOP_LAYOUT),eco)
+BRANCH_CLOCKS_SYNTH ?= $(ECO_BUILD)/synth_levels
+BRANCH_CLOCKS_SYNTH_NEEDS = $(ECO_SYNTH)/pimc/synth.v $(NETLIST_pimc_branch)
+else
 BRANCH_CLOCKS_SYNTH ?= $(CURDIR)/build/synth
+BRANCH_CLOCKS_SYNTH_NEEDS =
+endif
 
 .PHONY: branch-clocks-netlists
-branch-clocks-netlists:
-	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc pimc_branch --synth $(BRANCH_CLOCKS_SYNTH) \
-	  --out $(BRANCH_CLOCKS_OUT)/netlists --jobs $(BRANCH_CLOCKS_JOBS)
-	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc_branch --synth $(BRANCH_CLOCKS_SYNTH) \
-	  --out $(BRANCH_CLOCKS_OUT)/pimc_branch_netlist --jobs $(BRANCH_CLOCKS_JOBS)
-	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --netlist pimc --synth $(BRANCH_CLOCKS_SYNTH) \
-	  --out $(BRANCH_CLOCKS_OUT)/pimc_netlist --jobs $(BRANCH_CLOCKS_JOBS)
+branch-clocks-netlists: $(BENCH_NEEDS) $(BRANCH_CLOCKS_SYNTH_NEEDS)
+ifeq ($(TOP_LAYOUT),eco)
+	mkdir -p $(BRANCH_CLOCKS_SYNTH)/pimc $(BRANCH_CLOCKS_SYNTH)/pimc_branch
+	cp $(ECO_SYNTH)/pimc/synth.v $(BRANCH_CLOCKS_SYNTH)/pimc/synth.v
+	cp $(NETLIST_pimc_branch) $(BRANCH_CLOCKS_SYNTH)/pimc_branch/synth.v
+endif
+	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --design $(BENCH_DESIGN) --netlist pimc pimc_branch \
+	  --synth $(BRANCH_CLOCKS_SYNTH) --out $(BRANCH_CLOCKS_OUT)/netlists --jobs $(BRANCH_CLOCKS_JOBS)
+	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --design $(BENCH_DESIGN) --netlist pimc_branch \
+	  --synth $(BRANCH_CLOCKS_SYNTH) --out $(BRANCH_CLOCKS_OUT)/pimc_branch_netlist --jobs $(BRANCH_CLOCKS_JOBS)
+	$(PYTHON) tests/branch_clocks/run_branch_clocks.py --design $(BENCH_DESIGN) --netlist pimc \
+	  --synth $(BRANCH_CLOCKS_SYNTH) --out $(BRANCH_CLOCKS_OUT)/pimc_netlist --jobs $(BRANCH_CLOCKS_JOBS)
 
 # the check must fail when branch 2's stop gate never closes: no closing where the script's stops give one
 BRANCH_CLOCKS_BAD = $(BRANCH_CLOCKS_OUT)/bad

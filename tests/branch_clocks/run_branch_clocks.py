@@ -81,12 +81,13 @@ def main():
     parser.add_argument("--synth", default=str(PROJECT / "build" / "synth"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="runs by test name")
+    parser.add_argument("--design", default="design.json", help="the design's description, from the project's root")
     arguments = parser.parse_args()
     simulator = os.environ.get("SIMULATOR")
     if not simulator:
         fail("SIMULATOR is not set (the four-state simulator's command, which takes -f FILES and --top NAME)")
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads((PROJECT / arguments.design).read_text())
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -4,13 +4,14 @@ RESET_RANDOM_JOBS ?= 3
 RESET_RANDOM_SEEDS ?= $(CURDIR)/tests/cases/reset_random/seeds.txt
 
 .PHONY: reset-random reset-random-netlists reset-random-bad
-reset-random:
-	$(PYTHON) tests/reset_random/run_reset_random.py --seeds $(RESET_RANDOM_SEEDS) --out $(RESET_RANDOM_OUT)/rtl \
-	  --jobs $(RESET_RANDOM_JOBS)
+reset-random: $(BENCH_NEEDS)
+	$(PYTHON) tests/reset_random/run_reset_random.py --design $(BENCH_DESIGN) --seeds $(RESET_RANDOM_SEEDS) \
+	  --out $(RESET_RANDOM_OUT)/rtl --jobs $(RESET_RANDOM_JOBS)
 
 # the same runs with the synthesized netlists of both levels
-reset-random-netlists:
-	$(PYTHON) tests/reset_random/run_reset_random.py --seeds $(RESET_RANDOM_SEEDS) --netlist pimc pimc_branch \
+reset-random-netlists: $(BENCH_NEEDS) $(BRANCH_CLOCKS_SYNTH_NEEDS)
+	$(PYTHON) tests/reset_random/run_reset_random.py --design $(BENCH_DESIGN) --seeds $(RESET_RANDOM_SEEDS) \
+	  --netlist pimc pimc_branch \
 	  --synth $(BRANCH_CLOCKS_SYNTH) --out $(RESET_RANDOM_OUT)/netlists --jobs $(RESET_RANDOM_JOBS)
 
 # the seed list with a letter O in place of a zero must fail before any run

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--synth", default=str(PROJECT / "build" / "synth"))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*", choices=sorted(CASES), help="runs by test name")
+    parser.add_argument("--design", default="design.json", help="the design's description, from the project's root")
     arguments = parser.parse_args()
     seeds = read_seeds(Path(arguments.seeds))
     simulator = os.environ.get("SIMULATOR")
@@ -95,7 +96,7 @@ def main():
     if "SEED" not in random_start:
         fail("RANDOM_START is not set or has no SEED (the simulator's options for a random start from a seed)")
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads((PROJECT / arguments.design).read_text())
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
