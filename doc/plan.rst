@@ -947,6 +947,32 @@ left no violation (``make check-floorplan FLOORPLAN_STAGE=6_final`` and
 physical tracks at either level (*Closure at the derived outline*, section
 Release 1.2.1). This outline is frozen with the RTL.
 
+Changes made as an ECO
+----------------------
+
+A change to a released design is made as an ECO on its routed databases.
+The frozen RTL and scripts stay as they are, so that ``make`` still
+rebuilds the release. The RTL change is a patch in ``eco/``, which ``make
+eco-rtl`` applies to a copy under ``build/eco/rtl``. A scripted stage on the
+routed database adds and changes only the cells that the patch needs, with
+every other cell locked, and routes again only the nets whose pins changed.
+The ECO has its own sign-off configurations, which include the same locked
+limits, hold the layout to the released database by a ``[frozen]`` table
+and set its own targets (cells added, removed, resized and moved). The
+equivalence checker proves the ECO's final netlist equal to the patched
+RTL, and ``make signoff`` builds the release, then the ECO, and signs off
+the ECO's configurations.
+
+The first ECO, on release 1.3, mends the soft reset request that
+``branch_seq`` kept in the restart of a soft reset (section Resets
+together). ``soft_active`` is now cleared in ``RESUME``, or when the wait
+for idle ends into ``HALT``, so every request in the two restart cycles is
+dropped as section Soft reset requires. The stage adds seven cells to each
+of the four sequencers, beside the old next-state logic of ``soft_active``,
+and moves no cell of the release (``runs/eco.rst``). The partition is
+unchanged, and its sign-off for the release runs the testbench on the
+patched top.
+
 Power
 -----
 
@@ -1324,10 +1350,11 @@ These parts of the reset requirements are not covered:
   section Soft reset and on the simulation of the RTL. A design that moved a
   step by a cycle could move a reset or a request out of its step, and only
   the check that ``reg_ack`` is still low at the reset would notice;
-* a second request in the restart of a soft reset is dropped, as section
-  Soft reset requires, only in a scratch copy of the RTL. The RTL of
-  release 1.3 keeps it, and ``test=softreset`` fails (section Resets
-  together).
+* ``rtl/`` keeps the fault of the second request in the restart (section
+  Resets together), since it must still build release 1.3, so the
+  testbench's own runs and sign-off of release 1.4 simulate the patched
+  copy of section Changes made as an ECO, and ``test=softreset`` fails on
+  ``rtl/`` as it stands.
 
 Resets in each cycle of a crossing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1715,9 +1742,9 @@ simulator on the RTL and on the synthesized netlists of both levels:
    ERROR softreset: read 0010: expected 00000000 (mask 00000001), got 00000001
    ERROR softreset: read a008: expected 00000101 (mask ffffffff), got 00000000
 
-The RTL is unchanged and the run stays in as a listed miss. With the flag
-cleared in the last restart cycle instead, in a scratch copy of the RTL,
-the whole run passes.
+With the flag cleared in the last restart cycle instead, the whole run
+passes. That change is the block's first functional ECO (section Changes
+made as an ECO). ``rtl/`` keeps the fault, and the run still fails on it.
 
 Each new check was seen to fail on a change made by hand in a scratch copy
 of the RTL, outside the repository.
@@ -2019,8 +2046,10 @@ reason, and ``test=softreset`` got an extra branch 1 output from them (seed
    * - the same 28 runs on the synthesized netlists of both levels (release
        1.3)
      - pass
-     - ``make reset-random-netlists``, 64 minutes at three at a time; the
-       runs of ``make signoff``, not of CI
+     - ``make reset-random-netlists``, 64 minutes at three at a time, run
+       once before the segments of sections Resets together and Accesses at
+       the end of a reset were added to ``test=softreset``; kept out of CI
+       and of ``make signoff`` for its length
 
 Each check was seen to fail once on a change made by hand in a scratch copy
 of the RTL, outside the repository.
