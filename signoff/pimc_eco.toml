@@ -139,11 +139,11 @@ max = 150.0
 figure = "die_area_um2"
 max = 6560000.0
 
-# the ECO: seven cells a branch and nothing else added, removed, resized or moved; the nets that the router
-# takes up again are recorded
+# the ECO: seven cells a branch and six fanout buffers, and nothing else added, removed, resized or moved; the
+# nets that the router takes up again are recorded
 [[goal]]
 figure = "cells_added"
-max = 28
+max = 34
 
 [[goal]]
 figure = "cells_removed"

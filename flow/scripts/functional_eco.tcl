@@ -96,6 +96,35 @@ proc eco_cell {block name master inputs output} {
   return $inst
 }
 
+# A source net that would pass the kit's fanout limit of 8 with the new loads feeds them through a buffer of
+# their own. Where the net has 8 loads already, the buffer also takes the scan input that the net drives, whose
+# shift path has nanoseconds to spare.
+proc eco_tap {block net loads name cells_name} {
+  upvar $cells_name cells
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] + $loads <= 8} {
+    return $net
+  }
+  set tapped [odb::dbNet_create $block ${name}_out]
+  lappend cells [eco_cell $block $name sg13g2_buf_1 [list A $net] $tapped]
+  if {[llength $inputs] >= 8} {
+    set scan [lsearch -inline -glob [lmap iterm $inputs {list [[$iterm getMTerm] getName] $iterm}] {SCD *}]
+    if {$scan == ""} {
+      error "eco: [$net getName] has 8 loads and no scan input to move behind $name"
+    }
+    set iterm [lindex $scan 1]
+    $iterm disconnect
+    $iterm connect $tapped
+    puts "eco: [[$iterm getInst] getName]/SCD moved behind $name"
+  }
+  return $tapped
+}
+
 set window 15000
 set added {}
 set removed {}
@@ -111,6 +140,7 @@ foreach {branch flop} $flops {
   set soft_active [register_q $registers $seq/soft_active]
   set sleep [register_q $registers u_branch_ctrl/sleep\[$branch\]]
   set run_inverted [register_q $registers u_reg_file/branch_run\[$branch\]]
+  set source_nets [list $state0 $state1 $state2 $idle_seen $wait0 $wait1 $soft_active $sleep $run_inverted]
   set d_pin [$flop findITerm D]
   set old_next [$d_pin getNet]
 
@@ -137,6 +167,13 @@ foreach {branch flop} $flops {
     set nets($role) [odb::dbNet_create $block ${prefix}_${role}_out]
   }
   set cells {}
+  foreach {source loads} {state0 1 state1 1 state2 2 idle_seen 1 wait0 1 wait1 1 soft_active 1 sleep 1 run_inverted 1} {
+    set net [set $source]
+    set $source [eco_tap $block $net $loads ${prefix}_${source}_buffer cells]
+    if {[set $source] != $net} {
+      lappend touched [set $source]
+    }
+  }
   lappend cells [eco_cell $block ${prefix}_ready sg13g2_and4_1 [list A $idle_seen B $wait0 C $wait1 D $soft_active] $nets(ready)]
   lappend cells [eco_cell $block ${prefix}_run_idle sg13g2_nor3_1 [list A $run_inverted B $sleep C $state2] $nets(run_idle)]
   lappend cells [eco_cell $block ${prefix}_state_low sg13g2_nor2_1 [list A $state0 B $state1] $nets(state_low)]
@@ -157,7 +194,7 @@ foreach {branch flop} $flops {
   foreach role [array names nets] {
     lappend touched $nets($role)
   }
-  lappend touched $old_next $state0 $state1 $state2 $idle_seen $wait0 $wait1 $soft_active $sleep $run_inverted
+  lappend touched $old_next {*}$source_nets
   unset nets
   puts "eco: branch $branch: [llength $cells] cells beside [$flop getName] at $location"
 }
