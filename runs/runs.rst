@@ -509,3 +509,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.396
      - *Releases*, section Release 1.3
+   * - soft reset ECO, partition with its bench on the patched top, whole sign-off
+     - ``pimc_branch``
+     - sign-off passed (30 checks), layout of release 1.3
+     - +0.415 (sign-off)
+     - 0
+     - +0.075
+     -
+     - 0
+     - 0.597
+     - *Soft reset ECO*, section Sign-off
+   * - soft reset ECO, 28 cells on release 1.3's finished top, whole sign-off
+     - ``pimc``
+     - GDS, sign-off failed on fanout (six state flops at 9 and 10 loads), stopped
+     - +0.583 (flow)
+     - 0
+     - +0.099
+     -
+     - 0
+     - 0.396
+     - *Soft reset ECO*, section Sign-off
