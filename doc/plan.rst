@@ -969,7 +969,8 @@ together). ``soft_active`` is now cleared in ``RESUME``, or when the wait
 for idle ends into ``HALT``, so every request in the two restart cycles is
 dropped as section Soft reset requires. The stage adds seven cells to each
 of the four sequencers, beside the old next-state logic of ``soft_active``,
-and moves no cell of the release (``runs/eco.rst``). The partition is
+and six buffers where a state flop would pass the fanout limit, and moves
+no cell of the release (``runs/eco.rst``). The partition is
 unchanged, and its sign-off for the release runs the testbench on the
 patched top.
 
