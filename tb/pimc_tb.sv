@@ -480,8 +480,22 @@ module pimc_tb;
   end
 
   // outputs are sampled before the next receive sample is driven
+  // An output register that starts from a random value and sees no falling edge of its reset clears only at the
+  // first clk_rx edge after the power-on reset, so the port is judged from the edge after that one.
+  bit power_on_reset_seen = 1'b0;
+  bit rx_reset_acted = 1'b0;
+
+  always @(negedge rst_n) begin
+    power_on_reset_seen = 1'b1;
+  end
+
   always @(posedge clk_rx) begin
-    check_port();
+    if (rx_reset_acted) begin
+      check_port();
+    end
+    if (power_on_reset_seen) begin
+      rx_reset_acted = 1'b1;
+    end
     rx_cycle++;
     if (rst_n === 1'b1) begin
       rx_since_release++;
