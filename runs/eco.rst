@@ -272,8 +272,11 @@ these 25 checks 40 minutes in, with ``mutants``, ``levels``, ``goals`` and
 
 The others that passed are design, size, structure, antenna, crossings,
 placement, parasitics, grid, slack, routing, corners, constrained, clocks,
-exceptions, sdc, power, macros, coverage and ir. Its verdict is not part of
-this record.
+exceptions, sdc, power, macros, coverage and ir. The run was ended before
+its verdict, and it ran the testbench of before the reset runs. The top's
+sign-off of the ECO is still to be made by the release run of release 1.4
+(``runs/release.rst``, section Release 1.4), whose own checks of the ECO's
+top all passed.
 
 Not run
 -------

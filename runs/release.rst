@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the reset runs of the specification's section Reset runs
+and the block's first functional ECO, which mends the soft reset request
+that the top kept in the restart of a soft reset (``runs/eco.rst``). The
+partition and ``rtl/`` are those of release 1.3.
+
+``make signoff`` was started at 08:29 on a clean clone of ``0a58633`` and
+stopped at 09:46, when the ECO's whole sign-off of the top, run from the
+ECO's own folder, failed ``electrical``: six state flops drove 9 or 10 loads
+against the limit of 8 after the ECO's cells were added. The stage now
+buffers those loads (``runs/eco.rst``).
+
+It was started again at 09:47 on a clean clone of ``d6e5167``, with an empty
+``build/``. Release 1.3's levels were built to GDS and views, and their own
+checks that need no testbench passed. Both final DEFs of release 1.3 came
+out as before. The ECO stage then added its 34 cells, and its own checks,
+the views, the Liberty comparison, the branch clock checks and the
+random-start runs on the patched RTL and the ECO's netlists passed:
+
+.. code-block:: text
+
+   eco: 34 logic cells added, 18 fill cells added, 34 fill cells removed, 0 cells of the start moved, 95 nets routed anew or changed
+   check_stage: pimc route: PASS (0 failures)     (the ECO's layout: setup 0.423, hold 0.086 ns)
+   flat timing: PASS                              (func slow setup +0.331, fast hold +0.099 ns)
+   clocks: PASS                                   (clk_core 2.689 to 3.227 ns, skew 0.456 / 0.428 / 0.538 ns)
+   Verdict: EQUIVALENT (exit 0)                   (the ECO's top against the patched RTL)
+   branch clocks: PASS                            (the ECO's netlists, the patched RTL, its synthesized netlists)
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset
+   check_views: pimc: PASS (0 failures, 0 not run)
+   liberty compare: PASS
+   reset random: PASS, 28 runs from 4 seeds
+
+``signoff run --release`` on ``signoff/pimc_branch_eco.toml`` passed every
+check but one. Mutants caught 29 of 30 and 19 of 20 (survivors 9 and 95, as
+at release 1.3), coverage was 100% of lines and branches, and ``frozen``
+found no change against release 1.3's netlist.
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 467 s
+         fail synth/test=workload: fails from seed3: BENCH FAIL, after: ERROR workload: output on branch 0 while no stream runs at 8217, script step 2
+
+Every run failed from the third random start only, at 8.217 ns, the first
+``clk_rx`` edge. The output register of ``rx_out_valid`` started at 1, and
+its reset, whose synchronizer output also started low, gave it no falling
+edge, so it cleared only at that edge, where the testbench sampled its old
+value. The testbench's new variables had moved the random values that the
+start gives each register; the same check passed from the same seed at
+release 1.3. The testbench now judges the receive port from the first
+``clk_rx`` edge after the one that follows the power-on reset, as sign-off
+asks (no output judged before reset has acted). The run was stopped at
+11:11, before the top's sign-off.
+
+With that change, ``signoff run --only lock,design,bench,gatesim`` on the
+working build passed at both levels with the ECO's configurations, the two
+runs side by side, on the ECO's layout built again in the working build
+(its DEF equal to the release run's):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 362 s      (signoff/pimc_branch_eco.toml)
+   PASS  gatesim      24 of 24 items passed, 159 s      (signoff/pimc_eco.toml)
+
+The release run of release 1.4 is still to be made.
+
 Release 1.3
 -----------
 
