@@ -11,31 +11,44 @@ its own. The design is implemented in IHP SG13G2 at 155 MHz with 22 SRAMs.
 <img src="runs/pimc_routed.png" width="480" alt="pimc routed: four partitions at the corners, top logic and tap tables in the central cross">
 <img src="runs/pimc_branch_routed.png" width="320" alt="pimc_branch routed: memories along the north and west edges">
 
-**Release 1.3.** Release 1.3 is test work on the outline of release
-1.2.1, a die of 3,030.72 x 2,163.84 um (6.56 mm2, under the goal of
-6,560,000 um2), with partitions of 1,424.64 x 991.20 um. A top above the
-testbench now watches `clk_br` at each partition's clock pin and checks every
-branch clock stop and restart: no edge while the gate is closed, no phase
-shorter than `clk_core`'s, each closing at a sample boundary with no tap
-fetch outstanding, the clock running again at each restart, and as many
-closings in each run as its script's stops give. It runs on the RTL, on
-the synthesized netlists and on the netlists of the finished layouts (`make
-branch-clocks`, `make branch-clocks-netlists`, `make
-branch-clocks-layout`). The testbench drives and samples the register port
-half a `clk_reg` period from the edge, so both simulators take the same
-cycles for a transfer, and `test=softreset` now lands a second soft reset
-request inside the first and checks that it is dropped. Every stage of the
-top signs the partition's timing views, so a top built over an earlier
-folder equals a clean build (`runs/reproducibility.rst`), and the top's
-gated banks are brought together by the clock tree, which takes its
-`clk_core` skew from 0.58 to 0.46 ns (`runs/cts.rst`, section Release 1.3).
-The RTL is that of release 1.1. Both levels pass the whole sign-off with
-`--record` on the working build, and `make signoff` on a clean checkout of
-`48a1dea` gave `SIGNOFF PASS` with `--release` at both levels, with
-`tb/pending` empty and final DEFs identical to the recorded ones
-(`runs/release.rst`). The design is signed off at release 1.3. The figures
-below come from those runs and from the project's own checks on the same
-layouts.
+**Release 1.4.** Release 1.4 tests every reset at its minimum length,
+alone and together, from random states, in each cycle of every crossing and
+with an access in the first cycle after each reset ends (specification,
+section Reset runs). The testbench now places chip resets in each cycle of
+the transfers across the sample FIFOs, the register bridge, the sleep pins
+and the alive flags, holds every pair of clocks and all four through a chip
+reset, lands a chip reset in each step of a soft reset, soft-resets two and
+four branches at once, and moves a configuration read in steps shorter than
+a `clk_core` period across the end of a soft reset. `make reset-random` runs
+every kind of reset from four random seeds, with each partition's state
+drawn again as its soft reset asserts. A second soft reset request in the
+two restart cycles of a soft reset was found to be kept and applied, where
+the specification drops it. It is mended at its cause, `branch_seq`, as the
+block's first functional ECO on release 1.3's routed top: a patch in `eco/`
+applied to a copy of the RTL, 34 cells added by a scripted stage with every
+other cell locked, the ECO's netlist proven equal to the patched RTL, and
+sign-off configurations of its own, frozen against release 1.3
+(`runs/eco.rst`). `rtl/` keeps release 1.3's RTL, so that `make` still
+rebuilds it. Top mutant 107 is now caught.
+
+Release 1.4 is not yet signed off. `make signoff` on a clean checkout of
+`d6e5167` built release 1.3's levels, the ECO and every own check, all of
+which passed, and the partition's `signoff run --release` passed every
+check but `gatesim`: from its third random start the testbench judged
+`rx_out_valid` at the first `clk_rx` edge after the power-on reset, before
+the reset had cleared the output register, which then started at 1. The
+testbench now judges the receive port from the edge after that one, and
+sign-off's netlist simulation passes at both levels with it
+(`runs/release.rst`, section Release 1.4). The run was stopped before the
+top's sign-off, and the release run is still to be made. Release 1.3 stays
+the signed-off release. The release 1.4 column below gives the figures of
+that run's own checks on the ECO's layouts and of the partition's sign-off.
+
+Release 1.3 added the branch clock checks at each partition's clock pin
+(`make branch-clocks`, on the RTL and every netlist), drove the register
+port half a `clk_reg` period from the edge, made top builds reproducible
+(`runs/reproducibility.rst`) and balanced the top's gated banks
+(`runs/cts.rst`, section Release 1.3).
 
 Release 1.2.1 derived the outline again, with memory channels of four cell
 rows in place of 40 um and the die step whose cross comes nearest the top's
@@ -61,70 +74,110 @@ a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
 | 1.2 | `99d06cc` | `e332329` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
 | 1.2.1 | no release run; release 1.3 carries its outline | whole sign-off only, `0a7c725` | die under 6.56 mm2: memory channels of four rows, the die step nearest the top's target, the last repair repeated until clean |
 | 1.3 | `48a1dea` | `a59b026` | branch clock checks at the partitions' clock pins, the register port away from the clock edge, the second soft reset request, reproducible top builds, balanced gated banks at the top, CI in lanes |
+| 1.4 | no release run passed yet: `d6e5167` built every level and the ECO and passed every own check, then failed the partition's `gatesim` on a testbench check before reset (mended in `e5e1856`) | `runs/release.rst`, section Release 1.4 | reset runs alone, together, from random states and in each cycle of every crossing, the first functional ECO (soft reset request in the restart), top mutant 107 caught |
 
 Releases 1.0 and 1.1 build from their commits with the same `make signoff`,
 and release 1.2's layouts were built again from its commit for the record of
 reproducible builds (`runs/reproducibility.rst`).
 
-| target | limit | release 1.3 | release 1.2 | run |
+| target | limit | release 1.4 | release 1.3 | run |
 | --- | --- | --- | --- | --- |
-| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.3 mW, 141.2 mW | 28.2 mW, 140.2 mW | whole sign-off (`power`, `goals`) |
+| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | partition 28.3 mW; the top not yet measured on the ECO | 28.3 mW, 141.2 mW | whole sign-off (`power`, `goals`) |
 | throughput per branch | at least 30.72 MSPS | 31.0 MSPS | 31.0 MSPS | testbench `test=capacity` (`bench_branch_msps`) |
-| receive in to out | at most 20 clk_rx | at most 13, checked on every sample | same | every testbench run |
-| restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | 265 | testbench `test=stop_pin`, `test=stop_gradient` |
-| branch clock stop and restart | glitch-free at a sample boundary, the other branches unaffected | every closing and reopening of the 12 runs checked at the partitions' clock pins, on the RTL, the synthesized netlists and the finished layouts' netlists | not checked | `make branch-clocks`, `make branch-clocks-netlists`, `make branch-clocks-layout` |
+| receive in to out | at most 20 clk_rx | at most 13, checked on every sample | at most 13, checked on every sample | every testbench run |
+| restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | 265 at D = 252, L = 10 | testbench `test=stop_pin`, `test=stop_gradient` |
+| branch clock stop and restart | glitch-free at a sample boundary, the other branches unaffected | every closing and reopening of the 12 runs checked at the partitions' clock pins, on the patched RTL, its synthesized netlists and the ECO's finished netlists | every closing and reopening of the 12 runs checked at the partitions' clock pins, on the RTL, the synthesized netlists and the finished layouts' netlists | `make branch-clocks`, `make branch-clocks-netlists`, `make branch-clocks-layout` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | 29 | 29 | `make latency` |
-| port opening after a reset | as the interface manual gives | in its window at every release | same | testbench `test=reset` |
-| setup and hold, every mode and corner | not negative | partition +0.415 / +0.075 ns, top +0.608 / +0.100 ns (setup slow, hold fast) | +0.436 / +0.093, +0.810 / +0.105 | whole sign-off (`slack`) |
-| setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.098 / +0.037 ns, top with the views +0.433 / +0.086 ns, flat +0.098 / +0.075 ns (setup slow, hold fast) | +0.133 / +0.071, +0.507 / +0.089, +0.133 / +0.071 | `make liberty-compare` |
-| clock gates' enables, every mode and corner | not negative | setup +1.691 ns, hold +0.358 ns, least of 153 gates | +1.911, +0.371 | `make check-hierarchy` (flat) |
-| flat timing across the hierarchy | not negative | setup +0.331 ns (func, slow), hold +0.099 ns (fast) | +0.373 / +0.093 | `make check-hierarchy` |
-| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.69 to 3.23 ns; top 0.46, partition 0.43, top to partition 0.54 ns | 2.64 to 3.24; 0.44, 0.55, 0.60 | `make check-clocks` |
-| clk_tx, clk_rx insertion | 2.7 ns | 1.61 ns, 2.05 ns | 1.55, 1.73 | `make check-clocks` |
-| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.508 ns and 0.279 ns | 1.364, 0.271 | `make check-resets` |
-| static IR drop | 2% top, 1% partition | 0.28%, 0.11% | 0.26%, 0.12% | whole sign-off (`ir`) |
-| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 61.2%, 65.2% | 63.0%, 64.4% | `make check-floorplan FLOORPLAN_STAGE=6_final` |
-| plain channels outside the cross | at most 40 um | 13.02 um | 11.34 um | `make check-channels` |
-| scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted | same | `make scan-shift` |
-| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,560,000 um2 (goal of 1.2) | 3,030.72 x 2,163.84 um, 6,557,993 um2 | 3,054.24 x 2,180.64 um, 6,660,198 um2 (goal not met) | whole sign-off (`goals`) |
-| cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,452 synthesized cells | same | whole sign-off (`size`) |
-| DRC, LVS, antennas | clean | clean at both levels | clean | whole sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100%, 100% | whole sign-off (`coverage`) |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; top 16 caught by `make branch-clocks` (specification, section Surviving mutants) | same, 16 not caught | whole sign-off (`mutants`) |
-| equal to release 1.0's RTL | proven | both levels, by equivalence from the first cycle | same | `make equiv-release` |
+| port opening after a reset | as the interface manual gives | in its window at every release, also with two or four clocks held | in its window at every release | testbench `test=reset` |
+| resets at their minimum length | each alone, together, from random states, in each cycle of a crossing, with an access in the first cycle after each | 46 crossing and 43 flag resets, 17 resets with two or four clocks held, a chip reset in each step of a soft reset, soft resets of two and four branches, 19 reads across the end of a soft reset, 28 runs from four random seeds; all pass on the patched RTL | port opening and 8 resets into a register write only | testbench `test=reset`, `test=softreset`, `make reset-random` |
+| the ECO against release 1.3's top | only the cells that the patch needs | 34 cells added (7 a branch, 6 fanout buffers), none removed, resized or moved; 95 nets routed anew or changed, as the stage counts them; sign-off's `frozen` of the partition found no change | no ECO | `make eco`, `runs/eco.rst` |
+| setup and hold, every mode and corner | not negative | partition +0.415 / +0.075 ns (sign-off); top +0.582 / +0.099 ns in the flow's timer on the ECO (`make eco-report`), its sign-off still to run | partition +0.415 / +0.075 ns, top +0.608 / +0.100 ns (setup slow, hold fast) | whole sign-off (`slack`) |
+| setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.098 / +0.037 ns, top with the views +0.431 / +0.086 ns, flat +0.098 / +0.075 ns (setup slow, hold fast) | partition +0.098 / +0.037 ns, top with the views +0.433 / +0.086 ns, flat +0.098 / +0.075 ns (setup slow, hold fast) | `make liberty-compare` |
+| clock gates' enables, every mode and corner | not negative | setup +1.690 ns, hold +0.358 ns, least of 153 gates | setup +1.691 ns, hold +0.358 ns, least of 153 gates | `make check-hierarchy` (flat) |
+| flat timing across the hierarchy | not negative | setup +0.331 ns (func, slow), hold +0.099 ns (fast), with the ECO's top | setup +0.331 ns (func, slow), hold +0.099 ns (fast) | `make check-hierarchy` |
+| clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.69 to 3.23 ns; top 0.46, partition 0.43, top to partition 0.54 ns, with the ECO's top | 2.69 to 3.23 ns; top 0.46, partition 0.43, top to partition 0.54 ns | `make check-clocks` |
+| clk_tx, clk_rx insertion | 2.7 ns | 1.61 ns, 2.05 ns | 1.61 ns, 2.05 ns | `make check-clocks` |
+| recovery and removal | met on every reset release | met at slow, typical and fast; least 1.508 ns and 0.279 ns | met at slow, typical and fast; least 1.508 ns and 0.279 ns | `make check-resets` |
+| static IR drop | 2% top, 1% partition | partition 0.11%; the top not yet measured on the ECO | 0.28%, 0.11% | whole sign-off (`ir`) |
+| utilization, finished layout | within 2 points of 62% partition and 64% top logic | 61.2%, 65.2% (release 1.3's layouts, checked before the ECO added 34 small cells) | 61.2%, 65.2% | `make check-floorplan FLOORPLAN_STAGE=6_final` |
+| plain channels outside the cross | at most 40 um | 13.02 um | 13.02 um | `make check-channels` |
+| scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted, the ECO's top included | 4 chains of 831 flops a partition, 23 at the top, all shifted | `make scan-shift` |
+| outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,560,000 um2 (goal of 1.2) | 3,030.72 x 2,163.84 um, 6,557,993 um2 (unchanged by the ECO) | 3,030.72 x 2,163.84 um, 6,557,993 um2 | whole sign-off (`goals`) |
+| cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,458 synthesized cells (the patched top) | 36,216 and 15,452 synthesized cells | whole sign-off (`size`) |
+| DRC, LVS, antennas | clean | partition clean; the ECO's top still to run | clean at both levels | whole sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels on the patched RTL | 100% and 100% at both levels | whole sign-off (`coverage`) |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20 (survivors 9 and 95); top 27 of 30 and 17 of 20 on the patched RTL (CI), 107 caught, new survivors 7 and 90 in the patched lines | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; top 16 caught by `make branch-clocks` (specification, section Surviving mutants) | whole sign-off (`mutants`) |
+| equal to release 1.0's RTL | proven | both levels' `rtl/`, by equivalence from the first cycle; the ECO's top differs from it by the patch | both levels, by equivalence from the first cycle | `make equiv-release` |
+| ECO's top equal to the patched RTL | proven | proven from the first cycle; release 1.3's top is not | no ECO | `make equiv` (ECO), `make equiv-eco-bad` |
 
 The make targets of the own checks read the finished layouts with
 `FLOW_LAST_STAGE=6_final` in the environment.
 
 ### Closed and open
 
-Closed at this release: the checks of every branch clock stop and restart
-at the partitions' clock pins, on the RTL and every netlist,
-which catch top mutant 16; the register port's race between the two
-simulators; the second soft reset request during the first; the top built
-over an earlier build folder, which now equals a clean build DEF for DEF
-(`runs/reproducibility.rst`); the top's `clk_core` skew, 0.46 ns within the
-top and 0.54 ns to a partition (`runs/cts.rst`, section Release 1.3); CI,
-now 20 minutes in lanes; the loop offset's bound in the interface manual, which allowed 15 where
-every sample is corrected only up to 11 (specification, section
-Verification); and the register bank activity tables, written again from
-the workload that both simulators now run to the same length. The release
-run of release 1.3 passed at both levels (`runs/release.rst`).
+Closed at this release: chip resets in each cycle of every crossing of the
+block; two clocks and all four held through one chip reset; a chip reset in
+each step of a soft reset; soft resets of several branches at once; second
+soft reset requests while the partition is held in reset and while it
+restarts; a configuration access placed in the first running cycle after a
+soft reset and in each cycle before it; every kind of reset from random
+register and memory contents; top mutant 107, now caught by `test=stop_fetch`;
+and the soft reset request kept in the restart, mended by the ECO. Each new
+check was seen to fail once on a change made by hand in a scratch copy of
+the RTL (specification, section Reset runs). The release run of release
+1.4 is still to be made: its first full attempt passed every own check and
+every check of the partition's sign-off but `gatesim`, which a testbench
+check before reset failed and which now passes (`runs/release.rst`).
 
 Open, and listed with their reasons:
 
+* The release run of release 1.4: `make signoff` on a clean checkout, with
+  the top's `signoff run --release` on the ECO (`signoff/pimc_eco.toml`),
+  which has not yet run whole with the new testbench, and `--record`
+  after it. Until then release 1.3 is the signed-off release.
+* Sign-off notes that the twelve testbench runs took 43 to 45 s together in
+  CI's run alone, over the 40 s that it asks for (section Test command).
+* The top's mutant draw on the patched RTL (CI, `86af2ef`) caught 27 of 30
+  and 17 of 20. Two survivors are new and sit in the patched lines of
+  `branch_seq`: mutant 7 sets `soft_active` in the restart that follows a
+  chip reset, and mutant 90 clears it early in the wait for idle before a
+  sleeping branch's gate closes. Each changes only whether a soft reset
+  request in those cycles is dropped or held, which no run places there
+  yet (the reset runs place second requests in the reset and the restart
+  of a soft reset, not after a chip reset or in the wait for idle). They
+  need the better test that the rules ask for. Top mutants 16 and 22
+  survive as before, and 107 is caught.
+* `rtl/` keeps the fault that the ECO mends, so that `make` still rebuilds
+  release 1.3. The testbench's own runs, CI's bench, coverage and mutants and
+  the release's sign-off simulate the patched copy of the RTL, and
+  `test=softreset` fails on `rtl/` as it stands, as do release 1.3's own
+  configurations (`signoff/pimc.toml`, `signoff/pimc_branch.toml`) with the
+  new testbench. `TOP_LAYOUT=release make signoff` therefore no longer
+  passes.
+* The proof of release 1.3's top against the patched RTL, the ECO's bad
+  case, ends with no answer rather than a counterexample, since the first
+  difference lies a soft reset deep (`runs/eco.rst`).
+* The reset runs leave out, each with its reason in the specification
+  (section Reset runs): a release inside the transfer of a stream word,
+  which a reset of the minimum length outlasts; a stream FIFO with one
+  pointer synchronizer stage removed, which the receive latency bound does
+  not see; chip resets in the later steps of a soft reset in mid-traffic;
+  a second request in the wait for idle; reads placed only against the end
+  of a soft reset of a running branch; random states for the chip resets in
+  mid-traffic; and the random-start runs on the synthesized netlists, run
+  once outside `make signoff` (64 minutes).
 * Sign-off's testbench may not reach inside the design, and its mutant runs
   simulate a flattened netlist, so the branch clock checks run in the
   project's own runs and sign-off still counts top mutant 16 as a
-  survivor. Top mutant 107 (a stop of branch 1 that closes its gate before
-  its tap fetch) is not caught: moving branch 1's stop over 2 transmit
-  indices and 5 `clk_core` offsets never met its fetch in the one cycle
-  that shows it. Top mutant 22 (bit 31 of a corrected-sample counter) lies
-  2^31 samples away. The others are equivalent (specification, section
+  survivor. Top mutant 22 (bit 31 of a corrected-sample counter) lies 2^31
+  samples away. The others are equivalent (specification, section
   Surviving mutants).
-* The branch clock checks leave out random starts in two states,
-  glitches shorter than a time step, and the clock tree's delays
-  (specification, section Verification).
+* `br_sleep` changed at the rising edge of `clk_core` reaches the sequencer
+  one cycle apart in the two simulators, so the stops of the older stop runs
+  fall one cycle apart between them; the new placed stop drives the pin at
+  the falling edge.
+* The branch clock checks leave out glitches shorter than a time step and
+  the clock tree's delays (specification, section Verification).
 * The top logic finishes at 65.2%, 0.8 points under the top of its band,
   since the die step nearest its target gives 64.9% derived. The
   partition's memory channels are four rows, and three rows were seen to
@@ -137,8 +190,7 @@ Open, and listed with their reasons:
   block's sign-off does not run, finds every metal layer and Activ under
   its minimum (`doc/integration.rst`, section Fill and density).
 * The integration notes and the specification list what the runs leave
-  out: capture in scan, timing with the chip's fill and two clocks held
-  through one reset.
+  out, such as capture in scan and timing with the chip's fill.
 
 ### Hand-off views
 
@@ -183,6 +235,35 @@ whose clock-to-output is 0.1 ns slower (`tests/cases/views_fast_bad/`), and
 passes only when each fault is found. The integration notes for the chip
 team are in [doc/integration.rst](doc/integration.rst).
 
+### Soft reset ECO
+
+Release 1.3's top took a soft reset request that arrived in the two restart
+cycles after a soft reset and applied it once the branch ran. The fix is
+the patch `eco/branch_seq_soft_active.patch`, which clears `soft_active`
+in `RESUME`, or when the wait for idle ends into `HALT`. It is made as a
+functional ECO on release 1.3's finished top, so `rtl/` and the flow still
+build release 1.3, and the partition is release 1.3's (`runs/eco.rst`).
+
+| target | what it does |
+| --- | --- |
+| `make eco-rtl` | applies every patch in `eco/` to a copy of the RTL in `build/eco/rtl` |
+| `make eco-synth` | synthesizes the patched top into `build/eco/synth/pimc` with the top's script |
+| `make eco` | the ECO stage on `build/flow/pimc/results/6_final.odb`: 34 cells, incremental route, final report, into `build/eco/flow/pimc` |
+| `make eco-gds` | the ECO'd top's GDS, merged as for `6_final` |
+| `make eco-report` | timing of release 1.3's top and of the ECO'd top in each mode at each corner |
+| `make eco-checks` | route check, flat timing, clocks, resets, channels, proof against the patched RTL, branch clock checks and scan shift on the ECO'd top |
+| `make equiv-eco-bad` | the proof must not pass on release 1.3's top, which lacks the patch |
+
+`TOP_LAYOUT` chooses the top's finished layout that the hand-off views, the
+own checks of the finished levels and the top's proof read: `eco` (the
+default) or `release`. `make signoff` builds release 1.3's levels and runs
+their own checks that need no testbench, then builds the ECO, runs its own
+checks, the views, the Liberty comparison, the branch clock checks and the
+random-start runs on the patched RTL and the ECO's netlists, and runs
+`signoff run --release` on `signoff/pimc_branch_eco.toml` and
+`signoff/pimc_eco.toml`. Pass `TOP_LAYOUT` on the command line or in the
+environment; the stage signatures leave it out.
+
 ## RTL freeze
 
 The RTL of release 1.0 was frozen at commit `38f205b`. Release 1.1 changes
@@ -192,7 +273,10 @@ simulation from random start values (the gates of banks with a reset open
 while the reset is asserted) and sign-off's reading of the RTL (arrays stay
 written by one process). Release 1.2 keeps the RTL of release 1.1 and
 changes the outline and the layout flow. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit. Release 1.4
+changes the top's RTL only by the ECO's patch in `eco/`, for the failing
+second soft reset request of `test=softreset`; `rtl/` stays as release 1.3
+built it.
 
 `NTERMS`, the number of basis terms per branch, is 3. At 4 a partition
 synthesized to 43,971 cells against 37,159 at 3, and 3 is the nearer to the
@@ -206,50 +290,63 @@ and the synthesis, place-and-route, simulation and equivalence tools named
 with their versions in [tools/README.rst](tools/README.rst), together with
 OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK.
 Only a `SIGNOFF PASS` of `signoff run signoff/LEVEL.toml` at both levels is
-a sign-off.
+a sign-off; release 1.4 is signed off with the ECO's configurations,
+`signoff/pimc_branch_eco.toml` and `signoff/pimc_eco.toml`.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs the Python packages that the model imports and runs it.
-It checks that the generated cases are current, runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, synthesizes both levels
-and takes them through placement, clock trees, routing, the last repair,
-fill, GDS and the hand-off views at full size, the partition first. It then
+It checks that the generated cases are current, applies the ECO's patch to
+a copy of the RTL and runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels with the ECO's
+configurations, synthesizes both levels and takes them through placement,
+clock trees, routing, the last repair, fill, GDS, the ECO stage on the top
+and the hand-off views at full size, the partition first. It then
 holds the placed and the finished layouts to legality, macro placement,
 supplies and slack, fails on a router marker or a net without wires,
 checks the floorplan, pin edges, feed points and scan targets and
 utilization on the finished layouts, shifts a pattern through every scan
-chain, proves both final netlists equal to the RTL and both levels' RTL
-equal to release 1.0's, checks the hand-off views, judges the Liberty
+chain, proves the partition's final netlist equal to the RTL and the ECO's
+top equal to the patched RTL, and both levels' RTL equal to release 1.0's,
+checks the hand-off views, judges the Liberty
 revision comparison on a bad set of session logs, measures the
 transmit-to-subtractor latency and the plain channels, runs a four-state
 reset simulation in which no control output may be unknown after reset,
-checks the branch clocks on the RTL and the netlists, and runs `signoff run
+checks the branch clocks on the patched RTL and the netlists, runs every
+kind of reset from random seeds, and runs `signoff run
 --early` on both placed databases. Each own check is also run once on a bad
 input, where it must fail. Items known to miss stand in `tb/pending` with
 their figures; it is empty at this release.
 
 The steps run side by side in lanes (`scripts/ci.sh`): the function checks
-(five simulations at a time) beside synthesis and layout (six threads),
-then five lanes on the finished layouts, each tool at two threads or four
-simulations. Steps that write the netlists of the last stage share a lane.
-A step that does not run, behind a failed synthesis or layout, fails the
-run. On a clean clone of commit `07dec06`, beside a `make signoff` run on
-the same machine, CI passed its 32 steps in 1,220 s (20 minutes), against
-the 30 minutes that it aims at. It was not timed alone; the times below are
-that run's, in seconds, and a lane's steps run one after another.
+of the top (five simulations at a time) and of the partition (four) beside
+synthesis and layout (six threads), then five lanes on the finished
+layouts, each tool at two threads or four simulations. Steps that write
+the netlists of the last stage share a lane. A step that does not run,
+behind a failed synthesis or layout, fails the run. On a clean clone of
+commit `86af2ef`, with nothing else running on the machine, CI passed its
+35 steps in 1,391 s (23 minutes), against the 30 minutes that it
+aims at. The times below are that run's, in seconds, and a lane's steps run
+one after another.
 
 | lane | steps, seconds |
 | --- | --- |
-| function checks, from the start | `cases` 3, `branch_function` 372, `top_function` 801 |
-| synthesis and layout, from the start | `synthesis` 33, `layout` 513 |
-| views, after the layout | `views` 671 |
-| bad views, after the layout | `views_bad` 516 |
-| netlists of the last stage, after the layout | `equivalence` 173, `equivalence_bad` 134, `hierarchy_checks_bad` 246, `branch_clocks_layout` 87 |
-| equivalence with release 1.0, after the layout | `equivalence_release` 258, `equivalence_release_bad` 121 |
-| other checks, after the layout | `stage_checks` 13, `stage_check_bad` 8, `route_checks` 26, `route_check_bad` 17, `floorplan_checks` 32, `floorplan_check_bad` 16, `scan_shift` 39, `scan_shift_bad` 32, `liberty_compare_bad` 1, `channels` 1, `latency` 2, `latency_bad` 2, `reset_x` 1, `reset_x_bad` 3, `branch_clocks` 33, `branch_clocks_netlists` 237, `branch_clocks_bad` 13, `branch_early` 116, `top_early` 82 |
+| top's function checks, from the start | `cases` 7, `eco_rtl` 0, `top_function` 880 |
+| partition's function checks, beside the top's | `branch_function` 515 |
+| synthesis and layout, from the start | `synthesis` 36, `layout` 575 (both levels, the ECO and the views) |
+| views, after the layout | `views` 602 |
+| bad views, after the layout | `views_bad` 424 |
+| netlists of the last stage, after the layout | `equivalence` 151, `equivalence_bad` 101, `hierarchy_checks_bad` 207, `branch_clocks_layout` 122 |
+| equivalence with release 1.0, after the layout | `equivalence_release` 197, `equivalence_release_bad` 95 |
+| other checks, after the layout | `stage_checks` 12, `stage_check_bad` 8, `route_checks` 18, `route_check_bad` 12, `floorplan_checks` 22, `floorplan_check_bad` 13, `scan_shift` 34, `scan_shift_bad` 26, `liberty_compare_bad` 1, `channels` 1, `latency` 1, `latency_bad` 1, `reset_x` 1, `reset_x_bad` 1, `branch_clocks` 31, `branch_clocks_netlists` 237, `branch_clocks_bad` 9, `reset_random` 146, `reset_random_bad` 1, `branch_early` 112, `top_early` 93 |
+
+In that run sign-off noted that the twelve testbench runs took 45 s together
+at the top and 43 s at the partition, over the 40 s that it asks for. The
+top's mutant draw on the patched RTL caught 27 of 30 and 17 of 20, with two
+new survivors in the patched lines of `branch_seq` (mutants 7 and 90); the
+partition's caught 29 of 30 and 19 of 20.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and views,
 runs the own checks on the finished layouts (flat timing in every mode at
