@@ -49,6 +49,7 @@ module pimc_tb;
   localparam int OP_READ_AT = 38;
   localparam int OP_ALIGN = 39;
   localparam int OP_POWER_HOLD = 40;
+  localparam int OP_WRITE_AT = 41;
   localparam logic [31:0] END_MARK = 32'h454E4421;
   localparam logic [31:0] DATA_MARK = 32'hDA7AE0F5;
   localparam logic [31:0] ID_VALUE = 32'h50494D43;
@@ -896,6 +897,20 @@ module pimc_tb;
       fail($sformatf("read of %04h from clk_reg edge %.3f ns into the segment: expected %08h (mask %08h), got %08h",
                      address, rise_ps / 1000.0, expected, mask, data));
     end
+  endtask
+
+  task automatic write_at(input logic [15:0] address, input int rise_ps, input logic [31:0] data);
+    real rise;
+    rise = tx_start_time + rise_ps / 1000.0;
+    if (rise - 100.0 < $realtime) begin
+      fail($sformatf("script late: write of %04h due %.3f ns into the segment", address, rise_ps / 1000.0));
+      return;
+    end
+    #(rise - 100.0 - $realtime);
+    request_reg_rise(rise);
+    register_write(address, data);
+    $display("%s: write of %08h to %04h from clk_reg edge %.3f ns into the segment", test_name, data, address,
+             rise_ps / 1000.0);
   endtask
 
   // reset
@@ -1765,6 +1780,7 @@ module pimc_tb;
           join_none
         end
         OP_READ_AT: read_at(a[15:0], int'(b), c, d);
+        OP_WRITE_AT: write_at(a[15:0], int'(b), c);
         OP_POWER_HOLD: hold_from_power_on(a[3:0]);
         default: begin
           fail($sformatf("unknown script operation %0d", op));
