@@ -56,6 +56,7 @@ OP_SLEEP_AT = 37
 OP_READ_AT = 38
 OP_ALIGN = 39
 OP_POWER_HOLD = 40
+OP_WRITE_AT = 41
 
 # a zero-filled script or a short data file must not pass for a finished run
 END_MARK = 0x454E4421
@@ -1365,6 +1366,7 @@ def run_soft_reset(taps):
     soft_resets_together(run)
     second_request_in_restart(run)
     soft_reset_accesses(run, taps)
+    asleep_second_requests(run)
     return run
 
 
@@ -1410,6 +1412,63 @@ def soft_reset_accesses(run, taps):
         run.command(OP_SOFT_RESET_ACCESS, b2 | (reached << 2) | ((STEP >> 2) << 4),
                     first + number * SOFT_ACCESS_SPACING, offset)
     run.command(OP_WAIT_DONE)
+    final_reads(run, segment)
+    run.read(ERROR, 0)
+
+
+# Soft resets of sleeping branches at L = 24, two writes each. In trial n the pin of its branch rises at the
+# branch-0 transmit sample of index ASLEEP_FIRST + n * ASLEEP_SPACING, and the first write follows at once, so
+# that the soft reset is held behind the stop. ASLEEP_HALT is the clk_core edge after that sample at which the
+# stop has ended and the gate has closed (RTL simulation), before which S + 23 falls at a different edge for
+# each branch. The partition is then held in reset from edge H + 1 and waits for idle in the 5 cycles after
+# edges H + 5 to H + 9.
+ASLEEP_FIRST = 60
+ASLEEP_SPACING = 120
+ASLEEP_ORDER = [3, 0, 1, 2]
+ASLEEP_HALT = {0: 121, 1: 122, 2: 118, 3: 119}
+
+# clk_core edges fall 0.548 periods after each trial's sample once the streams are aligned
+ASLEEP_EDGE_PHASE = 0.548
+
+# The pin falls so that the branch runs again at the end of the wait for idle but is still asleep in its first
+# two cycles. The second request reaches the sequencer in the fourth: the bridge raises it two clk_reg edges
+# after the placed edge, half a clk_core period after edge H + 4, and the register write follows 4 edges later.
+ASLEEP_WAKE_EDGE = 7
+ASLEEP_REQUEST_EDGE = 4
+
+
+def asleep_second_requests(run):
+    """A second request in the wait for idle of each sleeping branch's soft reset, which must be dropped. Had it
+    been kept, the branch would start a second soft reset as soon as it runs, still in its stop sequence when
+    the STEP write lands, so it would refuse the write or clear it."""
+    run.command(OP_RESET, 0, RESET_LOW_PS)
+    run.poll(BRANCH_STATE, 0x00F, 0xFFF)
+    run.command(OP_LOCK_STREAMS, LOCKED_TX_PHASE_PS, LOCKED_RX_PHASE_PS)
+
+    length = ASLEEP_FIRST + ASLEEP_SPACING * len(ASLEEP_ORDER) + 60
+    segment = short_segment(66, length, [])
+    segment.loop = [24, 24, 24, 24]
+    simulate_segment(segment, run.taps)
+    run.configure(segment)
+    run.command(OP_ALIGN, 0, SOFT_ACCESS_ALIGN_PS)
+    run.start(segment)
+
+    for number, b in enumerate(ASLEEP_ORDER):
+        index = ASLEEP_FIRST + number * ASLEEP_SPACING
+        start_cycles = 5 * index
+        halt = ASLEEP_HALT[b]
+        second_edge = halt + ASLEEP_REQUEST_EDGE + ASLEEP_EDGE_PHASE + 0.5
+        second_ps = round((start_cycles + second_edge) * CORE_PS) - 2 * REG_PS
+        run.command(OP_SLEEP_AT, 1 << b, start_cycles)
+        run.command(OP_SLEEP_AT, 0, start_cycles + halt + ASLEEP_WAKE_EDGE)
+        run.command(OP_WRITE_AT, SOFT_RESET, start_cycles * CORE_PS, 1 << b)
+        run.command(OP_WRITE_AT, SOFT_RESET, second_ps, 1 << b)
+        run.write(branch_address(b, STEP), 0x0101)
+        run.read(ERROR, 0, 0x1)
+        run.write(ERROR, 1)
+        run.read(branch_address(b, STEP), 0x0101)
+    run.command(OP_WAIT_DONE)
+    run.read(BRANCH_STATE, 0x00F, 0xFFF)
     final_reads(run, segment)
     run.read(ERROR, 0)
 
