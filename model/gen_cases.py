@@ -1461,6 +1461,7 @@ def asleep_second_requests(run):
         second_ps = round((start_cycles + second_edge) * CORE_PS) - 2 * REG_PS
         run.command(OP_SLEEP_AT, 1 << b, start_cycles)
         run.command(OP_SLEEP_AT, 0, start_cycles + halt + ASLEEP_WAKE_EDGE)
+        run.closes(b)
         run.command(OP_WRITE_AT, SOFT_RESET, start_cycles * CORE_PS, 1 << b)
         run.command(OP_WRITE_AT, SOFT_RESET, second_ps, 1 << b)
         run.write(branch_address(b, STEP), 0x0101)
