@@ -1268,13 +1268,16 @@ Every reset in these runs holds ``rst_n`` low for its minimum length of
        while the partition is held in reset and while it restarts (section
        Resets together); after a chip reset, 19 soft resets of
        branch 2 with a read placed in one ``clk_core`` cycle of each (section
-       Accesses at the end of a reset)
+       Accesses at the end of a reset); after another, a soft reset of each
+       branch asleep with a second request placed in its wait for idle
+       (section Resets together)
      - every output sample against the model; a sleeping branch closes its
        gate again; reset values read as soon as ``BRANCH_STATE`` shows the
        branch running; a ``STEP`` write to branch 2 after the second
        request completes without ``ERROR`` bit 0 and still reads back at
-       the end of the run, so the second request was dropped; the outcome
-       of each placed read (section Accesses at the end of a reset)
+       the end of the run, so the second request was dropped, and the same
+       for each sleeping branch; the outcome of each placed read (section
+       Accesses at the end of a reset)
    * - ``test=stop_gradient``
      - a soft reset before the streams start
      - the soft reset ends without receive traffic
@@ -1314,9 +1317,10 @@ These parts of the reset requirements are not covered:
 * only branch 2 at L = 24 is placed against, because a soft reset at
   L = 10 ends about 470 ns after its request, before a second register
   transfer can follow (about 550 ns);
-* the cycle and step in which each placed read was decided were read from
-  the sequencer's state by a monitor outside the repository, and the
-  testbench checks the outcome of each read only;
+* the cycle and step in which each placed read and each second request in
+  a wait for idle was decided were read from the sequencer's state by a
+  monitor outside the repository, and the testbench checks only their
+  outcome;
 * ``br_sleep`` changes made at the rising edge of ``clk_core`` reach the
   sequencer one cycle apart in the two simulators, so the ``clk_core``
   offsets of the stops in ``test=stop_access`` and the other stop runs are
@@ -1345,7 +1349,12 @@ These parts of the reset requirements are not covered:
   restart of a soft reset only with the streams idle, because in mid-traffic
   the place of these steps follows S, which the testbench cannot see to
   within their 4, 5 and 2 cycles;
-* no second request meets the wait for idle;
+* a second request meets the wait for idle only in the soft resets of
+  sleeping branches that wake inside it. None is placed in the wait of a
+  running branch's soft reset, or of a branch that stays asleep, where a
+  kept request would show only in ``BRANCH_STATE`` for 9 cycles;
+* no soft reset request meets the restart after a chip reset, since none
+  can reach it (section Accesses at the end of a reset);
 * the chip resets in the steps and the second requests are placed by counts
   of ``clk_core`` edges and ``clk_reg`` cycles that rest on the pipeline of
   section Soft reset and on the simulation of the RTL. A design that moved a
@@ -1747,6 +1756,63 @@ With the flag cleared in the last restart cycle instead, the whole run
 passes. That change is the block's first functional ECO (section Changes
 made as an ECO). ``rtl/`` keeps the fault, and the run still fails on it.
 
+The last segment of ``test=softreset`` places a second request in the wait
+for idle of a sleeping branch's soft reset. It follows a chip reset, with
+the streams locked as in section Accesses at the end of a reset and every
+branch at L = 24 with ``CFG`` = 0, so no sample is corrected. Branches 3,
+0, 1 and 2 are tried in turn, 120 samples apart. At the first transmit
+sample of a trial, ``br_sleep`` of its branch rises and a ``SOFT_RESET``
+write follows at once. The write reaches the sequencer in the stop
+sequence, which waits for receive sample S + 23, so the soft reset is held
+until the gate closes at ``clk_core`` edge H after that sample. The soft
+reset then opens the gate, holds the partition in reset and waits for idle
+in the 5 cycles after edges H + 5 to H + 9. The pin falls so that the
+sequencer sees the branch running from the third of these cycles, and a
+second write, raised from a placed ``clk_reg`` edge, reaches it in the
+fourth. The branch restarts at the end of the wait and must drop the
+request. A ``STEP`` write of 0x0101 follows, after which ``ERROR`` bit 0
+must read 0 and ``STEP`` must read back. Had the request been kept, a soft
+reset would start as soon as the branch runs, and its stop sequence would
+still be waiting for S + 23 when the ``STEP`` write lands, about 470 ns
+after the request.
+
+.. list-table:: Sleeping branches in ``test=softreset``
+   :header-rows: 1
+
+   * - branch
+     - first transmit sample of the trial
+     - gate closed, edge H
+   * - 3
+     - 60
+     - 119
+   * - 0
+     - 180
+     - 121
+   * - 1
+     - 300
+     - 122
+   * - 2
+     - 420
+     - 118
+
+The edges H differ because S + 23 falls at a different place in the
+receive stream for each branch. They were read in the simulation of the run
+on the RTL, where a top outside the repository printed the sequencer's
+state and showed every pin change and second request in its cycle. Scratch
+runs with the placements moved showed that the check holds for a second
+request in any of cycles 2 to 5 of the wait or in the two restart cycles,
+and for a branch seen running from any of cycles 2 to 5. The change of top
+mutant 90 clears the flag at the end of the first cycle, so a request in
+that cycle, or a branch running from it, would not show it. A branch that
+stays asleep is not used, because a kept request would then start a soft
+reset of 9 cycles from the closed gate, which shows only in
+``BRANCH_STATE`` and ends long before the next register access can be
+decided.
+
+The segment lengthens ``test=softreset`` from 483 us to 511 us of simulated
+time. Its Verilator run took 2.62 s before and 2.81 s after, the best of
+eight runs of the sign-off build, one at a time on a loaded machine.
+
 Each new check was seen to fail on a change made by hand in a scratch copy
 of the RTL, outside the repository.
 
@@ -1769,6 +1835,12 @@ of the RTL, outside the repository.
    * - both second requests
      - ``branch_seq`` keeps every request
      - the same message, for the request in the stop sequence first
+   * - second request in the wait for idle of a sleeping branch
+     - ``branch_seq`` clears its soft-reset flag in each cycle of the wait
+       for idle in which the branch is not running (top mutant 90), in one
+       branch at a time
+     - read 0010: expected 00000000 (mask 00000001), got 00000001, in the
+       trial of the changed branch, for each of the four
 
 The chip resets in the steps use the checks of the other reset runs and were
 not failed on a change of their own, and the check that ``reg_ack`` is still
@@ -1904,6 +1976,13 @@ of the port of each held clock is pinned exactly, as the Verilator run of
 ``clk_core`` has no port of its own. Its reset keeps every port closed, and
 the openings after it are bounded to the specified ranges by one reset, as
 they are after a chip reset with every clock running. No probe was added.
+
+No register access can meet the restart that every branch runs after a chip
+reset. The sequencer enters it at ``clk_core`` edge 8 after the release and
+runs from edge 10, while a ``SOFT_RESET`` request raised at the release
+reaches it at edge 23 at the earliest, with ``clk_core`` held until the
+other clocks run, and at edge 29 in the simulation (section Surviving
+mutants, top mutant 7).
 
 The same placement checks a stop against a tap fetch. The last segment of
 ``test=stop_fetch`` locks the streams in the same way, lets branch 1 alone
