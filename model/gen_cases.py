@@ -1418,10 +1418,10 @@ def soft_reset_accesses(run, taps):
 
 # Soft resets of sleeping branches at L = 24, two writes each. In trial n the pin of its branch rises at the
 # branch-0 transmit sample of index ASLEEP_FIRST + n * ASLEEP_SPACING, and the first write follows at once, so
-# that the soft reset is held behind the stop. ASLEEP_HALT is the clk_core edge after that sample at which the
-# stop has ended and the gate has closed (RTL simulation), before which S + 23 falls at a different edge for
-# each branch. The partition is then held in reset from edge H + 1 and waits for idle in the 5 cycles after
-# edges H + 5 to H + 9.
+# that the soft reset is held behind the stop. ASLEEP_HALT gives the clk_core edge H after that sample at which
+# the stop ends and the gate closes, read in the RTL simulation. It differs by branch because S + 23 falls at a
+# different place in the receive stream. The partition is then held in reset from edge H + 1 and waits for idle
+# in the 5 cycles after edges H + 5 to H + 9.
 ASLEEP_FIRST = 60
 ASLEEP_SPACING = 120
 ASLEEP_ORDER = [3, 0, 1, 2]
