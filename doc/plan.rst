@@ -1811,7 +1811,10 @@ decided.
 
 The segment lengthens ``test=softreset`` from 483 us to 511 us of simulated
 time. Its Verilator run took 2.62 s before and 2.81 s after, the best of
-eight runs of the sign-off build, one at a time on a loaded machine.
+eight runs of the sign-off build, one at a time on a loaded machine. The
+run also passes in the project's simulator under the branch clock checks,
+which count the one gate closing of each trial, with the same writes
+printed. The changes of top mutant 90 were run in Verilator only.
 
 Each new check was seen to fail on a change made by hand in a scratch copy
 of the RTL, outside the repository.
