@@ -633,6 +633,13 @@ def convergence(segment, label):
     return lines
 
 
+def phase_taps(run, phases):
+    """Only the table words of the phases that the run fetches, since a full load takes 256 register writes."""
+    for address, data in run.taps.register_words():
+        if (address >> 3) & 0x3F in phases:
+            run.write(address, data)
+
+
 # runs
 
 def adapting_segment(seed, length, rng_seed, delays, offsets, cfgs, starts=None, step=(17, 15), **extra):
@@ -852,7 +859,7 @@ def run_stop_access(taps):
         segment.requests.append(Restart(branch, index + 140, "pin"))
     simulate_segment(segment, taps)
 
-    run.taps_for(segment.phases | {0})
+    phase_taps(run, segment.phases | {0})
     run.configure(segment)
     run.start(segment)
     pins = 0
@@ -1080,7 +1087,9 @@ def run_reset(taps):
         simulate_segment(segment, taps)
         segments.append(segment)
         phases |= segment.phases
-    run.taps_for(phases | {0})
+    # a DELAY write fetches its phase even where the branch carries no checked traffic
+    phases |= {pm.delay_fields(data)[1] for address, data, _ in targets if address >= 0x8000 and address & 0xFFF == DELAY}
+    phase_taps(run, phases | {0, (CROSSING_TAP >> 3) & 0x3F})
 
     for number, segment in enumerate(segments):
         run.configure(segment)
@@ -1539,7 +1548,7 @@ def run_register_map(taps):
     segment.unchecked = [(3, 570, segment.length)]
     segment.requests = [Stop(0, 300, "reg"), Restart(0, 480, "reg")]
     simulate_segment(segment, taps)
-    run.taps_for(segment.phases | {0, 63})
+    phase_taps(run, segment.phases | {0, 62, 63})
 
     # reserved bits read 0, read-only registers ignore writes
     widths = [
@@ -1780,7 +1789,7 @@ def run_faults(taps):
         config.coef[0, 0] = [3000, -2000]
     simulate_segment(third, taps)
 
-    run.taps_for(first.phases | second.phases | third.phases | {0})
+    phase_taps(run, first.phases | second.phases | third.phases | {0})
     run.configure(first)
     run.start(first)
     for stream, index, count in bursts:
@@ -1896,7 +1905,7 @@ def run_corners(taps):
     simulate_segment(second, taps)
     third = precision_segment(taps, rng)
 
-    run.taps_for(first.phases | second.phases | third.phases | {0})
+    phase_taps(run, first.phases | second.phases | third.phases | {0})
     run.configure(first)
     run.start(first)
     run.wait_tx(0, 1100)
