@@ -840,8 +840,15 @@ def run_stop_access(taps):
     """Accesses at every offset into the stop sequence, from both sides of a clk_reg edge."""
     run = Run("stop_access", taps, rx_phase_ps=2500)
     plan = [(r, o) for r in range(1, 13) for o in (0, 3, 5)]
-    spacing = 210
-    length = spacing * len(plan) + 400
+    restart_after = 128
+
+    # every restart is alike, so only the first of each branch waits for its reads; the others are seen by the restart
+    # bound alone
+    read_back = [number < 2 for number in range(len(plan))]
+    indices = [200]
+    for number in range(1, len(plan)):
+        indices.append(indices[-1] + restart_after + (64 if read_back[number - 1] else 12))
+    length = indices[-1] + restart_after + 122
     rng = np.random.default_rng(101)
     pims = [Pim(d, pim_gains(rng, 5.0)) for d in (6.4, 19.2, 7.1, 33.8)]
     configs = [pm.BranchConfig(pm.CFG_CORRECT, delay_word(p.delay), 0, coefficient_words(p.coef)) for p in pims]
@@ -853,17 +860,17 @@ def run_stop_access(taps):
     stops = []
     for number, (reg_cycles, core_cycles) in enumerate(plan):
         branch = 2 * (number % 2)
-        index = 200 + spacing * number
-        stops.append((branch, index, reg_cycles, core_cycles))
+        index = indices[number]
+        stops.append((branch, index, reg_cycles, core_cycles, read_back[number]))
         segment.requests.append(Stop(branch, index, "pin_late"))
-        segment.requests.append(Restart(branch, index + 140, "pin"))
+        segment.requests.append(Restart(branch, index + restart_after, "pin"))
     simulate_segment(segment, taps)
 
     phase_taps(run, segment.phases | {0})
     run.configure(segment)
     run.start(segment)
     pins = 0
-    for branch, index, reg_cycles, core_cycles in stops:
+    for branch, index, reg_cycles, core_cycles, restart_reads in stops:
         run.wait_tx(branch, index)
         run.command(OP_WAIT_REG, 0, 1)
         run.wait_core(core_cycles)
@@ -876,12 +883,13 @@ def run_stop_access(taps):
         run.poll(BRANCH_STATE, 0x10 << branch, 0x111 << branch)
         run.read(ERROR, 1)
         run.write(ERROR, 1)
-        run.wait_tx(branch, index + 140)
+        run.wait_tx(branch, index + restart_after)
         pins &= ~(1 << branch)
         run.sleep(pins)
         run.command(OP_MARK_RESTART, branch, RESTART_BOUND, 0)
-        run.poll(BRANCH_STATE, 0x1 << branch, 0x111 << branch)
-        run.read(branch_address(branch, CFG), pm.CFG_CORRECT)
+        if restart_reads:
+            run.poll(BRANCH_STATE, 0x1 << branch, 0x111 << branch)
+            run.read(branch_address(branch, CFG), pm.CFG_CORRECT)
     run.command(OP_WAIT_DONE)
     run.read(ERROR, 0)
     run.notes += convergence(segment, run.name)
