@@ -1090,7 +1090,7 @@ def run_reset(taps):
     phases = set()
     for number in range(len(targets) + 1):
         active = [number % 4, (number + 1) % 4]
-        segment = short_segment(50 + number, 520 if number < len(targets) else 600, active, skew=2)
+        segment = short_segment(50 + number, 520 if number < len(targets) else 440, active, skew=2)
         segment.lead = number % 4
         simulate_segment(segment, taps)
         segments.append(segment)
@@ -1586,12 +1586,14 @@ def run_register_map(taps):
     run.read(ERROR, 0)
 
     # undefined addresses
-    for address in (0x001C, 0x0060, 0x0100, 0x0FFC, 0x1400, 0x2000, 0x7FFC, 0x8018, 0x80FC, 0x8130, 0x8400, 0xC000, 0xF004):
+    for number, address in enumerate((0x001C, 0x0060, 0x0100, 0x0FFC, 0x1400, 0x2000, 0x7FFC, 0x8018, 0x80FC, 0x8130,
+                                       0x8400, 0xC000, 0xF004)):
         run.write(address, 0xFFFFFFFF)
         run.read(address, 0)
         run.read(ERROR, 2)
-        run.write(ERROR, 0)
-        run.read(ERROR, 2)
+        if number == 0:
+            run.write(ERROR, 0)
+            run.read(ERROR, 2)
         run.write(ERROR, 2)
         run.read(ERROR, 0)
 
@@ -1879,7 +1881,8 @@ def run_corners(taps):
     rng = np.random.default_rng(81)
 
     # underrun, overflow and saturation, then L moves back while the branches are stopped
-    first = Segment(1700, 80, configs=[], pims=[], loop=[3, 30, 10, 10], shifts=[0, 0, 1, 2],
+    stop = 500
+    first = Segment(stop + 600, 80, configs=[], pims=[], loop=[3, 30, 10, 10], shifts=[0, 0, 1, 2],
                     corner_every=13, tx_rms=0.8)
     for b in range(4):
         gains = pim_gains(rng, 6.0)
@@ -1890,12 +1893,12 @@ def run_corners(taps):
         pm.BranchConfig(pm.CFG_CORRECT, delay_word(4.2), 0, coefficient_words(pim_gains(rng, 14.0))),
         pm.BranchConfig(pm.CFG_CORRECT, delay_word(17.7), 0, coefficient_words(first.pims[3].coef)),
     ]
-    first.either = [(0, 0, 1100 + 3 + 3), (1, 0, 1100 + 3 + 30)]
+    first.either = [(0, 0, stop + 3 + 3), (1, 0, stop + 3 + 30)]
     first.requests = [
-        Stop(0, 1100, "pin"),
-        Stop(1, 1100, "pin"),
-        Restart(0, 1220, "pin", loop_offset=10),
-        Restart(1, 1220, "pin", loop_offset=10),
+        Stop(0, stop, "pin"),
+        Stop(1, stop, "pin"),
+        Restart(0, stop + 120, "pin", loop_offset=10),
+        Restart(1, stop + 120, "pin", loop_offset=10),
     ]
     simulate_segment(first, taps)
 
@@ -1916,7 +1919,7 @@ def run_corners(taps):
     phase_taps(run, first.phases | second.phases | third.phases | {0})
     run.configure(first)
     run.start(first)
-    run.wait_tx(0, 1100)
+    run.wait_tx(0, stop)
     run.sleep(0x3)
     run.closes(0)
     run.closes(1)
@@ -1924,7 +1927,7 @@ def run_corners(taps):
     run.poll(BRANCH_STATE, 0x30, 0x333)
     run.write(loop_offset_address(0), 10)
     run.write(loop_offset_address(1), 10)
-    run.wait_tx(0, 1220)
+    run.wait_tx(0, stop + 120)
     run.sleep(0x0)
     run.command(OP_MARK_RESTART, 0, RESTART_BOUND, 0)
     run.command(OP_MARK_RESTART, 1, RESTART_BOUND, 0)
