@@ -1006,6 +1006,13 @@ period and prints ``FIGURE branch_msps``, the slowest branch's rate of
 corrected outputs that match the model. The workload run keeps the
 signed-off periods for power.
 
+Most runs load both tap tables in full before their first segment, which
+takes 256 register writes. ``test=reset``, ``test=regmap``,
+``test=corners``, ``test=faults`` and ``test=stop_access`` write only the
+words of the phases that their segments and their ``DELAY`` writes fetch,
+to keep the sign-off bench short. Every word of both tables is still written
+by the runs that load them in full.
+
 The testbench drives ``reg_req`` and its address and data at the falling
 edge of ``clk_reg`` and samples ``reg_ack`` and ``reg_rdata`` there too,
 half a period from the rising edge at which the block samples the request and
@@ -1424,23 +1431,23 @@ by about edge 6 and into ``clk_reg`` by edge 5.
    * - transmit FIFO (``u_tx_ingress``)
      - ``clk_tx`` edge that takes the word
      - ``clk_core``
-     - 0 to 16, 18 to 24
-     - 16 to 34, 36 to 40
+     - 0 to 4, 6 to 23
+     - 15 to 20, 22 to 23, 25 to 29, 31 to 39
    * - receive FIFO in (``u_rx_ingress``)
      - ``clk_rx`` edge that takes the word
      - ``clk_core``
-     - 0 to 16, 18 to 24
-     - 16 to 19, 21 to 34, 36 to 40
+     - 0 to 17, 19, 21 to 23
+     - 15 to 23, 25 to 29, 31 to 32, 34 to 39
    * - receive FIFO out (``u_rx_egress``)
      - ``clk_rx`` edge that takes the word
      - ``clk_rx``
-     - 0 to 19
-     - 12 to 31
+     - 0 to 18
+     - 12 to 30
    * - bridge request (``u_reg_bridge``)
      - ``clk_reg`` edge that takes the request
      - ``clk_core``
-     - -1 to 12, 14, 16 to 37
-     - 15 to 53
+     - -1 to 37
+     - 14 to 42, 44 to 53
    * - bridge acknowledge and read data
      - ``clk_reg`` edge that takes the request
      - ``clk_reg``
@@ -1470,7 +1477,7 @@ by about edge 6 and into ``clk_reg`` by edge 5.
 A reset of the minimum length outlasts the transfer of a stream word, a
 bridge request or a sleep pin change, and no port takes a word while
 ``rst_n`` is low or before it opens. The release of these resets therefore
-lands 15 or more ``clk_core`` cycles after the event, once the transfer has
+lands 14 or more ``clk_core`` cycles after the event, once the transfer has
 been cleared, and never inside one. The rises inside the acknowledge's
 transfer and inside that of the flags into ``clk_reg`` come from resets
 whose fall lay in the same transfer.
