@@ -1409,8 +1409,9 @@ the first release.
 
 The table gives the cycles that the run met, from the lines that
 ``test=reset`` printed in Verilator on the RTL in the sign-off bench. The
-project's simulator prints the same lines, on the RTL and on the
-synthesized netlists of both levels. The transfer of a stream word into
+project's simulator prints the same lines on the RTL. The run in its
+present length has not been simulated on the synthesized netlists. The
+transfer of a stream word into
 ``clk_core`` takes its first 5 ``clk_core`` cycles. A receive word then
 takes about 4 ``clk_rx`` cycles through the output FIFO, and ``rx_out``
 carries it from the 13th ``clk_rx`` edge, so the receiver takes it at the
