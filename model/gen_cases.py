@@ -842,13 +842,9 @@ def run_stop_access(taps):
     plan = [(r, o) for r in range(1, 13) for o in (0, 3, 5)]
     restart_after = 128
 
-    # every restart is alike, so only the first of each branch waits for its reads; the others are seen by the restart
-    # bound alone
-    read_back = [number < 2 for number in range(len(plan))]
-    indices = [200]
-    for number in range(1, len(plan)):
-        indices.append(indices[-1] + restart_after + (64 if read_back[number - 1] else 12))
-    length = indices[-1] + restart_after + 122
+    # the next stop waits for the restart's reads
+    spacing = restart_after + 64
+    length = 200 + spacing * (len(plan) - 1) + restart_after + 122
     rng = np.random.default_rng(101)
     pims = [Pim(d, pim_gains(rng, 5.0)) for d in (6.4, 19.2, 7.1, 33.8)]
     configs = [pm.BranchConfig(pm.CFG_CORRECT, delay_word(p.delay), 0, coefficient_words(p.coef)) for p in pims]
@@ -860,8 +856,8 @@ def run_stop_access(taps):
     stops = []
     for number, (reg_cycles, core_cycles) in enumerate(plan):
         branch = 2 * (number % 2)
-        index = indices[number]
-        stops.append((branch, index, reg_cycles, core_cycles, read_back[number]))
+        index = 200 + spacing * number
+        stops.append((branch, index, reg_cycles, core_cycles))
         segment.requests.append(Stop(branch, index, "pin_late"))
         segment.requests.append(Restart(branch, index + restart_after, "pin"))
     simulate_segment(segment, taps)
@@ -870,7 +866,7 @@ def run_stop_access(taps):
     run.configure(segment)
     run.start(segment)
     pins = 0
-    for branch, index, reg_cycles, core_cycles, restart_reads in stops:
+    for branch, index, reg_cycles, core_cycles in stops:
         run.wait_tx(branch, index)
         run.command(OP_WAIT_REG, 0, 1)
         run.wait_core(core_cycles)
@@ -887,9 +883,8 @@ def run_stop_access(taps):
         pins &= ~(1 << branch)
         run.sleep(pins)
         run.command(OP_MARK_RESTART, branch, RESTART_BOUND, 0)
-        if restart_reads:
-            run.poll(BRANCH_STATE, 0x1 << branch, 0x111 << branch)
-            run.read(branch_address(branch, CFG), pm.CFG_CORRECT)
+        run.poll(BRANCH_STATE, 0x1 << branch, 0x111 << branch)
+        run.read(branch_address(branch, CFG), pm.CFG_CORRECT)
     run.command(OP_WAIT_DONE)
     run.read(ERROR, 0)
     run.notes += convergence(segment, run.name)
@@ -1586,14 +1581,12 @@ def run_register_map(taps):
     run.read(ERROR, 0)
 
     # undefined addresses
-    for number, address in enumerate((0x001C, 0x0060, 0x0100, 0x0FFC, 0x1400, 0x2000, 0x7FFC, 0x8018, 0x80FC, 0x8130,
-                                       0x8400, 0xC000, 0xF004)):
+    for address in (0x001C, 0x0060, 0x0100, 0x0FFC, 0x1400, 0x2000, 0x7FFC, 0x8018, 0x80FC, 0x8130, 0x8400, 0xC000, 0xF004):
         run.write(address, 0xFFFFFFFF)
         run.read(address, 0)
         run.read(ERROR, 2)
-        if number == 0:
-            run.write(ERROR, 0)
-            run.read(ERROR, 2)
+        run.write(ERROR, 0)
+        run.read(ERROR, 2)
         run.write(ERROR, 2)
         run.read(ERROR, 0)
 
