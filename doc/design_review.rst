@@ -530,6 +530,31 @@ Found by the testbench and sign-off
        clear only at a reset edge.
      - ``make reset-random`` (28 runs), ``make reset-random-bad``
        (specification, section Resets from random states)
+   * - T11
+     - low
+     - The top's mutant draw on the patched RTL left two mutants in the
+       lines that the ECO changed: a second soft reset request in the wait
+       for idle of a sleeping branch's soft reset was never placed (90),
+       nor a request in the restart that follows a chip reset (7).
+     - Each branch in turn sleeps with a soft reset held and wakes inside
+       its wait for idle, where a second request reaches it and must be
+       dropped. Mutant 7 was found unreachable from the ports: a request
+       reaches the sequencer at ``clk_core`` edge 23 after a release at
+       the earliest, against the restart at edges 8 to 10 (specification,
+       section Surviving mutants).
+     - ``test=softreset`` (mutant 90 made by hand fails it in each branch,
+       and sign-off's draw catches it)
+   * - T12
+     - low
+     - The twelve testbench runs took 41 to 45 s together in sign-off runs
+       beside other work, over the 40 s that sign-off asks for, which
+       slows its netlist simulations and mutants.
+     - Five runs load only the tap-table phases that they fetch, and the
+       stops of ``test=stop_access``, the first segment of
+       ``test=corners`` and the last segment of ``test=reset`` are no
+       longer than their checks need. Every check stays, and coverage and
+       both mutant draws are unchanged.
+     - sign-off's ``bench`` note; each run's time in the README
 
 Review of release 1.1
 ---------------------
