@@ -1410,7 +1410,9 @@ the first release.
 The table gives the cycles that the run met, from the lines that
 ``test=reset`` printed in Verilator on the RTL in the sign-off bench. The
 project's simulator prints the same lines on the RTL. The run in its
-present length has not been simulated on the synthesized netlists. The
+present length passed on the synthesized netlists and the ECO's netlists
+in the release run of release 1.4 (``make branch-clocks-netlists``), whose
+printed lines were not compared with these. The
 transfer of a stream word into
 ``clk_core`` takes its first 5 ``clk_core`` cycles. A receive word then
 takes about 4 ``clk_rx`` cycles through the output FIFO, and ``rx_out``

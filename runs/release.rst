@@ -66,7 +66,61 @@ runs side by side, on the ECO's layout built again in the working build
    PASS  gatesim      24 of 24 items passed, 362 s      (signoff/pimc_branch_eco.toml)
    PASS  gatesim      24 of 24 items passed, 159 s      (signoff/pimc_eco.toml)
 
-The release run of release 1.4 is still to be made.
+Two survivors of the top's mutant draw on the patched RTL (7 and 90) were
+then taken up: mutant 90 is now caught by ``test=softreset``, and mutant 7
+was analysed as unreachable from the ports (specification, section
+Surviving mutants). Five runs were shortened to keep sign-off's bench near
+its 40 s, with every check kept. Both levels' ``signoff run --only
+lock,design,bench,gatesim`` passed on the working build with that testbench
+before the run.
+
+``make signoff`` was started for the third time at 13:30:58 on a clean clone
+of ``5cf9e1c``, with an empty ``build/``, and ended with exit 0 at 14:42:20,
+71 minutes later, with the checkout unchanged. The final DEFs of both
+levels of release 1.3 and of the ECO's top came out identical to those of
+the working build and of the run before. The own checks gave:
+
+.. code-block:: text
+
+   eco: 34 logic cells added, 18 fill cells added, 34 fill cells removed, 0 cells of the start moved, 95 nets routed anew or changed
+   check_stage: pimc route: PASS (0 failures)     (the ECO's layout: setup 0.423, hold 0.086 ns)
+   flat timing: PASS                              (func slow setup +0.331, fast hold +0.099 ns, gates +1.690 / +0.358 ns)
+   clocks: PASS                                   (clk_core 2.689 to 3.227 ns, skew 0.456 / 0.428 / 0.538 ns)
+   resets: PASS
+   channels: PASS                                 (13.02 um)
+   Verdict: EQUIVALENT (exit 0)                   (each level's final netlist, and the ECO's top against the patched RTL)
+   Verdict: EQUIVALENT (exit 0)                   (each level's RTL against release 1.0's, mode strict)
+   latency: PASS, worst 29 clk_core over 1004 samples, bound 48
+   scan shift: PASS: pimc, 23 chains, 16562 flops, no partition reset   (release 1.3's top and the ECO's)
+   check_views: pimc_branch: PASS (0 failures, 0 not run)
+   check_views: pimc: PASS (0 failures, 0 not run)               (release 1.3's top and the ECO's)
+   liberty compare: PASS
+   branch clocks: PASS                            (the patched RTL, its synthesized netlists, the ECO's netlists)
+   reset random: PASS, 28 runs from 4 seeds
+
+``signoff run --release`` then passed at both levels on the ECO's
+configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc_branch: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pimc: 32 passed; not applicable: rebuilt, faults
+   figures: ... power_mw=28.324 setup_slack_ns=0.41459 hold_slack_ns=0.074663 ...   (pimc_branch)
+   figures: ... synth_cells=15452 die_area_um2=6.558e+06 power_mw=141.23 setup_slack_ns=0.60569 hold_slack_ns=0.10041 ...   (pimc)
+
+``tb/pending`` was empty. Both ``record`` checks passed against the figures
+of release 1.3 (16 of 16 items each), and the goals held, the ECO's own
+(34 cells added, none removed, resized or moved) included, with 100 nets
+rerouted as sign-off counts them. ``frozen`` found no change of the
+partition's ports, netlist and clock tree against release 1.3, nor of the
+top's ports, pins, pin order, outline, placement, clock tree and top metal
+layers against release 1.3's database. The partition's bench took 49 s and the top's 92 s of sign-off's
+time beside its other checks, and neither noted its runs over 40 s.
+Coverage was 100% of lines and branches at both levels. Mutants: partition
+29 of 30 and 19 of 20 (survivors 9 and 95), top 27 of 30 and 18 of 20
+(survivors 7, 16 and 22, and 98 and 110 of the control draw). IR drop was
+0.105% and 0.281%, DRC and LVS clean. The figures were then written with
+``--record`` in runs of their own on the same build.
 
 Release 1.3
 -----------

@@ -529,3 +529,23 @@ Overflow and DRC count are those of global and detailed routing.
      - 0
      - 0.396
      - *Soft reset ECO*, section Sign-off
+   * - release 1.4, ``make signoff`` on a clean clone of ``5cf9e1c``, partition
+     - ``pimc_branch``
+     - GDS, sign-off ``--release`` passed (31 checks), 28.3 mW, layout of release 1.3
+     - +0.415 (sign-off)
+     - 0
+     - +0.075
+     -
+     - 0
+     - 0.597
+     - *Releases*, section Release 1.4
+   * - release 1.4, ``make signoff`` on a clean clone of ``5cf9e1c``, the ECO's top
+     - ``pimc``
+     - GDS, sign-off ``--release`` passed (32 checks), 141.2 mW, 34 cells added
+     - +0.606 (sign-off)
+     - 0
+     - +0.100
+     -
+     - 0
+     - 0.396
+     - *Releases*, section Release 1.4
