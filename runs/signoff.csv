@@ -1,6 +1,6 @@
 name,figure,value
 pimc,bench_branch_msps,31
-pimc,cell_area_um2,395621
+pimc,cell_area_um2,395933
 pimc,core_area_um2,6.44103e+06
 pimc,die_area_um2,6.55799e+06
 pimc,excepted_endpoints,2762
@@ -8,11 +8,11 @@ pimc,exceptions,10
 pimc,hold_slack_ns,0.100407
 pimc,max_delays_ns,26.451
 pimc,period_ns,6.451
-pimc,power_mw,141.224
-pimc,setup_slack_ns,0.608011
+pimc,power_mw,141.226
+pimc,setup_slack_ns,0.605694
 pimc,synth_cells,15452
 pimc,timed_endpoints,18012
-pimc,wire_length_um,1.71301e+06
+pimc,wire_length_um,1.71546e+06
 pimc_branch,bench_branch_msps,31
 pimc_branch,cell_area_um2,596740
 pimc_branch,core_area_um2,1.3907e+06
