@@ -120,7 +120,12 @@ Coverage was 100% of lines and branches at both levels. Mutants: partition
 29 of 30 and 19 of 20 (survivors 9 and 95), top 27 of 30 and 18 of 20
 (survivors 7, 16 and 22, and 98 and 110 of the control draw). IR drop was
 0.105% and 0.281%, DRC and LVS clean. The figures were then written with
-``--record`` in runs of their own on the same build.
+``--record`` in whole runs of their own on the same build (``32f4d64``),
+which are not release runs and so also ran the kit's extra DRC rules: SIGNOFF
+PASS at both levels (30 and 31 checks), DRC clean with those rules in 1,488 s
+and 1,632 s. The top's setup moved from +0.608 ns at release 1.3 to +0.606 ns
+and its power from 141.224 to 141.226 mW; the partition's figures did not
+change.
 
 Release 1.3
 -----------

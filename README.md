@@ -31,18 +31,18 @@ sign-off configurations of its own, frozen against release 1.3
 (`runs/eco.rst`). `rtl/` keeps release 1.3's RTL, so that `make` still
 rebuilds it. Top mutant 107 is now caught.
 
-Release 1.4 is not yet signed off. `make signoff` on a clean checkout of
-`d6e5167` built release 1.3's levels, the ECO and every own check, all of
-which passed, and the partition's `signoff run --release` passed every
-check but `gatesim`: from its third random start the testbench judged
-`rx_out_valid` at the first `clk_rx` edge after the power-on reset, before
-the reset had cleared the output register, which then started at 1. The
-testbench now judges the receive port from the edge after that one, and
-sign-off's netlist simulation passes at both levels with it
-(`runs/release.rst`, section Release 1.4). The run was stopped before the
-top's sign-off, and the release run is still to be made. Release 1.3 stays
-the signed-off release. The release 1.4 column below gives the figures of
-that run's own checks on the ECO's layouts and of the partition's sign-off.
+Top mutant 90, a second request kept in the wait for idle of a sleeping
+branch's soft reset, is caught by trials in which each branch wakes inside
+that wait; mutant 7, a request in the restart after a chip reset, was shown
+unreachable from the ports. Five testbench runs were shortened, with every
+check kept, so that the twelve stay under the 40 s that sign-off asks for.
+
+Release 1.4 is signed off. `make signoff` on a clean checkout of `5cf9e1c`
+rebuilt release 1.3's levels, identical to before, built the ECO, passed
+every own check and ended in `SIGNOFF PASS` at both levels with
+`--release` on the ECO's configurations, in 71 minutes
+(`runs/release.rst`, section Release 1.4). The release 1.4 column below
+gives that run's figures.
 
 Release 1.3 added the branch clock checks at each partition's clock pin
 (`make branch-clocks`, on the RTL and every netlist), drove the register
@@ -74,7 +74,7 @@ a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
 | 1.2 | `99d06cc` | `e332329` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
 | 1.2.1 | no release run; release 1.3 carries its outline | whole sign-off only, `0a7c725` | die under 6.56 mm2: memory channels of four rows, the die step nearest the top's target, the last repair repeated until clean |
 | 1.3 | `48a1dea` | `a59b026` | branch clock checks at the partitions' clock pins, the register port away from the clock edge, the second soft reset request, reproducible top builds, balanced gated banks at the top, CI in lanes |
-| 1.4 | no release run passed yet: `d6e5167` built every level and the ECO and passed every own check, then failed the partition's `gatesim` on a testbench check before reset (mended in `e5e1856`) | `runs/release.rst`, section Release 1.4 | reset runs alone, together, from random states and in each cycle of every crossing, the first functional ECO (soft reset request in the restart), top mutant 107 caught |
+| 1.4 | `5cf9e1c` | `32f4d64` | reset runs alone, together, from random states and in each cycle of every crossing, the first functional ECO (soft reset request in the restart), top mutants 107 and 90 caught, the testbench under 40 s |
 
 Releases 1.0 and 1.1 build from their commits with the same `make signoff`,
 and release 1.2's layouts were built again from its commit for the record of
@@ -82,31 +82,31 @@ reproducible builds (`runs/reproducibility.rst`).
 
 | target | limit | release 1.4 | release 1.3 | run |
 | --- | --- | --- | --- | --- |
-| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | partition 28.3 mW; the top not yet measured on the ECO | 28.3 mW, 141.2 mW | whole sign-off (`power`, `goals`) |
+| power, typical corner, workload | 30.0 mW a partition, 150.0 mW the block (goals of 1.1) | 28.3 mW, 141.2 mW | 28.3 mW, 141.2 mW | whole sign-off (`power`, `goals`) |
 | throughput per branch | at least 30.72 MSPS | 31.0 MSPS | 31.0 MSPS | testbench `test=capacity` (`bench_branch_msps`) |
 | receive in to out | at most 20 clk_rx | at most 13, checked on every sample | at most 13, checked on every sample | every testbench run |
 | restart to correction | within 272 receive samples | 265 at D = 252, L = 10 | 265 at D = 252, L = 10 | testbench `test=stop_pin`, `test=stop_gradient` |
 | branch clock stop and restart | glitch-free at a sample boundary, the other branches unaffected | every closing and reopening of the 12 runs checked at the partitions' clock pins, on the patched RTL, its synthesized netlists and the ECO's finished netlists | every closing and reopening of the 12 runs checked at the partitions' clock pins, on the RTL, the synthesized netlists and the finished layouts' netlists | `make branch-clocks`, `make branch-clocks-netlists`, `make branch-clocks-layout` |
 | transmit pin to subtractor at D = 0 | at most 48 clk_core | 29 | 29 | `make latency` |
 | port opening after a reset | as the interface manual gives | in its window at every release, also with two or four clocks held | in its window at every release | testbench `test=reset` |
-| resets at their minimum length | each alone, together, from random states, in each cycle of a crossing, with an access in the first cycle after each | 46 crossing and 43 flag resets, 17 resets with two or four clocks held, a chip reset in each step of a soft reset, soft resets of two and four branches, 19 reads across the end of a soft reset, 28 runs from four random seeds; all pass on the patched RTL | port opening and 8 resets into a register write only | testbench `test=reset`, `test=softreset`, `make reset-random` |
+| resets at their minimum length | each alone, together, from random states, in each cycle of a crossing, with an access in the first cycle after each | 46 crossing and 43 flag resets, 17 resets with two or four clocks held, a chip reset in each step of a soft reset, soft resets of two and four branches, 19 reads across the end of a soft reset, a second request in the wait for idle of each sleeping branch's soft reset, 28 runs from four random seeds; all pass on the patched RTL | port opening and 8 resets into a register write only | testbench `test=reset`, `test=softreset`, `make reset-random` |
 | the ECO against release 1.3's top | only the cells that the patch needs | 34 cells added (7 a branch, 6 fanout buffers), none removed, resized or moved; 95 nets routed anew or changed, as the stage counts them; sign-off's `frozen` of the partition found no change | no ECO | `make eco`, `runs/eco.rst` |
-| setup and hold, every mode and corner | not negative | partition +0.415 / +0.075 ns (sign-off); top +0.582 / +0.099 ns in the flow's timer on the ECO (`make eco-report`), its sign-off still to run | partition +0.415 / +0.075 ns, top +0.608 / +0.100 ns (setup slow, hold fast) | whole sign-off (`slack`) |
+| setup and hold, every mode and corner | not negative | partition +0.415 / +0.075 ns, top +0.606 / +0.100 ns (setup slow, hold fast) | partition +0.415 / +0.075 ns, top +0.608 / +0.100 ns (setup slow, hold fast) | whole sign-off (`slack`) |
 | setup and hold with the PDK's cell Liberty 0.1.4 (goal of 1.2) | not negative, flat and with the partitions' views | partition +0.098 / +0.037 ns, top with the views +0.431 / +0.086 ns, flat +0.098 / +0.075 ns (setup slow, hold fast) | partition +0.098 / +0.037 ns, top with the views +0.433 / +0.086 ns, flat +0.098 / +0.075 ns (setup slow, hold fast) | `make liberty-compare` |
 | clock gates' enables, every mode and corner | not negative | setup +1.690 ns, hold +0.358 ns, least of 153 gates | setup +1.691 ns, hold +0.358 ns, least of 153 gates | `make check-hierarchy` (flat) |
 | flat timing across the hierarchy | not negative | setup +0.331 ns (func, slow), hold +0.099 ns (fast), with the ECO's top | setup +0.331 ns (func, slow), hold +0.099 ns (fast) | `make check-hierarchy` |
 | clk_core insertion, skew | 5.1 ns; 0.6 ns in a level, 0.8 ns top to partition | 2.69 to 3.23 ns; top 0.46, partition 0.43, top to partition 0.54 ns, with the ECO's top | 2.69 to 3.23 ns; top 0.46, partition 0.43, top to partition 0.54 ns | `make check-clocks` |
 | clk_tx, clk_rx insertion | 2.7 ns | 1.61 ns, 2.05 ns | 1.61 ns, 2.05 ns | `make check-clocks` |
 | recovery and removal | met on every reset release | met at slow, typical and fast; least 1.508 ns and 0.279 ns | met at slow, typical and fast; least 1.508 ns and 0.279 ns | `make check-resets` |
-| static IR drop | 2% top, 1% partition | partition 0.11%; the top not yet measured on the ECO | 0.28%, 0.11% | whole sign-off (`ir`) |
+| static IR drop | 2% top, 1% partition | 0.28%, 0.11% | 0.28%, 0.11% | whole sign-off (`ir`) |
 | utilization, finished layout | within 2 points of 62% partition and 64% top logic | 61.2%, 65.2% (release 1.3's layouts, checked before the ECO added 34 small cells) | 61.2%, 65.2% | `make check-floorplan FLOORPLAN_STAGE=6_final` |
 | plain channels outside the cross | at most 40 um | 13.02 um | 13.02 um | `make check-channels` |
 | scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted, the ECO's top included | 4 chains of 831 flops a partition, 23 at the top, all shifted | `make scan-shift` |
 | outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,560,000 um2 (goal of 1.2) | 3,030.72 x 2,163.84 um, 6,557,993 um2 (unchanged by the ECO) | 3,030.72 x 2,163.84 um, 6,557,993 um2 | whole sign-off (`goals`) |
 | cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,458 synthesized cells (the patched top) | 36,216 and 15,452 synthesized cells | whole sign-off (`size`) |
-| DRC, LVS, antennas | clean | partition clean; the ECO's top still to run | clean at both levels | whole sign-off |
+| DRC, LVS, antennas | clean | clean at both levels, the ECO's top included | clean at both levels | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels on the patched RTL | 100% and 100% at both levels | whole sign-off (`coverage`) |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20 (survivors 9 and 95); top 27 of 30 and 17 of 20 on the patched RTL (CI), 107 caught, new survivors 7 and 90 in the patched lines | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; top 16 caught by `make branch-clocks` (specification, section Surviving mutants) | whole sign-off (`mutants`) |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20 (survivors 9 and 95); top 27 of 30 and 18 of 20 on the patched RTL, 107 and 90 caught, 7 unreachable from the ports (specification, section Surviving mutants) | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; top 16 caught by `make branch-clocks` (specification, section Surviving mutants) | whole sign-off (`mutants`) |
 | equal to release 1.0's RTL | proven | both levels' `rtl/`, by equivalence from the first cycle; the ECO's top differs from it by the patch | both levels, by equivalence from the first cycle | `make equiv-release` |
 | ECO's top equal to the patched RTL | proven | proven from the first cycle; release 1.3's top is not | no ECO | `make equiv` (ECO), `make equiv-eco-bad` |
 
@@ -122,31 +122,22 @@ soft reset requests while the partition is held in reset and while it
 restarts; a configuration access placed in the first running cycle after a
 soft reset and in each cycle before it; every kind of reset from random
 register and memory contents; top mutant 107, now caught by `test=stop_fetch`;
-and the soft reset request kept in the restart, mended by the ECO. Each new
-check was seen to fail once on a change made by hand in a scratch copy of
-the RTL (specification, section Reset runs). The release run of release
-1.4 is still to be made: its first full attempt passed every own check and
-every check of the partition's sign-off but `gatesim`, which a testbench
-check before reset failed and which now passes (`runs/release.rst`).
+top mutant 90, caught by `test=softreset`; the soft reset request kept in
+the restart, mended by the ECO; and the testbench's length, under the 40 s
+that sign-off asks for. Each new check was seen to fail once on a change
+made by hand in a scratch copy of the RTL (specification, section Reset
+runs). The release run passed at both levels after two attempts, one
+stopped by the ECO's fanout and one by a testbench check before reset
+(`runs/release.rst`).
 
 Open, and listed with their reasons:
 
-* The release run of release 1.4: `make signoff` on a clean checkout, with
-  the top's `signoff run --release` on the ECO (`signoff/pimc_eco.toml`),
-  which has not yet run whole with the new testbench, and `--record`
-  after it. Until then release 1.3 is the signed-off release.
-* Sign-off notes that the twelve testbench runs took 43 to 45 s together in
-  CI's run alone, over the 40 s that it asks for (section Test command).
-* The top's mutant draw on the patched RTL (CI, `86af2ef`) caught 27 of 30
-  and 17 of 20. Two survivors are new and sit in the patched lines of
-  `branch_seq`: mutant 7 sets `soft_active` in the restart that follows a
-  chip reset, and mutant 90 clears it early in the wait for idle before a
-  sleeping branch's gate closes. Each changes only whether a soft reset
-  request in those cycles is dropped or held, which no run places there
-  yet (the reset runs place second requests in the reset and the restart
-  of a soft reset, not after a chip reset or in the wait for idle). They
-  need the better test that the rules ask for. Top mutants 16 and 22
-  survive as before, and 107 is caught.
+* Top mutant 7 of the draw on the patched RTL sets `soft_active` in the
+  restart that follows a chip reset, which no register request can reach:
+  a request reaches the sequencer 23 `clk_core` edges after a release at
+  the earliest, and the restart takes edges 8 to 10. It stays a survivor,
+  with that analysis (specification, section Surviving mutants). Top
+  mutants 16 and 22 survive as before.
 * `rtl/` keeps the fault that the ECO mends, so that `make` still rebuilds
   release 1.3. The testbench's own runs, CI's bench, coverage and mutants and
   the release's sign-off simulate the patched copy of the RTL, and
@@ -162,7 +153,8 @@ Open, and listed with their reasons:
   which a reset of the minimum length outlasts; a stream FIFO with one
   pointer synchronizer stage removed, which the receive latency bound does
   not see; chip resets in the later steps of a soft reset in mid-traffic;
-  a second request in the wait for idle; reads placed only against the end
+  a second request in the wait for idle of a running branch, or of a
+  branch that stays asleep, where it shows at no port; reads placed only against the end
   of a soft reset of a running branch; random states for the chip resets in
   mid-traffic; and the random-start runs on the synthesized netlists, run
   once outside `make signoff` (64 minutes).
