@@ -35,7 +35,9 @@ Top mutant 90, a second request kept in the wait for idle of a sleeping
 branch's soft reset, is caught by trials in which each branch wakes inside
 that wait; mutant 7, a request in the restart after a chip reset, was shown
 unreachable from the ports. Five testbench runs were shortened, with every
-check kept, so that the twelve stay under the 40 s that sign-off asks for.
+check kept, and sign-off no longer finds the twelve over the 40 s that it
+asks for in the release run; CI's run, with the layout beside it, still
+took 41 s at the top.
 
 Release 1.4 is signed off. `make signoff` on a clean checkout of `5cf9e1c`
 rebuilt release 1.3's levels, identical to before, built the ECO, passed
@@ -74,7 +76,7 @@ a partition's 3,324 flops and 45 over 1,072 of the top's 3,266
 | 1.2 | `99d06cc` | `e332329` | outline derived from the gated netlists, timing met with both cell Liberty revisions, the surviving mutants analysed |
 | 1.2.1 | no release run; release 1.3 carries its outline | whole sign-off only, `0a7c725` | die under 6.56 mm2: memory channels of four rows, the die step nearest the top's target, the last repair repeated until clean |
 | 1.3 | `48a1dea` | `a59b026` | branch clock checks at the partitions' clock pins, the register port away from the clock edge, the second soft reset request, reproducible top builds, balanced gated banks at the top, CI in lanes |
-| 1.4 | `5cf9e1c` | `32f4d64` | reset runs alone, together, from random states and in each cycle of every crossing, the first functional ECO (soft reset request in the restart), top mutants 107 and 90 caught, the testbench under 40 s |
+| 1.4 | `5cf9e1c` | `32f4d64` | reset runs alone, together, from random states and in each cycle of every crossing, the first functional ECO (soft reset request in the restart), top mutants 107 and 90 caught, a shorter testbench |
 
 Releases 1.0 and 1.1 build from their commits with the same `make signoff`,
 and release 1.2's layouts were built again from its commit for the record of
@@ -123,8 +125,8 @@ restarts; a configuration access placed in the first running cycle after a
 soft reset and in each cycle before it; every kind of reset from random
 register and memory contents; top mutant 107, now caught by `test=stop_fetch`;
 top mutant 90, caught by `test=softreset`; the soft reset request kept in
-the restart, mended by the ECO; and the testbench's length, under the 40 s
-that sign-off asks for. Each new check was seen to fail once on a change
+the restart, mended by the ECO; and the testbench's length in the release
+run, where sign-off found neither level's runs over 40 s. Each new check was seen to fail once on a change
 made by hand in a scratch copy of the RTL (specification, section Reset
 runs). The release run passed at both levels after two attempts, one
 stopped by the ECO's fanout and one by a testbench check before reset
@@ -132,6 +134,11 @@ stopped by the ECO's fanout and one by a testbench check before reset
 
 Open, and listed with their reasons:
 
+* In CI's run alone on `43d0441`, with the layout's threads and the
+  partition's function checks beside it, the top's twelve testbench runs
+  took 41.1 s together (sign-off notes them over its 40 s) and the
+  partition's 35.0 s. In the release run neither level was noted; the runs
+  were not timed on an idle machine (section Test command).
 * Top mutant 7 of the draw on the patched RTL sets `soft_active` in the
   restart that follows a chip reset, which no register request can reach:
   a request reaches the sequencer 23 `clk_core` edges after a release at
@@ -318,27 +325,30 @@ synthesis and layout (six threads), then five lanes on the finished
 layouts, each tool at two threads or four simulations. Steps that write
 the netlists of the last stage share a lane. A step that does not run,
 behind a failed synthesis or layout, fails the run. On a clean clone of
-commit `86af2ef`, with nothing else running on the machine, CI passed its
-35 steps in 1,391 s (23 minutes), against the 30 minutes that it
+commit `43d0441`, with nothing else running on the machine, CI passed its
+35 steps in 1,163 s (19 minutes), against the 30 minutes that it
 aims at. The times below are that run's, in seconds, and a lane's steps run
 one after another.
 
 | lane | steps, seconds |
 | --- | --- |
-| top's function checks, from the start | `cases` 7, `eco_rtl` 0, `top_function` 880 |
-| partition's function checks, beside the top's | `branch_function` 515 |
-| synthesis and layout, from the start | `synthesis` 36, `layout` 575 (both levels, the ECO and the views) |
-| views, after the layout | `views` 602 |
-| bad views, after the layout | `views_bad` 424 |
-| netlists of the last stage, after the layout | `equivalence` 151, `equivalence_bad` 101, `hierarchy_checks_bad` 207, `branch_clocks_layout` 122 |
-| equivalence with release 1.0, after the layout | `equivalence_release` 197, `equivalence_release_bad` 95 |
-| other checks, after the layout | `stage_checks` 12, `stage_check_bad` 8, `route_checks` 18, `route_check_bad` 12, `floorplan_checks` 22, `floorplan_check_bad` 13, `scan_shift` 34, `scan_shift_bad` 26, `liberty_compare_bad` 1, `channels` 1, `latency` 1, `latency_bad` 1, `reset_x` 1, `reset_x_bad` 1, `branch_clocks` 31, `branch_clocks_netlists` 237, `branch_clocks_bad` 9, `reset_random` 146, `reset_random_bad` 1, `branch_early` 112, `top_early` 93 |
+| top's function checks, from the start | `cases` 5, `eco_rtl` 0, `top_function` 805 |
+| partition's function checks, beside the top's | `branch_function` 453 |
+| synthesis and layout, from the start | `synthesis` 28, `layout` 543 (both levels, the ECO and the views) |
+| views, after the layout | `views` 497 |
+| bad views, after the layout | `views_bad` 340 |
+| netlists of the last stage, after the layout | `equivalence` 113, `equivalence_bad` 89, `hierarchy_checks_bad` 154, `branch_clocks_layout` 80 |
+| equivalence with release 1.0, after the layout | `equivalence_release` 186, `equivalence_release_bad` 82 |
+| other checks, after the layout | `stage_checks` 11, `stage_check_bad` 5, `route_checks` 17, `route_check_bad` 10, `floorplan_checks` 19, `floorplan_check_bad` 12, `scan_shift` 29, `scan_shift_bad` 22, `liberty_compare_bad` 1, `channels` 1, `latency` 1, `latency_bad` 1, `reset_x` 1, `reset_x_bad` 1, `branch_clocks` 24, `branch_clocks_netlists` 159, `branch_clocks_bad` 6, `reset_random` 123, `reset_random_bad` 0, `branch_early` 80, `top_early` 69 |
 
-In that run sign-off noted that the twelve testbench runs took 45 s together
-at the top and 43 s at the partition, over the 40 s that it asks for. The
-top's mutant draw on the patched RTL caught 27 of 30 and 17 of 20, with two
-new survivors in the patched lines of `branch_seq` (mutants 7 and 90); the
-partition's caught 29 of 30 and 19 of 20.
+In that run the top's twelve testbench runs took 41.1 s together, which
+sign-off notes as over the 40 s that it asks for, and the partition's
+35.0 s. The longest were `test=reset` (7.5 s at the top, 5.2 s at the
+partition), `test=softreset` (4.6 s, 4.1 s) and `test=stop_fetch` (4.0 s,
+4.5 s); before the runs were shortened, the same run on `86af2ef` took 45 s
+and 43 s. The top's mutant draw on the patched RTL caught 27 of 30 and 18
+of 20 (survivors 7, 16, 22, 98 and 110), the partition's 29 of 30 and 19 of
+20 (survivors 9 and 95).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and views,
 runs the own checks on the finished layouts (flat timing in every mode at
