@@ -51,3 +51,12 @@ eco-checks: $(ECO_RESULTS)/6_final.odb
 	FLOW_LAST_STAGE=6_final $(MAKE) --no-print-directory TOP_LAYOUT=eco $(ECO_CHECKS) eco-scan-shift
 eco-scan-shift: $(ECO_RESULTS)/6_final.odb
 	$(PYTHON) tests/scan_shift/run_scan.py --level pimc --flow $(ECO_BUILD)/flow --out $(SCAN_SHIFT_OUT)/eco
+
+# picture of the ECO's top, as the levels' pictures are drawn
+.PHONY: eco-picture
+eco-picture: runs/pimc_eco_routed.png
+runs/pimc_eco_routed.png: $(ECO_RESULTS)/6_final.odb
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(ECO_WORK)/reports/routed.png \
+	  PICTURE_LEFS="$(LEFS) $(PICTURE_LEFS_pimc)" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_picture.tcl > $(ECO_WORK)/logs/routed_picture.log 2>&1
+	$(CONVERT) $(ECO_WORK)/reports/routed.png $(PICTURE_CONVERT) PNG8:$@
