@@ -281,13 +281,16 @@ top all passed.
 Not run
 -------
 
-* The testbench runs that meet the fault (a request in ``RESTART`` or
-  ``RESUME``) are not part of this worktree, so the testbench passes on
-  both RTLs here. The fix is shown by the proof against the patched RTL,
-  not by a simulation.
-* ``make signoff`` was not run whole. Its steps were run one by one as
-  listed above, and the ECO's hand-off views and ``make check-views`` on
-  them were not run.
-* CI runs no sign-off lane on the ECO's configurations.
-* The layout pictures were not drawn again: 28 cells among the top's
-  47,673 do not show at the picture's scale.
+* The ECO's first sign-off runs came before the testbench placed a request
+  in ``RESTART`` or ``RESUME``, so the fix was first shown by the proof
+  against the patched RTL. ``test=softreset`` now places one and fails on
+  release 1.3's RTL (specification, section Resets together).
+* The stage was first built and checked step by step. ``make signoff`` has
+  since built it with every own check, the hand-off views and
+  ``make check-views`` included, and both ECO configurations passed
+  ``signoff run --release`` (*Releases*, section Release 1.4). CI's
+  function checks run on the ECO's configurations, with no layout checks
+  of sign-off.
+* The picture of the ECO's top, ``runs/pimc_eco_routed.png``, is drawn by
+  ``make eco-picture`` from its final DEF, the same as the release run's.
+  Its 34 cells are too small to show at the picture's scale.

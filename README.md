@@ -8,7 +8,7 @@ terms, subtract the estimate from their receive samples and adapt delay and
 coefficients by block LMS. Each branch clock can be stopped and restarted on
 its own. The design is implemented in IHP SG13G2 at 155 MHz with 22 SRAMs.
 
-<img src="runs/pimc_routed.png" width="480" alt="pimc routed: four partitions at the corners, top logic and tap tables in the central cross">
+<img src="runs/pimc_eco_routed.png" width="480" alt="pimc routed with the ECO of release 1.4: four partitions at the corners, top logic and tap tables in the central cross">
 <img src="runs/pimc_branch_routed.png" width="320" alt="pimc_branch routed: memories along the north and west edges">
 
 **Release 1.4.** Release 1.4 tests every reset at its minimum length,
