@@ -97,12 +97,16 @@ $$(RESULTS_$(1))/1_synth.odb: $$(STAMPS_$(1))/synth.sig
 	$$(ORFS_$(1)) do-1_synth
 
 # floorplan: outline, macros and pins, scan flops, rows and power grid
+# the placement files are written in a folder of this run's own and renamed into place, since parallel makes in CI
+# each run this rule: a reader sees the old file or the new one, never a half-written or missing one
 $$(FLOORPLAN_$(1))/macros.tcl: $(OUTLINE_DIR)/outline.json $$(NETLIST_$(1)) FORCE
 	@mkdir -p $$(FLOORPLAN_$(1))
-	@cd flow/floorplan && $(PYTHON) placement.py --level $(1) --outline $(OUTLINE_DIR)/outline.json \
+	@scratch=$$$$(mktemp -d $$(FLOORPLAN_$(1))/new.XXXXXX) && trap 'rm -rf '$$$$scratch EXIT && \
+	  (cd flow/floorplan && $(PYTHON) placement.py --level $(1) --outline $(OUTLINE_DIR)/outline.json \
 	  --netlist $$(NETLIST_$(1)) $(addprefix --lef ,$(LEFS)) \
-	  --macros $$@.new --pins $$(FLOORPLAN_$(1))/pins.tcl.new > $$(FLOORPLAN_$(1))/binding.txt
-	@for file in $$@ $$(FLOORPLAN_$(1))/pins.tcl; do cmp -s $$$$file.new $$$$file && rm -f $$$$file.new || mv -f $$$$file.new $$$$file; done
+	  --macros $$$$scratch/macros.tcl --pins $$$$scratch/pins.tcl > $$$$scratch/binding.txt) && \
+	  for name in macros.tcl pins.tcl binding.txt; do \
+	    cmp -s $$$$scratch/$$$$name $$(FLOORPLAN_$(1))/$$$$name || mv -f $$$$scratch/$$$$name $$(FLOORPLAN_$(1))/$$$$name || exit 1; done
 $$(STAMPS_$(1))/floorplan.sig: $$(RESULTS_$(1))/1_synth.odb $$(FLOORPLAN_$(1))/macros.tcl FORCE
 	$$(call sign,$$(RESULTS_$(1))/1_synth.odb $$(RESULTS_$(1))/1_synth.sdc $$(FLOORPLAN_$(1))/macros.tcl $$(FLOORPLAN_$(1))/pins.tcl \
 	  $$(CONFIG_$(1)) $$(addprefix flow/scripts/,scan_replace.tcl memory_registers.tcl stop_gates.tcl tracks.tcl \
