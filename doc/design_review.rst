@@ -553,9 +553,10 @@ Found by the testbench and sign-off
        stops of ``test=stop_access``, the first segment of
        ``test=corners`` and the last segment of ``test=reset`` are no
        longer than their checks need. Every check stays, and coverage and
-       both mutant draws are unchanged. The release run noted neither
-       level; CI's run, with the layout beside it, still took 41 s at the
-       top and 35 s at the partition, so the item stays open.
+       both mutant draws are unchanged. The release run and CI's last run
+       (33.5 s and 35.8 s) noted neither level, but the runs alone on an
+       idle machine took 43.4 s at the top and 44.7 s at the partition,
+       and an earlier CI run 41.1 s at the top, so the item stays open.
      - sign-off's ``bench`` note; each run's time in the README
 
 Review of release 1.1

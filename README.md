@@ -35,9 +35,9 @@ Top mutant 90, a second request kept in the wait for idle of a sleeping
 branch's soft reset, is caught by trials in which each branch wakes inside
 that wait; mutant 7, a request in the restart after a chip reset, was shown
 unreachable from the ports. Five testbench runs were shortened, with every
-check kept, and sign-off no longer finds the twelve over the 40 s that it
-asks for in the release run; CI's run, with the layout beside it, still
-took 41 s at the top.
+check kept, and sign-off did not find the twelve over the 40 s that it
+asks for in the release run nor in CI's last run (33 s and 36 s); run alone
+on an idle machine they took 43 s and 45 s.
 
 Release 1.4 is signed off. `make signoff` on a clean checkout of `5cf9e1c`
 rebuilt release 1.3's levels, identical to before, built the ECO, passed
@@ -134,11 +134,13 @@ stopped by the ECO's fanout and one by a testbench check before reset
 
 Open, and listed with their reasons:
 
-* In CI's run alone on `43d0441`, with the layout's threads and the
-  partition's function checks beside it, the top's twelve testbench runs
-  took 41.1 s together (sign-off notes them over its 40 s) and the
-  partition's 35.0 s. In the release run neither level was noted; the runs
-  were not timed on an idle machine (section Test command).
+* The twelve testbench runs of each level are near sign-off's 40 s, and
+  their time varies by a quarter from run to run. In CI's run alone on
+  `25236eb`, with the layout beside them, they took 33.5 s at the top and
+  35.8 s at the partition, and in the release run neither level was
+  noted; `signoff run --only lock,design,bench -j 5` on that clone, one
+  level at a time with nothing else running, took 43.4 s and 44.7 s, and
+  sign-off noted both over its 40 s (section Test command).
 * Top mutant 7 of the draw on the patched RTL sets `soft_active` in the
   restart that follows a chip reset, which no register request can reach:
   a request reaches the sequencer 23 `clk_core` edges after a release at
@@ -325,28 +327,32 @@ synthesis and layout (six threads), then five lanes on the finished
 layouts, each tool at two threads or four simulations. Steps that write
 the netlists of the last stage share a lane. A step that does not run,
 behind a failed synthesis or layout, fails the run. On a clean clone of
-commit `43d0441`, with nothing else running on the machine, CI passed its
-35 steps in 1,163 s (19 minutes), against the 30 minutes that it
+commit `25236eb`, with nothing else running on the machine, CI passed its
+35 steps in 1,262 s (21 minutes), against the 30 minutes that it
 aims at. The times below are that run's, in seconds, and a lane's steps run
 one after another.
 
 | lane | steps, seconds |
 | --- | --- |
-| top's function checks, from the start | `cases` 5, `eco_rtl` 0, `top_function` 805 |
-| partition's function checks, beside the top's | `branch_function` 453 |
-| synthesis and layout, from the start | `synthesis` 28, `layout` 543 (both levels, the ECO and the views) |
-| views, after the layout | `views` 497 |
-| bad views, after the layout | `views_bad` 340 |
-| netlists of the last stage, after the layout | `equivalence` 113, `equivalence_bad` 89, `hierarchy_checks_bad` 154, `branch_clocks_layout` 80 |
-| equivalence with release 1.0, after the layout | `equivalence_release` 186, `equivalence_release_bad` 82 |
-| other checks, after the layout | `stage_checks` 11, `stage_check_bad` 5, `route_checks` 17, `route_check_bad` 10, `floorplan_checks` 19, `floorplan_check_bad` 12, `scan_shift` 29, `scan_shift_bad` 22, `liberty_compare_bad` 1, `channels` 1, `latency` 1, `latency_bad` 1, `reset_x` 1, `reset_x_bad` 1, `branch_clocks` 24, `branch_clocks_netlists` 159, `branch_clocks_bad` 6, `reset_random` 123, `reset_random_bad` 0, `branch_early` 80, `top_early` 69 |
+| top's function checks, from the start | `cases` 5, `eco_rtl` 0, `top_function` 801 |
+| partition's function checks, beside the top's | `branch_function` 396 |
+| synthesis and layout, from the start | `synthesis` 25, `layout` 517 (both levels, the ECO and the views) |
+| views, after the layout | `views` 575 |
+| bad views, after the layout | `views_bad` 418 |
+| netlists of the last stage, after the layout | `equivalence` 127, `equivalence_bad` 104, `hierarchy_checks_bad` 205, `branch_clocks_layout` 101 |
+| equivalence with release 1.0, after the layout | `equivalence_release` 221, `equivalence_release_bad` 96 |
+| other checks, after the layout | `stage_checks` 12, `stage_check_bad` 7, `route_checks` 20, `route_check_bad` 12, `floorplan_checks` 22, `floorplan_check_bad` 11, `scan_shift` 37, `scan_shift_bad` 29, `liberty_compare_bad` 1, `channels` 1, `latency` 1, `latency_bad` 2, `reset_x` 1, `reset_x_bad` 1, `branch_clocks` 35, `branch_clocks_netlists` 211, `branch_clocks_bad` 6, `reset_random` 136, `reset_random_bad` 1, `branch_early` 90, `top_early` 84 |
 
-In that run the top's twelve testbench runs took 41.1 s together, which
-sign-off notes as over the 40 s that it asks for, and the partition's
-35.0 s. The longest were `test=reset` (7.5 s at the top, 5.2 s at the
-partition), `test=softreset` (4.6 s, 4.1 s) and `test=stop_fetch` (4.0 s,
-4.5 s); before the runs were shortened, the same run on `86af2ef` took 45 s
-and 43 s. The top's mutant draw on the patched RTL caught 27 of 30 and 18
+In that run the top's twelve testbench runs took 33.5 s together and the
+partition's 35.8 s, and sign-off noted neither over the 40 s that it asks
+for. The longest were `test=reset` (4.9 s at the top, 6.2 s at the
+partition), `test=softreset` (4.2 s, 4.2 s) and `test=corners` (3.4 s,
+4.0 s). The same runs vary by a quarter between runs: `signoff run --only
+lock,design,bench -j 5` on that clone, one level at a time with nothing
+else running, took 43.4 s and 44.7 s, and sign-off noted both over 40 s; in
+CI's run on `43d0441` the top took 41.1 s and the partition 35.0 s, and
+before the runs were shortened, on `86af2ef`, 45 s and 43 s. The top's
+mutant draw on the patched RTL caught 27 of 30 and 18
 of 20 (survivors 7, 16, 22, 98 and 110), the partition's 29 of 30 and 19 of
 20 (survivors 9 and 95).
 
