@@ -167,7 +167,11 @@ counts its samples from 0. Samples that arrive before the stream starts are
 dropped and counted in ``TX_DROPPED`` or ``RX_DROPPED``.
 
 The radio must start both streams together, each with a sample of branch 0,
-within half a sample period, and keep them continuous. After ``rst_n`` it
+within half a sample period. A stream may pause. Pairing holds by index,
+and the figures of ``LOOP_OFFSET_b`` hold for continuous streams. Each
+group of four cycles from the start of the stream carries each branch at
+most once, in any order; a branch carried more often may drop samples
+(``FLAGS`` bit 1), and its output is then undefined. After ``rst_n`` it
 must stop both streams for at least one cycle and start them again, because
 a stream that runs through the reset release is never opened. A stream that
 starts while the other port is still closed is counted from an earlier
@@ -361,8 +365,14 @@ once ``reg_ack`` is low.
 
 Addresses that no register decodes read 0, ignore writes and set ``ERROR``
 bit 1. That includes ``BASIS_SHIFT_t`` for t of ``NTERMS`` or more and
-offsets 0x400 to 0xFFF of each branch. Writes to read-only registers are
-ignored without an error. Reserved bits read 0.
+offsets 0x400 to 0xFFF of each branch. An undefined address sets only bit
+1, whatever the state of the branch. Writes to read-only registers are
+ignored without an error. Reserved bits read 0. At the clock periods of the
+specification, ``reg_ack`` rises at the third rising ``clk_reg`` edge after
+the edge that takes the request (the second after ``reg_req`` rises) for a
+top register or an undefined address, at the third or fourth for a branch
+register and at the fourth for a tap-table word, and falls at most six
+``clk_reg`` edges after ``reg_req`` falls.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -419,12 +429,16 @@ Top registers
      - ``LOOP_OFFSET_b``
      - RW
      - 10
-     - bits 5:0, loop offset L of branch b, in samples; at most 24 (FIFO
-       tags are 5 bits). An estimate waits about L - 5 samples in the
-       8-entry correction FIFO, so up to L = 11 every sample is corrected.
-       At 12 the FIFO overflows and some samples pass uncorrected when the
-       receive stream lags the transmit stream by half a sample, and above
-       12 at every phase
+     - bits 5:0, loop offset L of branch b, in samples; at most 24. An
+       estimate reaches the 8-entry correction FIFO about five samples
+       after its transmit sample and waits there about L - 5 samples, so
+       up to L = 11 every sample is corrected. At 12 every sample is
+       corrected while the receive stream does not lag the transmit stream,
+       and some may pass uncorrected when it lags. From 13 to 20 the FIFO
+       overflows and some samples pass uncorrected at every phase. From 21
+       on no sample is corrected, because the tag of each estimate is 16 or
+       more ahead of the receive index at the next lookup and the estimate
+       is dropped as older. These figures hold for any ``SOURCE_b``
    * - 0x0030 + 4b
      - ``SOURCE_b``
      - RW
@@ -487,7 +501,9 @@ never reaches the partition.
      - RW
      - 0
      - bits 21:0, delay in units of 2^-14 sample (D in 21:14, phase p in
-       13:8, fraction in 7:0); a write also fetches the taps of the new phase
+       13:8, fraction in 7:0); a write ignores bits 31:22 and clamps bits
+       21:0 to 252 x 2^14 + 63 x 2^8, and also fetches the taps of the new
+       phase
    * - 0x008
      - ``STEP``
      - RW

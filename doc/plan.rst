@@ -152,7 +152,8 @@ history holds every sample that it reads, that is when at least D + 5
 basis samples were written before x(j) since the partition last left reset
 or restarted (D as it stands at the start of the slot of j). The history
 count saturates at 511. The receive sample is corrected when correction is enabled and
-the FIFO holds the entry for its index.
+the FIFO holds the entry for its index. The FIFO fills and drains whether or
+not correction is enabled.
 
 Sample pairing
 ~~~~~~~~~~~~~~
@@ -228,9 +229,9 @@ At a boundary U:
    c'[t][m] = sat_16(c[t][m] + rnd(G[t][m], STEP[4:0])) in each part. If
    delay adaptation is enabled, W' = clamp(W + rnd(G_d, STEP[12:8]), 0,
    252 x 2^14 + 63 x 2^8).
-#. The taps of the new phase are fetched, and the update is pending for the
-   next boundary U + B. The update counter ``BLOCKS`` counts every update
-   applied.
+#. If delay adaptation is enabled, the taps of the new phase are fetched.
+   The update is pending for the next boundary U + B. The update counter
+   ``BLOCKS`` counts every update applied.
 
 Capture, receive lag, gradient and fetch end well inside B (the figures
 are in the run records). If they have not ended at U + B, the update is dropped and the

@@ -105,7 +105,7 @@ reproducible builds (`runs/reproducibility.rst`).
 | plain channels outside the cross | at most 40 um | 13.02 um | 13.02 um | `make check-channels` |
 | scan shift | every chain | 4 chains of 831 flops a partition, 23 at the top, all shifted, the ECO's top included | 4 chains of 831 flops a partition, 23 at the top, all shifted | `make scan-shift` |
 | outline | under 7 mm2, 1.4:1; die at most 6,840,000 um2 (locked), 6,560,000 um2 (goal of 1.2) | 3,030.72 x 2,163.84 um, 6,557,993 um2 (unchanged by the ECO) | 3,030.72 x 2,163.84 um, 6,557,993 um2 | whole sign-off (`goals`) |
-| cells | 1.5 times the planned 37,520 a partition and 16,807 top | 36,216 and 15,458 synthesized cells (the patched top) | 36,216 and 15,452 synthesized cells | whole sign-off (`size`) |
+| cells | 1.5 times the limits files' `cells` setting (52,000 a partition, 48,000 top): 78,000 and 72,000 | 36,216 and 15,458 synthesized cells (the patched top) | 36,216 and 15,452 synthesized cells | whole sign-off (`size`) |
 | DRC, LVS, antennas | clean | clean at both levels, the ECO's top included | clean at both levels | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels on the patched RTL | 100% and 100% at both levels | whole sign-off (`coverage`) |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20 (survivors 9 and 95); top 27 of 30 and 18 of 20 on the patched RTL, 107 and 90 caught, 7 unreachable from the ports (specification, section Surviving mutants) | partition 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20; top 16 caught by `make branch-clocks` (specification, section Surviving mutants) | whole sign-off (`mutants`) |
