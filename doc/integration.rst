@@ -179,7 +179,7 @@ The streams are paired from their first samples after the ports open, so
 after every ``rst_n`` the radio must keep both streams idle (valid low)
 until both ports are open and for at least one cycle of each clock after
 that. It must then start both together, each with a sample of branch 0,
-within half a sample period of each other, and keep them continuous
+within half a sample period of each other, and pause them only together
 (*Nzega-PIMC interface*, section Stream timing). A stream that starts while
 the other port is still closed leaves the pairing of every branch undefined
 until the next chip reset.

@@ -167,17 +167,26 @@ counts its samples from 0. Samples that arrive before the stream starts are
 dropped and counted in ``TX_DROPPED`` or ``RX_DROPPED``.
 
 The radio must start both streams together, each with a sample of branch 0,
-within half a sample period. A stream may pause. Pairing holds by index,
-and the figures of ``LOOP_OFFSET_b`` hold for continuous streams. Each
-group of four cycles from the start of the stream carries each branch at
-most once, in any order; a branch carried more often may drop samples
-(``FLAGS`` bit 1), and its output is then undefined. After ``rst_n`` it
-must stop both streams for at least one cycle and start them again, because
-a stream that runs through the reset release is never opened. A stream that
-starts while the other port is still closed is counted from an earlier
-sample than the other, and the pairing of every branch is then undefined
-until the next chip reset, so both streams must stay idle until both ports
-are open.
+within half a sample period. Each group of four cycles from the start of the
+stream carries each branch at most once, in any order. The lag lambda of
+branch b is the time, in sample periods, by which its receive sample n
+follows transmit sample n of stream ``SOURCE_b`` at the pins: the offset of
+the two streams plus a quarter sample for each place by which branch b comes
+later in its receive group than ``SOURCE_b`` in its transmit group. Under
+these rules it lies between -1.25 and 1.25. Where a stream changes the order
+of its groups, the figures of ``LOOP_OFFSET_b`` apply only where they hold
+for every lambda from the offset of the two streams less 0.75 to that offset
+plus 0.75. The streams may pause only together, so that every lag stays
+between -1.25 and 1.25; pairing then holds by index, and the figures of
+``LOOP_OFFSET_b`` hold for continuous streams. If one stream pauses alone,
+or a group carries a branch more than once, which may drop samples
+(``FLAGS`` bit 1), the output of the branches concerned is undefined until
+the next chip reset. After ``rst_n`` it must stop both streams for at least
+one cycle and start them again, because a stream that runs through the reset
+release is never opened. A stream that starts while the other port is still
+closed is counted from an earlier sample than the other, and the pairing of
+every branch is then undefined until the next chip reset, so both streams
+must stay idle until both ports are open.
 
 Receive sample n of branch b is corrected with the estimate built from the
 transmit samples of stream ``SOURCE_b`` up to n - L - D. The output sample
@@ -430,15 +439,17 @@ Top registers
      - RW
      - 10
      - bits 5:0, loop offset L of branch b, in samples; at most 24. An
-       estimate reaches the 8-entry correction FIFO about five samples
-       after its transmit sample and waits there about L - 5 samples, so
-       up to L = 11 every sample is corrected. At 12 every sample is
-       corrected while the receive stream does not lag the transmit stream,
-       and some may pass uncorrected when it lags. From 13 to 20 the FIFO
-       overflows and some samples pass uncorrected at every phase. From 21
-       on no sample is corrected, because the tag of each estimate is 16 or
-       more ahead of the receive index at the next lookup and the estimate
-       is dropped as older. These figures hold for any ``SOURCE_b``
+       estimate waits in the 8-entry correction FIFO about L + lambda - 4.4
+       samples, lambda being the lag of branch b (section Stream timing).
+       With continuous streams every sample is corrected while L + lambda is
+       from 5 to 12, so at every lag at the reset value; below 5 estimates
+       may come too late and above 12 the FIFO may overflow, and some or all
+       samples then pass uncorrected. From 21 on no sample is corrected,
+       because the tag of each estimate is then 16 or more ahead of the index
+       looked up next, and the estimate is dropped as older. With L + lambda
+       from 8 to 12, a pause of both streams longer than 12 - (L + lambda)
+       samples fills the FIFO to about L + lambda estimates, so up to
+       L + lambda - 7 samples of each branch after it may pass uncorrected
    * - 0x0030 + 4b
      - ``SOURCE_b``
      - RW
