@@ -454,9 +454,8 @@ Found by the testbench and sign-off
        13 to 15, branch 2 passed samples uncorrected in steady state
        (L = 13: sample 41, then every ninth), and an estimate was seen to
        wait about L - 5 samples in the FIFO.
-     - The manual now gives the bound as built: every sample is corrected
-       up to L = 11, and at 12 only with the receive stream not lagging.
-       The RTL is unchanged.
+     - The manual now gives the bound as built (*Nzega-PIMC interface*,
+       section Top registers, row ``LOOP_OFFSET_b``). The RTL is unchanged.
      - scratch cases of ``test=softreset``'s stimulus with L from 9 to 16
        at three receive phases (not kept as a run)
    * - T5

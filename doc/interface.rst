@@ -445,11 +445,15 @@ Top registers
        from 5 to 12, so at every lag at the reset value; below 5 estimates
        may come too late and above 12 the FIFO may overflow, and some or all
        samples then pass uncorrected. From 21 on no sample is corrected,
-       because the tag of each estimate is then 16 or more ahead of the index
-       looked up next, and the estimate is dropped as older. With L + lambda
-       from 8 to 12, a pause of both streams longer than 12 - (L + lambda)
-       samples fills the FIFO to about L + lambda estimates, so up to
-       L + lambda - 7 samples of each branch after it may pass uncorrected
+       apart from at most 8 of the receive samples R + L + D + 5 to
+       R + L + 15 after a chip reset or a restart of the branch, R being the
+       first transmit index after it (section Soft reset): estimates that
+       reach the FIFO before its first lookup are kept, and the tag of every
+       later one is 16 or more ahead of the index looked up next, so it is
+       dropped as older. With L + lambda from 5 to 12, a pause of both
+       streams longer than 12 - (L + lambda) samples leaves up to L estimates
+       waiting in the FIFO, so up to L - 8 samples of each branch after it
+       may pass uncorrected
    * - 0x0030 + 4b
      - ``SOURCE_b``
      - RW
